@@ -1,0 +1,128 @@
+// Black generation and undercolor removal curves (ranks 9 and 10)
+//
+// The minimum m of C, M and Y is placed on the curves at position m (N - 1), whose upper bits pick the
+// segment and whose low 10 bits are the fraction within it. Rank 9 registers both ends of the segment for
+// both curves, and rank 10 interpolates them linearly with rounding. C, M and Y travel alongside.
+module csc_lane_black
+  import csc_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        scan_mode,
+  input  logic        select_enable,
+  input  logic        value_enable,
+  input  logic        curve_write,
+  input  logic        curve_select,
+  input  logic [6:0]  curve_index,
+  input  logic [9:0]  curve_data,
+  input  logic [29:0] color,
+  output logic [29:0] color_q,
+  output logic [9:0]  black_q,
+  output logic [9:0]  undercolor_q
+);
+
+  localparam int SEGMENTS = CURVE_ENTRIES - 1;
+  localparam int INDEX_BITS = $clog2(SEGMENTS);
+  localparam int POSITION_BITS = 10 + INDEX_BITS;
+
+  // minimum of C, M and Y
+  logic [9:0] cyan;
+  logic [9:0] magenta;
+  logic [9:0] yellow;
+  logic [9:0] minimum;
+
+  assign cyan = color[29:20];
+  assign magenta = color[19:10];
+  assign yellow = color[9:0];
+
+  always_comb begin
+    if (cyan <= magenta && cyan <= yellow) begin
+      minimum = cyan;
+    end else if (magenta <= yellow) begin
+      minimum = magenta;
+    end else begin
+      minimum = yellow;
+    end
+  end
+
+  // curve position
+  logic [POSITION_BITS-1:0] position;
+  logic [INDEX_BITS-1:0]    segment;
+
+  assign position = {{INDEX_BITS{1'b0}}, minimum} * POSITION_BITS'(SEGMENTS);
+  assign segment = position[POSITION_BITS-1:10];
+
+  // segment ends of both curves
+  logic [9:0] black_low;
+  logic [9:0] black_high;
+  logic [9:0] undercolor_low;
+  logic [9:0] undercolor_high;
+
+  csc_lane_curves u_curves (
+    .clock(clock),
+    .reset_n(reset_n),
+    .scan_mode(scan_mode),
+    .write(curve_write),
+    .select(curve_select),
+    .entry(curve_index),
+    .data(curve_data),
+    .segment(segment),
+    .black_low(black_low),
+    .black_high(black_high),
+    .undercolor_low(undercolor_low),
+    .undercolor_high(undercolor_high)
+  );
+
+  // rank 9
+  logic        select_clock;
+  logic [9:0]  black_low_q;
+  logic [9:0]  black_high_q;
+  logic [9:0]  undercolor_low_q;
+  logic [9:0]  undercolor_high_q;
+  logic [9:0]  fraction_q;
+  logic [29:0] color_select_q;
+
+  csc_clock_gate u_gate_select (
+    .clock(clock),
+    .enable(select_enable),
+    .test_enable(scan_mode),
+    .gated_clock(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    black_low_q <= black_low;
+    black_high_q <= black_high;
+    undercolor_low_q <= undercolor_low;
+    undercolor_high_q <= undercolor_high;
+    fraction_q <= position[9:0];
+    color_select_q <= color;
+  end
+
+  // We expand T[i] (1024 - f) + T[i+1] f as T[i] + the sum over the fraction bits j of 2^j times T[i+1] where
+  // bit j is set and T[i] where it is clear. That gives ten multiplexed rows instead of twenty AND rows.
+  function automatic logic [9:0] blend(input logic [9:0] low, input logic [9:0] high, input logic [9:0] fraction);
+    logic [19:0] sum;
+    sum = {10'd0, low} + 20'd512;
+    for (int j = 0; j < 10; j++) begin
+      sum = sum + ({10'd0, fraction[j] ? high : low} << j);
+    end
+    return sum[19:10];
+  endfunction
+
+  // rank 10
+  logic value_clock;
+
+  csc_clock_gate u_gate_value (
+    .clock(clock),
+    .enable(value_enable),
+    .test_enable(scan_mode),
+    .gated_clock(value_clock)
+  );
+
+  always_ff @(posedge value_clock) begin
+    black_q <= blend(black_low_q, black_high_q, fraction_q);
+    undercolor_q <= blend(undercolor_low_q, undercolor_high_q, fraction_q);
+    color_q <= color_select_q;
+  end
+
+endmodule
