@@ -1,0 +1,25 @@
+# csc_top constraints for the mode in SIGNOFF_MODE (func when unset)
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set timing_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+} else {
+    set timing_mode func
+}
+if {$timing_mode ni {func shift capture mbist}} {
+    error "csc_top.sdc: unknown mode '$timing_mode'"
+}
+
+# ORFS reads a copy of this file from its results folder, so the parts are
+# also looked for beside SDC_FILE.
+set constraint_parts [file join [file dirname [file normalize [info script]]] csc_top]
+if {![file isdirectory $constraint_parts] && [info exists ::env(SDC_FILE)]} {
+    set constraint_parts [file join [file dirname [file normalize $::env(SDC_FILE)]] csc_top]
+}
+
+source /opt/signoff/sdc.tcl
+source [file join $constraint_parts clocks.tcl]
+source [file join $constraint_parts modes.tcl]
+source [file join $constraint_parts ports.tcl]
+source [file join $constraint_parts exceptions.tcl]
