@@ -1,0 +1,803 @@
+Lenhamor-CSC specification
+==========================
+
+Lenhamor-CSC is the color conversion and black generation block of an industrial printer raster controller. It
+takes composited RGB pixels from the compositor, four in each cycle, and hands CMYK pixels to the halftoner at the
+same rate. It is built in IHP SG13G2 and runs at 115 MHz (8.695 ns).
+
+Four identical lanes do the conversion, one pixel each. A lane places its pixel in a 9x9x9 color table held in four
+SRAM banks, interpolates C, M and Y over one of six tetrahedra, generates black and removes undercolor with two
+programmable curves, and scales C, M and Y down where the total ink would exceed the limit. The top holds the work
+that all lanes share: the I/O stages, tag decode, the table loader, the ink-usage counters, the AHB-Lite register
+file, the MBIST controller and an IEEE 1149.1 TAP. Each lane (``csc_lane``) is a hardened partition, placed four
+times as ``u_lane0`` to ``u_lane3`` in the top (``csc_top``).
+
+The ports, registers and TAP instructions are listed in the interface specification, which also gives the outcome
+wherever two requests meet on one resource. This document gives the design behind them.
+
+Data flow
+---------
+
+A beat of four pixels enters the west column, where the input stage registers it and tag decode turns each pixel's
+2-bit object tag into a table select and a black-only flag. Pixel p goes to lane p, which converts it in fifteen
+register ranks and hands it to the output stage in the east column. The output stage puts the four results on the
+output port and keeps the pipeline moving with one advance enable, ``adv``.
+
+.. list-table:: Units of the top
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Work
+   * - input stage
+     - ``pix_clk``
+     - port register and one skid entry, ``rgb_ready`` from a flip-flop
+   * - tag decode
+     - ``pix_clk``
+     - a four-entry map from tag to table select and black-only flag
+   * - output stage
+     - ``pix_clk``
+     - output port register, two-entry skid buffer, ``cmyk_valid`` from a flip-flop, advance enable
+   * - ink counters
+     - ``pix_clk``
+     - 48-bit saturating sums of C, M, Y and K over the pixels that leave, snapshot and clear
+   * - table loader
+     - ``pix_clk``
+     - node and curve writes from the register file, to all four lanes at once
+   * - pixel-side configuration
+     - ``pix_clk``
+     - the applied copies of the ink limit and the tag map, run state, tables-valid flag
+   * - register file
+     - ``fab_clk``
+     - AHB-Lite slave with control, status, configuration, table access and ink readout
+   * - MBIST controller
+     - ``pix_clk``
+     - March C- on all 16 macros at once, a sticky fail bit for each macro
+   * - TAP
+     - ``tck``
+     - IEEE 1149.1 controller with BYPASS, IDCODE and the MBIST control and status registers
+
+Pixel streams
+-------------
+
+Both streams use a valid and ready handshake, and a beat moves in a cycle where both are high. Pixel p of a beat
+(p = 0 first in line order) is ``rgb_data[32p+31:32p]``, with the tag in bits 31:30 and R, G and B in bits 29:20,
+19:10 and 9:0. It leaves as ``cmyk_data[42p+41:42p]``, with the same tag in bits 41:40 and C, M, Y and K in bits
+39:30, 29:20, 19:10 and 9:0. Pixel p is always converted by lane p, so the order of pixels in a line is kept.
+
+While conversion runs and the sink is ready, ``rgb_ready`` stays high and the block takes one beat in every cycle.
+A 1,024-pixel line is 256 beats in 256 consecutive cycles, which the testbench reports as ``line_cycles``.
+
+Conversion
+----------
+
+Every lane computes exactly the integer arithmetic below, and the reference model computes the same. All colorant
+values are 10 bits (0 to 1023).
+
+Lattice and tetrahedron
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of R, G and B, bits 9:7 give the cell index (0 to 7) and bits 6:0 the fraction (0 to 127). Node index i
+stands for the input value 128i, so node 8 stands for 1024 and the top cell reaches past full scale.
+
+The three axes are sorted by fraction, largest first. Equal fractions keep the order R, G, B. We call the sorted
+fractions f1 >= f2 >= f3 and their axes a1, a2 and a3. The tetrahedron's vertices are
+
+- V0, the cell origin (r0, g0, b0),
+- V1, one step from V0 along a1,
+- V2, one step from V1 along a2,
+- V3 = (r0 + 1, g0 + 1, b0 + 1).
+
+The tetrahedron code follows the order (a1, a2, a3): 0 for (R, G, B), 1 for (R, B, G), 2 for (G, R, B), 3 for
+(G, B, R), 4 for (B, R, G) and 5 for (B, G, R). A pixel with R and G fractions both 40 and a B fraction of 90 is
+therefore sorted as (B, R, G), code 4.
+
+Table banks
+~~~~~~~~~~~
+
+Node (r, g, b) has the linear index n = 81r + 9g + b (0 to 728). It is stored in bank n mod 4 at word
+256t + (n div 4), where t is 0 for the image table and 1 for the graphics table. A word holds C in bits 29:20, M in
+19:10 and Y in 9:0, and bits 31:30 are written as zero. Words 183 to 255 and 439 to 511 are not used.
+
+Each step along an axis adds 81, 9 or 1 to the index, and all three are 1 mod 4. Vertex v of any tetrahedron
+therefore lies in bank (n0 + v) mod 4, where n0 is the origin's index, and the four vertices always land in four
+different banks. The address side uses n0 mod 4 to steer each vertex address to its bank, and the read side uses
+the same amount, delayed by the read latency, to rotate the four bank words back into vertex order.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The weights are w0 = 128 - f1, w1 = f1 - f2, w2 = f2 - f3 and w3 = f3, which sum to 128. Each colorant X of C, M
+and Y is
+
+   X = (w0 X0 + w1 X1 + w2 X2 + w3 X3 + 64) >> 7
+
+where Xv is that colorant's value at vertex v. The result rounds half up and never exceeds 1023.
+
+Black generation and undercolor removal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds two curves in flip-flops, black generation (curve 0) and undercolor removal (curve 1), each of
+N = ``CURVE_ENTRIES`` entries of 10 bits. N is set in the package from the trial synthesis, and any N from 17 to 65
+works with the same arithmetic. With m = min(C, M, Y), the curve position is p = m (N - 1). Its upper bits give the
+entry index i = p >> 10 and its low ten bits the fraction f = p & 1023. Because m is at most 1023, p is below
+1024 (N - 1), so i never exceeds N - 2 and entry i + 1 always exists. For either curve T the value is
+
+   T(m) = (T[i] (1024 - f) + T[i+1] f + 512) >> 10.
+
+K is the black-generation value and U the undercolor-removal value. Undercolor removal gives C1 = max(C - U, 0),
+and M1 and Y1 alike. The floor at zero is needed because a programmed curve can exceed its own input.
+
+Neutral text
+~~~~~~~~~~~~
+
+Where the tag's black-only flag is set and R = G = B, the lane puts out C = M = Y = 0 and K = 1023 - R. The table,
+the curves and the ink limit play no part for such a pixel. A black-only pixel with unequal R, G and B is converted
+normally.
+
+Ink limit
+~~~~~~~~~
+
+The ink limit L is 12 bits (0 to 4095). With S = C1 + M1 + Y1 + K and D = C1 + M1 + Y1, a pixel with S > L and
+D > 0 is scaled with the quotient
+
+   q = floor(1024 max(L - K, 0) / D)
+
+and C2 = (C1 q) >> 10, and M2 and Y2 alike. K is never changed. Any other pixel leaves with C2 = C1, M2 = M1 and
+Y2 = Y1. Since S > L means L - K < D, q is at most 1023, and the scaled sum C2 + M2 + Y2 never exceeds L - K. Where
+K alone exceeds L, q is 0 and the pixel leaves with black only.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+The first example takes an image-table pixel through every step with N = 33. The table holds the plain inverse,
+node (r, g, b) = (1023 - min(128r, 1023), 1023 - min(128g, 1023), 1023 - min(128b, 1023)). The black-generation
+curve holds 16i and the undercolor-removal curve 12i at entry i, and the ink limit is 1000.
+
+.. list-table:: Example pixel R = 300, G = 700, B = 650
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Values
+   * - cells and fractions
+     - R 2 and 44, G 5 and 60, B 5 and 10
+   * - order and code
+     - (G, R, B), code 2, so f1 = 60, f2 = 44, f3 = 10
+   * - vertices
+     - (2, 5, 5), (2, 6, 5), (3, 6, 5), (3, 6, 6)
+   * - indices, banks and words
+     - 212, 221, 302, 303 in banks 0, 1, 2, 3 at words 53, 55, 75, 75
+   * - weights
+     - 68, 16, 34, 10
+   * - interpolated C, M, Y
+     - 723, 323, 373 (for example C = (84 x 767 + 44 x 639 + 64) >> 7 = 92,608 >> 7)
+   * - curve position
+     - m = 323, p = 10,336, i = 10, f = 96
+   * - K and U
+     - K = (160 x 928 + 176 x 96 + 512) >> 10 = 162, U = 121
+   * - after undercolor removal
+     - C1 = 602, M1 = 202, Y1 = 252, S = 1,218, D = 1,056
+   * - ink limit
+     - q = floor(1024 x 838 / 1,056) = 812
+   * - output
+     - C = 477, M = 160, Y = 199, K = 162, a total of 998 against L = 1000
+
+In the second example the undercolor curve exceeds its input. With N = 33, the undercolor-removal curve holds 40
+at entry 1, and the pixel interpolates to C = 32, M = 500, Y = 500. Then m = 32, p = 1,024, i = 1 and f = 0, so
+U = 40 and C1 = max(32 - 40, 0) = 0, where plain 10-bit subtraction would have wrapped to 1,016. M1 and Y1 are 460.
+
+In the third example a black-only tag carries R = G = B = 200. The pixel leaves as C = M = Y = 0 and K = 823, also
+with an ink limit of 500.
+
+Pipeline
+--------
+
+Ranks and latency
+~~~~~~~~~~~~~~~~~
+
+The block has 17 register ranks from port to port. The top adds exactly two, the input port register and the
+output port register, with no feed register in the west column and no capture register in the east column.
+
+.. list-table:: Register ranks
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Rank
+     - Where
+     - Work done before it
+   * - 1
+     - top, west column
+     - input port register, with its skid entry beside it
+   * - 2
+     - lane input register
+     - tag decode to table select and black-only flag
+   * - 3
+     - address registers at the macros
+     - cell indices, fractions, tetrahedron, vertex indices, bank addresses
+   * - 4
+     - inside the macro
+     - the macro samples its address
+   * - 5
+     - read-data registers at the macro pins
+     - macro access
+   * - 6
+     - vertex registers
+     - 120-bit bank-to-vertex rotate
+   * - 7, 8
+     - lane
+     - four weights times four vertices per colorant, sum and rounding
+   * - 9, 10
+     - lane
+     - minimum of C, M and Y, curve position, entry select, both curve interpolations
+   * - 11
+     - lane
+     - undercolor removal with its floor, neutral-text override, ink sums
+   * - 12 to 15
+     - lane
+     - restoring division of the allowed ink by the CMY sum, 10 quotient bits
+   * - 16
+     - lane output register
+     - C, M and Y times the quotient, final select
+   * - 17
+     - top, east column
+     - output port register, head of the skid buffer
+
+A beat that stands on the input port in cycle c with ``rgb_ready`` high is sampled into rank 1 at the end of that
+cycle and moves one rank in each cycle, so it stands on the output port in cycle c + 17 when the sink is always
+ready. The latency is exactly 17 cycles and constant, since bubbles advance with the pipeline. The band sequencer
+upstream relies on this figure, and the requirements allow at most 20. Every testbench run without backpressure
+measures it as ``latency_cycles``.
+
+Advance enable
+~~~~~~~~~~~~~~
+
+The pipeline advances as a whole. The output stage computes one enable, ``adv``, in a flip-flop in the east column
+and sends it in the same cycle to every lane and to the input stage. The flip-flop may be duplicated for placement,
+but every copy has the same inputs. A lane rank moves (valid bit and data) only in a cycle with ``adv`` = 1, and it
+holds otherwise. In a lane, ``adv`` and each rank's valid bit drive that rank's clock gate, and the macros'
+functional enable for a lookup is gated by ``adv`` as well. A macro keeps its read data while it is not read, so a
+stall needs no buffer after the macros. ``adv`` is the lane's one unregistered input and enters on its east edge.
+
+The output stage has the port register and two skid entries. A stop of the sink in cycle t reaches the output
+stage's occupancy registers in cycle t + 1 and ``adv`` in cycle t + 2, so the lanes can deliver two beats after the
+port register has stalled, one for each register in the loop from ``cmyk_ready`` to ``adv``. ``adv`` is 1 only
+where the port register and the skid entries can hold every beat already held plus the beats of this cycle and the
+next, with the sink assumed stopped from now on. No beat is dropped or duplicated, and a beat in the skid buffer
+leaves before any later one.
+
+The input stage has the port register and one skid entry. ``rgb_ready`` comes from a flip-flop, so a beat can be
+accepted in a cycle where ``adv`` has already fallen. That beat waits in the skid entry, and ``rgb_ready`` falls in
+the next cycle. ``rgb_ready`` is high only while the run state is on and the skid entry will be free.
+
+Control
+-------
+
+Run and stop
+~~~~~~~~~~~~
+
+The register file's ``CTRL`` register carries two bits, RUN and TABLES_VALID, which it sends to the pixel side as a
+command. The pixel side keeps the actual run state and answers each command. Software loads the tables and curves,
+then writes RUN = 1 with TABLES_VALID = 1. RUN = 1 is refused with an AHB-Lite ERROR unless TABLES_VALID is 1 in the
+same write, the MBIST is idle and the pixel domain is out of reset. A write that sets TABLES_VALID while the MBIST
+runs or the pixel domain is in reset also ends with ERROR, since the tables are about to be overwritten or may be
+damaged. Any other write of RUN = 0 is accepted. The input then closes, and the beats already inside drain to the
+halftoner as the sink takes them.
+
+Conversion is stopped when the run state is off and ``rgb_ready`` is low. The pipeline is empty when no valid beat
+stands in rank 1, in the input skid entry or in any lane rank up to 16. Beats in the output stage are already
+converted and do not count. With the sink ready, the pipeline empties within 16 cycles after ``rgb_ready`` falls.
+
+TABLES_VALID is software's statement that the tables and curves are loaded. It is cleared by a pixel-domain reset,
+which can damage the SRAM contents and clears the curves, and by the end of each MBIST run, which overwrites the
+tables. Conversion can then only start again after a new load and a new write of TABLES_VALID.
+
+Tables and curves
+~~~~~~~~~~~~~~~~~
+
+The loader takes node and curve writes from the register file and performs each one in all four lanes in the same
+cycle, so the lanes always hold identical tables. A node write goes to bank n mod 4, word 256t + (n div 4), through
+the macros' functional port. A curve write sets one entry of one curve in every lane.
+
+Table and curve writes are accepted only while conversion is stopped and the pipeline is empty, the MBIST is idle
+and the pixel domain is out of reset. Any other write ends with ERROR and changes nothing. Every beat is therefore
+converted with the tables and curves that were loaded when it entered, and a loader write never meets a lookup on a
+bank. A write takes one pixel cycle at the macros.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+The ink limit and the tag map are written in the register file and sent to the pixel side as one held copy with a
+toggle. The pixel side applies a copy only while conversion is stopped and the pipeline is empty. Otherwise it
+holds the copy pending, and ``STATUS`` shows CONFIG_PENDING until it is applied. A newer copy replaces a pending
+one. The applied configuration thus never changes while a beat is inside ranks 1 to 16. Software that wants a new
+configuration for the next page waits for CONFIG_PENDING to clear before it sets RUN.
+
+Ink counters
+~~~~~~~~~~~~
+
+Four 48-bit counters sum C, M, Y and K over every pixel of every beat that leaves the output port (``cmyk_valid``
+and ``cmyk_ready`` both high). They saturate at 2^48 - 1, which a counter reaches after about ten minutes of full-rate
+conversion at full coverage (4 x 1023 per cycle).
+
+A snapshot command copies all four counters at once. The snapshot holds the values before the beat of the cycle in
+which it is taken. A clear command restarts the counters from that cycle's beat, so no beat is lost or counted
+twice. Software reads the snapshot as one selected 32-bit word at a time, fetched from the pixel side, so only 32
+bits and their handshake leave the east column.
+
+Clocks and crossings
+--------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Registers
+   * - ``pix_clk``
+     - 8.695 ns
+     - 0.25 and 0.05 ns
+     - lanes, I/O stages, tag decode, loader, ink counters, MBIST controller, pixel-side configuration
+   * - ``fab_clk``
+     - 10.0 ns
+     - 0.30 and 0.05 ns
+     - AHB-Lite slave and register file
+   * - ``tck``
+     - 80 ns
+     - 0.30 and 0.05 ns
+     - TAP controller and its data registers
+
+The three clocks are mutually asynchronous. Each has its own reset (``pix_rst_n``, ``fab_rst_n``, ``trst_n``),
+asserted asynchronously and released through a two-stage reset synchronizer of its own domain. The pixel clock
+enters at the middle of the lower leg's west edge, and ``fab_clk`` and ``tck`` on the south edge with their ports.
+Synchronizers, reset synchronizers, clock gates and the SRAMs sit behind wrapper modules.
+
+Crossing forms
+~~~~~~~~~~~~~~
+
+Every signal that crosses between clocks uses one of three forms.
+
+1. A level or a toggle goes through a synchronizer of the receiving clock.
+2. Multi-bit data is held stable by its sender and qualified by a synchronized toggle. The receiver takes the data
+   when it sees the toggle change.
+3. A reset is released through the reset synchronizer of its domain.
+
+The register file talks to the pixel side through request and answer toggle pairs. Commands (``CTRL``, node and
+curve writes, ink commands and ink word fetches) share one pair with a held command word, since AHB-Lite presents
+only one transfer at a time. Configuration copies have their own pair. The pixel side's state for ``STATUS`` and
+``CTRL`` reads crosses as levels. The TAP sends the MBIST start as a toggle, and the pixel side returns the MBIST
+status as a held word with a toggle.
+
+Handshakes across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset-active level is synchronized into the other domains and clears that domain's side of every
+handshake with it, with priority over the handshake. A reset therefore clears both ends of a toggle pair, and no
+pair keeps a history across a reset of one side.
+
+Between the fabric and pixel domains, the reset-active level passes through two synchronizer stages and every
+handshake toggle through three. The toggle change that a reset causes (an answer toggle cleared to zero can look
+like an answer) is thereby never seen before the reset itself, even where the first stages resolve a cycle apart.
+A command outstanding when either side is reset is dropped. Where the pixel side is reset, the register file ends
+the transfer with ERROR. A command that the pixel side answered just before its reset ends with OKAY or ERROR,
+depending on which crossing is seen first, and the order is free.
+
+The TAP's handshake flip-flops are cleared asynchronously by ``trst_n``, because ``tck`` may be stopped. The TAP's
+reset-active level is synchronized into the pixel domain and clears the pixel side of the MBIST handshake there. A
+pixel reset cannot be relied on to reach the TAP domain, since ``tck`` is slower than the shortest reset and may be
+stopped. The pixel side therefore keeps its record of the last start request it answered, and the synchronizer of
+the TAP's request toggle, through a pixel reset, and only the TAP's reset clears them. A request that is new at the
+pixel side while it is in reset is refused after the release, and the status word that the pixel side sends after
+each of its resets shows the MBIST as neither busy nor done.
+
+AHB-Lite after a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AHB-Lite slave cannot refuse an address phase while ``ahb_ready`` is high from another slave. For the two
+cycles in which the released ``fab_rst_n`` is still held inside the reset synchronizer, a flip-flop reset only by
+the raw ``fab_rst_n`` records a selected NONSEQ or SEQ address phase with ``ahb_ready`` high. After the release the
+slave holds ``ahb_readyout`` low for that transfer and ends it with a two-cycle ERROR. A transfer in the first cycles
+after a fabric reset is thereby never lost with an OKAY.
+
+Resets
+~~~~~~
+
+A reset of one domain alone does the following. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - In its own domain
+     - Seen by the other domains
+   * - ``pix_rst_n``
+     - Clears every valid bit of the input stage, the lanes and the output stage, so the beats inside are lost,
+       ``rgb_ready`` and ``cmyk_valid`` fall at once and stay low until RUN is accepted again. Clears the run state,
+       TABLES_VALID, the curves (to 0), the loader, the ink counters and their snapshot, and the MBIST controller
+       (a running MBIST stops without its guard cycles). The applied configuration returns to its reset values.
+       The SRAM contents may be damaged.
+     - The register file ends an outstanding command with ERROR and refuses new pixel-side commands with ERROR
+       while ``STATUS.PIX_RESET`` is 1. Its own registers keep their values, and after the release it sends one full
+       configuration copy, which is applied at once. The TAP keeps working, and an MBIST start made meanwhile is
+       refused after the release.
+   * - ``fab_rst_n``
+     - Returns every register-file register to its reset value, ends the AHB-Lite slave's transfer and drops a
+       command in flight.
+     - The pixel side clears its end of both handshakes. A command that it had taken before it saw the reset is
+       completed, and one that it had not taken is dropped, and the order is free. Conversion goes on. After the
+       release the pixel side receives the register file's reset values as a configuration copy, applied when
+       conversion is stopped and the pipeline is empty.
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears the TAP's handshake flip-flops and its copy of
+       the MBIST status, without ``tck``.
+     - The pixel side clears its end of the MBIST handshake. A start request caught by the reset is either started
+       or dropped, and the order is free. A running MBIST goes on to its end, and after the release the pixel side
+       sends the TAP its current status.
+
+While ``scan_mode`` is 1 the reset synchronizers hold their outputs released, so the tester controls every
+register through the chains.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each of ``pix_rst_n``, ``fab_rst_n`` and ``trst_n`` must stay low for at least 100 ns, with ``pix_clk`` and
+``fab_clk`` running. ``trst_n`` also resets the TAP without ``tck``.
+
+The figure comes from the synchronizers that a reset must reach. The reset's own domain is cleared at once by the
+asynchronous assertion, and needs no clock. The other domains see the reset through a two-stage synchronizer of
+their own clock, and they must still see it when the last toggle change that the reset caused has passed their
+three-stage synchronizers. In the receiving clock's cycles, the worst case after the reset falls is as follows.
+
+.. list-table:: Receiving cycles a reset must cover
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Receiving cycles
+   * - first synchronizer stage takes the level, one more if that stage goes metastable
+     - 2
+   * - second stage, reset level visible to the receiving logic
+     - 1
+   * - toggle change caused by the reset leaves the three-stage synchronizer and is discarded under the level
+     - 1
+   * - receiving side clears its end of the handshake with the level still present
+     - 1
+   * - total
+     - 5
+
+Five cycles of the slower of ``pix_clk`` and ``fab_clk`` are 50 ns. We set the minimum at twice that, 100 ns, which
+is 10 ``fab_clk`` cycles and 11 ``pix_clk`` cycles, so that a reset source whose pulse varies by a few cycles still
+clears every handshake. The source's own release synchronizer holds the level for two more of its cycles, which
+the count does not take as credit. The TAP domain is not counted, because the TAP handshake does not rely on seeing
+a pixel reset (section Handshakes across a reset). The minimum holds for each reset alone and for any overlap of
+them.
+
+Test
+----
+
+Modes
+~~~~~
+
+The block is timed and closed in four modes, all at the functional pixel clock except scan shift.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 11 10 14 14 23 16
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - SRAM BIST enable
+     - ``pix_clk``
+     - ``fab_clk``
+     - ``tck``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 8.695 ns
+     - 10 ns
+     - 80 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 40 ns
+     - 40 ns, in phase with ``pix_clk``
+     - 80 ns
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - 8.695 ns
+     - 10 ns
+     - 80 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - 8.695 ns
+     - 10 ns
+     - 80 ns
+
+There is no test clock multiplexer. In shift the tester drives ``pix_clk`` and ``fab_clk`` with one 25 MHz
+waveform, and in capture it pulses each at its functional rate. ``scan_mode`` holds the reset synchronizers released
+and drives the clock gates' test enable, so every register takes the shift clock. The TAP stays outside the scan
+chains and works in every mode.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 12 scan chains, stitched in placement order by the project's own script after global placement, since
+the stock scan insertion adds no lockup latch. Each lane stitches three equal chains of its own registers, each
+ending in a lockup latch. The top adds twelve equal segments of its own registers. Chain c starts at
+``scan_in[c]``, runs through the top's segment c and lane c div 3's chain c mod 3, and ends on a top flip-flop placed
+near ``scan_out[c]``.
+
+A lockup latch stands wherever a chain passes from one clock tree to another: from the top's tree into a lane, from
+a lane back to the top, and between the ``fab_clk`` and ``pix_clk`` trees. Each lockup latch is clocked by the tree
+that launches into it and opens on the falling edge. Shift hold at the fast corner is the main test risk, so links
+between lanes and between the two legs of the L are kept short.
+
+Every chain holds one lane chain and one top segment. The three chains of a lane differ by at most one register,
+and so do the twelve top segments, so two chains differ by at most two registers plus their lockup latches. As a
+first cut from the rank table, a lane has about 2,000 registers (660 of them in the curves at N = 33) and the top
+about 1,500 outside the TAP. A chain then holds about 670 lane registers and 125 top registers, and a difference of
+a few cells is under 1% of that mean, well inside the 5% limit. The counts are redone from the first synthesis.
+
+MBIST
+~~~~~
+
+The MBIST controller runs March C- on all 16 macros in parallel through their BIST ports:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10 operations on each of 512 words, one
+operation in each cycle, so 5,120 cycles. The data background is a word of all zeros or all ones. Each lane
+compares its read data with the expected word beside its read-data registers and sends one fail bit for each bank
+to the top, where the controller keeps a sticky fail bit for each of the 16 macros.
+
+The macros' datasheet forbids any access in the cycle before and the cycle after a change of the BIST enable. At
+the macro pins, where the BIST enable in cycle t differs from cycle t - 1, both the functional and the BIST memory
+enables are low in cycles t - 1 and t. The SRAM wrapper asserts this. All BIST controls pass through the same single
+register at each lane's input, so the spacing set by the controller is kept at the pins. A pixel reset during an
+MBIST run is the one exception, and it leaves the SRAM contents undefined.
+
+A run takes the 5,120 operation cycles, the guard cycles on both sides of each BIST enable change, four cycles for
+the last comparison to return and a few cycles for the start and the status to cross. That is about 5,200 pixel
+cycles, against the limit of 30,000. The testbench measures it as ``mbist_cycles``, from the start's Update-DR to
+the first status capture that shows DONE, in ``pix_clk`` cycles.
+
+The MBIST starts only while conversion is stopped, the pipeline is empty, the loader is idle, no MBIST is running
+and the pixel domain is out of reset. Otherwise the start is refused and the TAP's status shows REFUSED. Run and
+MBIST requests are arbitrated in the pixel domain. While the MBIST owns the macros, ``rgb_ready`` stays low and a
+RUN = 1 command is answered with ERROR, and table and curve writes end with ERROR as well. Where a RUN = 1 command
+and an MBIST start arrive in the same pixel cycle, the MBIST start wins and the RUN command gets ERROR. The end of
+a run clears TABLES_VALID, since the March words overwrite the tables.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, BYPASS, IDCODE and two MBIST data
+registers. The block has no pads, so the TAP has no boundary-scan register, and the chip's own TAP provides boundary
+scan. ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck``.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every data port is registered at the boundary, and each port budget counts from the mean clock arrival at its
+registers. The inside time is the period less the outside delay and the setup uncertainty. Every input is driven
+by ``sg13g2_buf_4`` and every output loaded with 10 fF. The budgets hold in every mode.
+
+.. list-table:: Port budgets at the top
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Ports
+     - Clock, period
+     - Outside
+     - Uncertainty
+     - Inside
+   * - ``rgb_valid``, ``rgb_data`` in, ``rgb_ready`` out
+     - ``pix_clk``, 8.695 ns
+     - 3.4 ns
+     - 0.25 ns
+     - 5.045 ns
+   * - ``cmyk_ready`` in, ``cmyk_valid``, ``cmyk_data`` out
+     - ``pix_clk``, 8.695 ns
+     - 3.8 ns
+     - 0.25 ns
+     - 4.645 ns
+   * - ``ahb_*``
+     - ``fab_clk``, 10 ns
+     - 5.0 ns
+     - 0.30 ns
+     - 4.7 ns
+   * - ``tap_tms``, ``tap_tdi``
+     - ``tck``, 80 ns
+     - 40 ns
+     - 0.30 ns
+     - 39.7 ns
+   * - ``tap_tdo``, ``tap_tdo_en``
+     - ``tck`` falling edge, 80 ns
+     - 40 ns
+     - 0.30 ns
+     - 39.7 ns from the falling edge
+   * - ``scan_*`` in shift
+     - ``pix_clk``, 40 ns
+     - 20 ns
+     - 0.25 ns
+     - 19.75 ns
+   * - ``scan_*`` in the other modes
+     - ``pix_clk``, 8.695 ns
+     - 4.3475 ns
+     - 0.25 ns
+     - 4.0975 ns
+
+The TDO budget counts from the falling edge that launches it. Counted against the next rising edge, a change at
+40 ns would leave 80 - 40 - 0.3 - 40 = -0.3 ns for the TAP's clock-to-output and a route of more than 2.6 mm, so the
+output delay is referred to the falling edge, as the standard's launch on that edge implies.
+
+Lane budgets
+~~~~~~~~~~~~
+
+The lane's ports are budgeted at 3.5 ns each way in the lane's own timing, which leaves 8.695 - 3.5 - 0.25 =
+4.945 ns inside the lane and 3.5 ns for the top's side, at 8.695 ns. ``scan_out`` is the exception. A lane chain
+ends in a lockup latch that opens on the falling edge, at 4.3475 ns. Against the 3.5 ns budget it would have
+0.5975 ns to reach the pin, and with the allowed skew of the port registers the path fails by about 0.3 ns. The
+lane's ``scan_out`` therefore has an output delay of 2.0 ns in every mode, which leaves 2.0975 ns after the latch
+opens at 8.695 ns, and 17.75 ns in shift. The top's chains end on a flip-flop near each ``scan_out`` pin, so the
+block's own scan outputs launch on the rising edge. A flat timing run of the whole block checks what the budgets
+assume.
+
+Paths to watch
+~~~~~~~~~~~~~~
+
+- The macro read into the read-data registers. The macro's clock-to-output is about 6.5 ns at the slow corner
+  against 8.445 ns of usable period, about 1.2 ns to spare with 5% OCV, so the read-data registers sit beside the
+  output pins and the macro's clock must not arrive later than theirs.
+- The 120-bit rotate, across up to 850 um from the farthest read-data register.
+- The four divider stages.
+- ``adv``, up to 1.3 mm in the east column, 1.7 mm across a lane to its clock gates and 2 mm to the input stage.
+- Shift hold across clock trees, at the fast corner.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The top is an L. The print-engine video interface owns the northeast corner, 0.4 W wide and 0.35 H high for a die
+W wide and H high. The lower leg is W wide and 0.65 H high, and the upper leg is 0.6 W wide at the west side. The
+die is the L polygon, or, where a tool cannot take one, the bounding box with a placement and routing blockage over
+the notch on every layer. Pixels enter on the west edge and leave on the east edge of the lower leg.
+
+Sizes
+~~~~~
+
+The sizes below are a first cut, to be redone from the first synthesis with the lane's standard-cell utilization
+at 52% (standard-cell area over the lane's core less the macros and their halos).
+
+A lane's four macros (416.64 x 191.34 um each, 318,880 um2 together) form one row, 10 um apart, 1,696.56 um long.
+With end margins the lane is 1,720 um long. The plan's 18,000 cells are estimated at about 380,000 um2, which at
+52% needs 730,770 um2 of placeable area. The macros and that area come to 1,049,650 um2, and the halos and the gaps
+between the macros take about 34,000 um2 more, which makes 1,083,600 um2 and a height of 630 um.
+
+The lower leg holds a 60 um south margin, four lanes of 630 um, three 30 um channels and a 34 um north margin under
+the notch, 60 + 2,520 + 90 + 34 = 2,704 um. Its width is the 160 um west column, the 1,720 um lanes and the 160 um
+east column, 2,040 um. The lower leg is 0.65 of the height, so the die is 2,704 / 0.65 = 4,160 um high.
+
+.. list-table:: First-cut sizes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - lane
+     - 1,720 x 630 um, about 380,000 um2 of standard cells and 319,000 um2 of macros
+   * - lower leg
+     - 2,040 x 2,704 um
+   * - die bounding box
+     - 2,040 x 4,160 um
+   * - notch
+     - 816 x 1,456 um, from x = 1,224 um and y = 2,704 um
+   * - upper leg
+     - 1,224 x 1,456 um
+
+The lanes stand from y = 60 um (lane 0) to y = 2,670 um (the top of lane 3), at x = 160 to 1,880 um. Lane 3's east
+part lies below the notch (x = 1,224 to 1,880 um) and keeps 34 um from it. The upper leg is larger than the top's
+own logic needs, since the outline's proportions are fixed and the lanes fill the lower leg, so it holds the control
+island and otherwise only the power grid and fill.
+
+Regions
+~~~~~~~
+
+.. list-table:: Regions of the top
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Region
+     - Place
+     - Contents
+   * - lanes
+     - lower leg, lane 0 lowest
+     - the four lanes, flush against the west column
+   * - west column
+     - west edge of the lower leg, 160 um
+     - input stage, tag decode, vertical runs of AHB-Lite, TAP, scan, loader, BIST and configuration
+   * - east column
+     - east edge of the lower leg, 160 um
+     - output stage, skid buffer, advance enable, ink counters
+   * - control island
+     - upper leg
+     - register file, loader, pixel-side configuration, MBIST controller, TAP
+   * - channels
+     - between lanes, 30 um each
+     - lane clock feeds, scan links, ``adv`` and the ink readout toward the west, repeaters
+
+The input bits of pixel p sit on the west edge facing lane p, and its output bits on the east edge facing lane p.
+The AHB-Lite, TAP and scan pins sit on the western part of the south edge and run straight up the west column to
+the control island. The east column is closed in by the lanes and the notch, so the input stage's copy of ``adv``
+and the 32-bit ink readout with its handshake leave it westward through the channel between lanes 1 and 2 or the
+south margin. The requirements allow channels of at most 40 um, and 30 um carries those signals and the lane clock
+feeds with room for repeaters.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+A lane is a strip with its data flowing west to east. Its four macros form a row along one long edge, 10 um apart
+and flush with the lane boundary, with their pins facing the logic. Under each macro sit its address registers,
+read-data registers and BIST comparator. The rotate and the interpolator sit at the middle of the strip, between
+banks 1 and 2, so that no read-data register is more than about 850 um from them. The lattice unit sits at the west
+end, and black generation, the curves and the ink limit fill the east half toward the output pins.
+
+Lanes 0 and 2 are placed R0 and lanes 1 and 3 MX, so that the macro rows of lanes 0 and 1, and of lanes 2 and 3,
+face each other across a quiet channel. The lane's inputs, configuration, loader, BIST and scan pins sit on its west
+edge, its pixel outputs and ``adv`` on its east edge, and its clock pin at the middle of its logic-side edge. Lanes
+route on Metal1 to Metal5 and TopMetal1, and the top up to TopMetal2. The macros block Metal1 to Metal4.
+
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``, with the macros' ``VDD!`` and ``VDDARRAY!`` on ``VDD``. A lane has
+Metal1 rails, TopMetal1 straps running north and south that are also its power pins, and Metal5 straps across the
+macros' Metal4 supply pins. The top runs TopMetal2 straps east and west across the whole die, joined to the lanes'
+TopMetal1 pins, and has its own TopMetal1 straps in the columns and the control island. Supply enters through six
+taps per rail on TopMetal2. The three west taps feed the straps directly, and the three south taps feed a TopMetal2
+bus along the south edge, which the columns' TopMetal1 joins to the straps above. Where a TopMetal2 line is wider
+than 5 um, it keeps 5 um from any line that runs beside it for more than 50 um (TM2.bR), in straps and rings too.
+
+The static IR drop limit is 2% per rail at 1.25 times full-rate power. Static drop is linear in current, so the
+limit is 2% / 1.25 = 1.6% at the workload's own power, which is where sign-off measures it. The drops of the lane
+grid and the top grid add, so the 1.6% is shared as 0.4% inside a lane and 1.2% at the top. The top takes the larger
+share because all current crosses up to 4 mm of TopMetal2 from the taps, while a lane feeds its cells from TopMetal1
+pins over a 630 um strip. Supply current density stays under 70% of the layers' DC limits at 1.25 times full-rate
+power. The workload is a photographic page converted at full rate, and its power window covers the conversion
+alone.
+
+Cell budgets
+------------
+
+.. list-table:: Planned cells
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Level
+     - Cells
+     - Parts
+   * - ``csc_lane``
+     - 18,000
+     - interpolator 4,500, curves 4,000 at 33 entries, ink limit 4,000, bank slices 2,000, the rest 3,500
+   * - ``csc_top``
+     - 12,000
+     - register file 2,600, ink counters 2,400, output stage 1,700, input stage 1,200, MBIST 1,000, the rest 3,100
+   * - whole block
+     - 84,000
+     - four lanes and the top
+
+The curves move the lane's size most. The trial synthesis sets ``CURVE_ENTRIES`` between 17 and 65 to come nearest
+18,000 cells per lane.
