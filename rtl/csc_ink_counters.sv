@@ -11,7 +11,9 @@ module csc_ink_counters
   input  logic                            scan_mode,
   input  logic                            cmyk_valid,
   input  logic                            cmyk_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES*PIXEL_OUT_BITS-1:0] cmyk_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                            ink_snapshot,
   input  logic                            ink_clear,
   input  logic [2:0]                      ink_select,
@@ -33,8 +35,9 @@ module csc_ink_counters
   logic                                low_enable;
   logic                                low_clock;
   logic [COLORANTS-1:0][HALF_BITS-1:0] low;
-  logic [COLORANTS-1:0][HALF_BITS:0]   low_next;
+  logic [COLORANTS-1:0][HALF_BITS-1:0] low_next;
   logic [COLORANTS-1:0]                carry;
+  logic [COLORANTS-1:0]                carry_next;
   logic                                high_enable;
   logic                                high_clock;
   logic [COLORANTS-1:0][HALF_BITS-1:0] high;
@@ -46,20 +49,31 @@ module csc_ink_counters
   logic [COLORANTS-1:0][HALF_BITS-1:0] snap_low;
   logic [COLORANTS-1:0][HALF_BITS-1:0] snap_high;
   logic [COLORANTS-1:0]                snap_saturated;
-  logic [1:0]                          colorant;
+  logic [HALF_BITS-1:0]                selected_low;
+  logic [HALF_BITS-1:0]                selected_high;
+  logic                                selected_saturated;
+  logic [31:0]                         count_word;
+  logic [31:0]                         saturated_word;
   logic [31:0]                         word;
 
-  // beat sums, colorant c at bits 39-10c of each pixel
-  assign fire = cmyk_valid & cmyk_ready;
+  // per-colorant arithmetic, colorant c at bits 39-10c of each pixel
+  for (genvar c = 0; c < COLORANTS; c++) begin : g_colorant
+    localparam int OFFSET = 30 - COLOR_BITS * c;
 
-  always_comb begin
-    for (int c = 0; c < COLORANTS; c++) begin
-      beat_sum[c] = '0;
-      for (int p = 0; p < LANES; p++) begin
-        beat_sum[c] = beat_sum[c] + SUM_BITS'(cmyk_data[PIXEL_OUT_BITS*p + 30 - COLOR_BITS*c +: COLOR_BITS]);
-      end
-    end
+    assign beat_sum[c] = SUM_BITS'(cmyk_data[OFFSET +: COLOR_BITS])
+                       + SUM_BITS'(cmyk_data[PIXEL_OUT_BITS + OFFSET +: COLOR_BITS])
+                       + SUM_BITS'(cmyk_data[2 * PIXEL_OUT_BITS + OFFSET +: COLOR_BITS])
+                       + SUM_BITS'(cmyk_data[3 * PIXEL_OUT_BITS + OFFSET +: COLOR_BITS]);
+
+    assign {carry_next[c], low_next[c]} = {1'b0, clear_q ? HALF_BITS'(0) : low[c]} + (HALF_BITS + 1)'(beat_sum_q[c]);
+
+    // A carry out of the high half means the count passed 2^48 - 1, so a sticky flag forces all ones from then on.
+    assign high_next[c] = (clear_d ? HALF_BITS'(0) : high[c]) + HALF_BITS'(carry[c]);
+    assign saturated_next[c] = ~clear_d & (saturated[c] | (carry[c] & (&high[c])));
   end
+
+  // beat stage
+  assign fire = cmyk_valid & cmyk_ready;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -71,19 +85,11 @@ module csc_ink_counters
       fire_q <= fire;
       snapshot_q <= ink_snapshot;
       clear_q <= ink_clear;
-      for (int c = 0; c < COLORANTS; c++) begin
-        beat_sum_q[c] <= fire ? beat_sum[c] : '0;
-      end
+      beat_sum_q <= fire ? beat_sum : '0;
     end
   end
 
   // low halves
-  always_comb begin
-    for (int c = 0; c < COLORANTS; c++) begin
-      low_next[c] = {1'b0, clear_q ? HALF_BITS'(0) : low[c]} + (HALF_BITS + 1)'(beat_sum_q[c]);
-    end
-  end
-
   assign low_enable = fire_q | clear_q;
 
   csc_clock_gate u_low_gate (
@@ -97,9 +103,7 @@ module csc_ink_counters
     if (!reset_n) begin
       low <= '0;
     end else begin
-      for (int c = 0; c < COLORANTS; c++) begin
-        low[c] <= low_next[c][HALF_BITS-1:0];
-      end
+      low <= low_next;
     end
   end
 
@@ -109,23 +113,13 @@ module csc_ink_counters
       snapshot_d <= 1'b0;
       clear_d <= 1'b0;
     end else begin
-      for (int c = 0; c < COLORANTS; c++) begin
-        carry[c] <= low_next[c][HALF_BITS];
-      end
+      carry <= carry_next;
       snapshot_d <= snapshot_q;
       clear_d <= clear_q;
     end
   end
 
-  // high halves and saturation
-  // A carry out of the high half means the count passed 2^48 - 1, so the sticky flag forces all ones from then on.
-  always_comb begin
-    for (int c = 0; c < COLORANTS; c++) begin
-      high_next[c] = (clear_d ? HALF_BITS'(0) : high[c]) + HALF_BITS'(carry[c]);
-      saturated_next[c] = ~clear_d & (saturated[c] | (carry[c] & (&high[c])));
-    end
-  end
-
+  // high halves
   assign high_enable = (|carry) | clear_d;
 
   csc_clock_gate u_high_gate (
@@ -185,18 +179,13 @@ module csc_ink_counters
   end
 
   // word select: colorant in bits 2:1, bit 0 picks the high 16 bits
-  assign colorant = ink_select[2:1];
+  assign selected_low = snap_low[ink_select[2:1]];
+  assign selected_high = snap_high[ink_select[2:1]];
+  assign selected_saturated = snap_saturated[ink_select[2:1]];
 
-  always_comb begin
-    if (ink_select[0]) begin
-      word = {16'h0000, snap_high[colorant][HALF_BITS-1:8]};
-    end else begin
-      word = {snap_high[colorant][7:0], snap_low[colorant]};
-    end
-    if (snap_saturated[colorant]) begin
-      word = ink_select[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-    end
-  end
+  assign count_word = ink_select[0] ? {16'h0000, selected_high[HALF_BITS-1:8]} : {selected_high[7:0], selected_low};
+  assign saturated_word = ink_select[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+  assign word = selected_saturated ? saturated_word : count_word;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
