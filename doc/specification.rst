@@ -12,7 +12,7 @@ that all lanes share: the I/O stages, tag decode, the table loader, the ink-usag
 file, the MBIST controller and an IEEE 1149.1 TAP. Each lane (``csc_lane``) is a hardened partition, placed four
 times as ``u_lane0`` to ``u_lane3`` in the top (``csc_top``).
 
-The ports, registers and TAP instructions are listed in the interface specification, which also gives the outcome
+The ports, registers and TAP instructions are listed in the interface document, which also gives the outcome
 wherever two requests meet on one resource. This document gives the design behind them.
 
 Data flow
@@ -374,9 +374,10 @@ status as a held word with a toggle.
 Handshakes across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each domain's reset-active level is synchronized into the other domains and clears that domain's side of every
-handshake with it, with priority over the handshake. A reset therefore clears both ends of a toggle pair, and no
-pair keeps a history across a reset of one side.
+The fabric and pixel resets are each synchronized into the other domain, and the TAP reset into the pixel domain.
+There a reset-active level clears the receiving side of every handshake with the reset domain, with priority over
+the handshake. A reset therefore clears both ends of a toggle pair, and no pair keeps a history across a reset of
+one side.
 
 Between the fabric and pixel domains, the reset-active level passes through two synchronizer stages and every
 handshake toggle through three. The toggle change that a reset causes (an answer toggle cleared to zero can look
@@ -415,14 +416,15 @@ A reset of one domain alone does the following. No port accepts a transfer while
      - In its own domain
      - Seen by the other domains
    * - ``pix_rst_n``
-     - Clears every valid bit of the input stage, the lanes and the output stage, so the beats inside are lost,
+     - Clears every valid bit of the input stage, the lanes and the output stage, so the beats inside are lost.
        ``rgb_ready`` and ``cmyk_valid`` fall at once and stay low until RUN is accepted again. Clears the run state,
        TABLES_VALID, the curves (to 0), the loader, the ink counters and their snapshot, and the MBIST controller
        (a running MBIST stops without its guard cycles). The applied configuration returns to its reset values.
        The SRAM contents may be damaged.
-     - The register file ends an outstanding command with ERROR and refuses new pixel-side commands with ERROR
-       while ``STATUS.PIX_RESET`` is 1. Its own registers keep their values, and after the release it sends one full
-       configuration copy, which is applied at once. The TAP keeps working, and an MBIST start made meanwhile is
+     - The register file ends an outstanding command with ERROR, and it ends new commands with ERROR while
+       ``STATUS.PIX_RESET`` is 1, except a ``CTRL`` write of zeros, which it answers with OKAY itself. Its own
+       registers keep their values, and after the release it sends one full configuration copy, which is applied
+       at once. The TAP keeps working, and an MBIST start made meanwhile is
        refused after the release.
    * - ``fab_rst_n``
      - Returns every register-file register to its reset value, ends the AHB-Lite slave's transfer and drops a
@@ -683,9 +685,9 @@ The sizes below are a first cut, to be redone from the first synthesis with the 
 at 52% (standard-cell area over the lane's core less the macros and their halos).
 
 A lane's four macros (416.64 x 191.34 um each, 318,880 um2 together) form one row, 10 um apart, 1,696.56 um long.
-With end margins the lane is 1,720 um long. The plan's 18,000 cells are estimated at about 380,000 um2, which at
-52% needs 730,770 um2 of placeable area. The macros and that area come to 1,049,650 um2, and the halos and the gaps
-between the macros take about 34,000 um2 more, which makes 1,083,600 um2 and a height of 630 um.
+With end margins the lane is 1,720 um long. The lane's budget of 18,000 cells comes to about 380,000 um2 of cell
+area, which at 52% needs 730,770 um2 of placeable area. The macros and that area come to 1,049,650 um2, and the
+halos and the gaps between the macros take about 34,000 um2 more, which makes 1,083,600 um2 and a height of 630 um.
 
 The lower leg holds a 60 um south margin, four lanes of 630 um, three 30 um channels and a 34 um north margin under
 the notch, 60 + 2,520 + 90 + 34 = 2,704 um. Its width is the 160 um west column, the 1,720 um lanes and the 160 um
@@ -773,7 +775,7 @@ than 5 um, it keeps 5 um from any line that runs beside it for more than 50 um (
 
 The static IR drop limit is 2% per rail at 1.25 times full-rate power. Static drop is linear in current, so the
 limit is 2% / 1.25 = 1.6% at the workload's own power, which is where sign-off measures it. The drops of the lane
-grid and the top grid add, so the 1.6% is shared as 0.4% inside a lane and 1.2% at the top. The top takes the larger
+grid and the top grid add, so the 1.6% is split into 0.4% inside a lane and 1.2% at the top. The top takes the larger
 share because all current crosses up to 4 mm of TopMetal2 from the taps, while a lane feeds its cells from TopMetal1
 pins over a 630 um strip. Supply current density stays under 70% of the layers' DC limits at 1.25 times full-rate
 power. The workload is a photographic page converted at full rate, and its power window covers the conversion
