@@ -12,28 +12,22 @@ module csc_lane_divider (
   output logic [9:0]  quotient_q
 );
 
-  // one restoring step: quotient bit and the new remainder
-  function automatic logic [12:0] divide_step(input logic [11:0] remainder, input logic [11:0] divisor_value);
-    logic [13:0] trial;
-    trial = {1'b0, remainder, 1'b0} - {2'b00, divisor_value};
-    if (trial[13]) begin
-      return {1'b0, remainder[10:0], 1'b0};
-    end
-    return {1'b1, trial[11:0]};
-  endfunction
-
   // rank 12, quotient bits 9 to 7
   logic        clock12;
-  logic [12:0] step9;
-  logic [12:0] step8;
-  logic [12:0] step7;
+  logic [2:0]  digit12;
+  logic [11:0] remainder12;
   logic [11:0] remainder12_q;
   logic [11:0] divisor12_q;
   logic [2:0]  quotient12_q;
 
-  assign step9 = divide_step(dividend, divisor);
-  assign step8 = divide_step(step9[11:0], divisor);
-  assign step7 = divide_step(step8[11:0], divisor);
+  csc_lane_divider_step #(
+    .BITS(3)
+  ) u_step12 (
+    .remainder(dividend),
+    .divisor(divisor),
+    .digit(digit12),
+    .next_remainder(remainder12)
+  );
 
   csc_clock_gate u_gate12 (
     .clock(clock),
@@ -43,23 +37,27 @@ module csc_lane_divider (
   );
 
   always_ff @(posedge clock12) begin
-    remainder12_q <= step7[11:0];
+    remainder12_q <= remainder12;
     divisor12_q <= divisor;
-    quotient12_q <= {step9[12], step8[12], step7[12]};
+    quotient12_q <= digit12;
   end
 
   // rank 13, quotient bits 6 to 4
   logic        clock13;
-  logic [12:0] step6;
-  logic [12:0] step5;
-  logic [12:0] step4;
+  logic [2:0]  digit13;
+  logic [11:0] remainder13;
   logic [11:0] remainder13_q;
   logic [11:0] divisor13_q;
   logic [5:0]  quotient13_q;
 
-  assign step6 = divide_step(remainder12_q, divisor12_q);
-  assign step5 = divide_step(step6[11:0], divisor12_q);
-  assign step4 = divide_step(step5[11:0], divisor12_q);
+  csc_lane_divider_step #(
+    .BITS(3)
+  ) u_step13 (
+    .remainder(remainder12_q),
+    .divisor(divisor12_q),
+    .digit(digit13),
+    .next_remainder(remainder13)
+  );
 
   csc_clock_gate u_gate13 (
     .clock(clock),
@@ -69,21 +67,27 @@ module csc_lane_divider (
   );
 
   always_ff @(posedge clock13) begin
-    remainder13_q <= step4[11:0];
+    remainder13_q <= remainder13;
     divisor13_q <= divisor12_q;
-    quotient13_q <= {quotient12_q, step6[12], step5[12], step4[12]};
+    quotient13_q <= {quotient12_q, digit13};
   end
 
   // rank 14, quotient bits 3 and 2
   logic        clock14;
-  logic [12:0] step3;
-  logic [12:0] step2;
+  logic [1:0]  digit14;
+  logic [11:0] remainder14;
   logic [11:0] remainder14_q;
   logic [11:0] divisor14_q;
   logic [7:0]  quotient14_q;
 
-  assign step3 = divide_step(remainder13_q, divisor13_q);
-  assign step2 = divide_step(step3[11:0], divisor13_q);
+  csc_lane_divider_step #(
+    .BITS(2)
+  ) u_step14 (
+    .remainder(remainder13_q),
+    .divisor(divisor13_q),
+    .digit(digit14),
+    .next_remainder(remainder14)
+  );
 
   csc_clock_gate u_gate14 (
     .clock(clock),
@@ -93,18 +97,24 @@ module csc_lane_divider (
   );
 
   always_ff @(posedge clock14) begin
-    remainder14_q <= step2[11:0];
+    remainder14_q <= remainder14;
     divisor14_q <= divisor13_q;
-    quotient14_q <= {quotient13_q, step3[12], step2[12]};
+    quotient14_q <= {quotient13_q, digit14};
   end
 
   // rank 15, quotient bits 1 and 0
   logic        clock15;
-  logic [12:0] step1;
-  logic [12:0] step0;
+  logic [1:0]  digit15;
+  logic [11:0] remainder15;
 
-  assign step1 = divide_step(remainder14_q, divisor14_q);
-  assign step0 = divide_step(step1[11:0], divisor14_q);
+  csc_lane_divider_step #(
+    .BITS(2)
+  ) u_step15 (
+    .remainder(remainder14_q),
+    .divisor(divisor14_q),
+    .digit(digit15),
+    .next_remainder(remainder15)
+  );
 
   csc_clock_gate u_gate15 (
     .clock(clock),
@@ -114,7 +124,7 @@ module csc_lane_divider (
   );
 
   always_ff @(posedge clock15) begin
-    quotient_q <= {quotient14_q, step1[12], step0[12]};
+    quotient_q <= {quotient14_q, digit15};
   end
 
 endmodule
