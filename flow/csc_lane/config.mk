@@ -1,0 +1,64 @@
+# csc_lane: the lane partition, hardened once and placed four times at the top
+
+CSC_LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CSC_ROOT := $(abspath $(CSC_LANE_DIR)/../..)
+export CSC_FLOW_DIR := $(abspath $(CSC_LANE_DIR)/..)
+include $(CSC_FLOW_DIR)/sizes.mk
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = csc_lane
+export DESIGN_NICKNAME = csc_lane
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(CSC_ROOT)/rtl/csc_pkg.sv \
+  $(sort $(wildcard $(CSC_ROOT)/rtl/csc_lane*.sv)) \
+  $(sort $(wildcard $(addprefix $(CSC_ROOT)/rtl/,csc_sram_512x32.sv csc_clock_gate.sv csc_sync.sv csc_lockup*.sv)))
+export SDC_FILE ?= $(CSC_ROOT)/constraints/csc_lane.sdc
+
+# SRAM views, read from the kit at run time
+CSC_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+CSC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(CSC_SRAM_DIR)/lef/$(CSC_SRAM).lef
+export ADDITIONAL_GDS = $(CSC_SRAM_DIR)/gds/$(CSC_SRAM).gds
+export ADDITIONAL_LIBS = $(CSC_SRAM_DIR)/lib/$(CSC_SRAM)_slow_1p08V_125C.lib
+
+# corners: slow for setup, fast for hold, both loaded in every repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CSC_SRAM_DIR)/lib/$(CSC_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CSC_SRAM_DIR)/lib/$(CSC_SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan: the strip's north edge carries the macro row
+export DIE_AREA = 0 0 $(CSC_LANE_WIDTH) $(CSC_LANE_HEIGHT)
+export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f", $(CSC_LANE_WIDTH) - 2.88 }') $(CSC_LANE_HEIGHT)
+export MAKE_TRACKS = $(CSC_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(CSC_FLOW_DIR)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CSC_FLOW_DIR)/common/scan_swap.tcl
+export IO_CONSTRAINTS = $(CSC_LANE_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CSC_LANE_DIR)/macros.tcl
+export TAPCELL_TCL = $(CSC_LANE_DIR)/rows.tcl
+export PDN_TCL = $(CSC_LANE_DIR)/pdn.tcl
+export CSC_MACRO_GAP = 10.08
+export CSC_MACRO_HALO = 7.56
+
+# routing layers: the lane stops at TopMetal1, which the top crosses with TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement and repair at the slow corner with hold watched at the fast one
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(CSC_LANE_DIR)/scan_chains.tcl
+export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
+export SKIP_REPORT_METRICS = 0

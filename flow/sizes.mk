@@ -1,0 +1,12 @@
+# Outline sizes shared by the lane and the top (derived in the specification, section Floorplan)
+
+# lane strip, first cut for about 380,000 um2 of standard cells at 52% below the macro row
+export CSC_LANE_WIDTH = 1720.32
+export CSC_LANE_HEIGHT = 631.26
+
+# lower leg of the top: south margin, four lanes, three channels, north margin
+export CSC_WEST_COLUMN = 160.32
+export CSC_EAST_COLUMN = 160.32
+export CSC_SOUTH_MARGIN = 60.48
+export CSC_CHANNEL = 30.24
+export CSC_NORTH_MARGIN = 34.02

@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+"""Run one stage of the ORFS flow for a level when the content of its inputs has changed.
+
+A stage's inputs are the values of the ORFS variables that the flow's variable table assigns to that
+stage, the files those values name, the project's own variables (CSC_*), the shared helpers in
+flow/common, the tool versions and the stamp of the stage before it. Their hash is stamped into the
+build folder when the stage passes, so that a later run repeats the stage only when one of them has
+changed, whatever the files' dates.
+"""
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import yaml
+
+FLOW_DIR = Path(__file__).resolve().parent
+ROOT = FLOW_DIR.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+WORK_HOME = ROOT / "build" / "flow"
+NUM_CORES = "8"
+
+LEVELS = {"lane": "csc_lane", "top": "csc_top"}
+
+# stage: (stage before it, ORFS stages whose variables count, ORFS targets, checks run afterwards)
+STAGES = {
+    "synth": (None, ["synth"], ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], []),
+    "floorplan": ("synth", ["floorplan"], ["do-floorplan"], []),
+    "gpl": ("floorplan", ["place"],
+            ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
+            ["common/gpl_check.tcl"]),
+    "place": ("gpl", ["place"],
+              ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
+              ["common/place_review.tcl"]),
+    "abstract": ("place", ["generate_abstract"], [], []),
+}
+
+# The top's floorplan also rests on the lane's abstract.
+CROSS_LEVEL = {("top", "floorplan"): ("lane", "abstract")}
+
+
+def stamp_path(level, stage):
+    return WORK_HOME / "stamps" / LEVELS[level] / f"{stage}.sha256"
+
+
+OVERRIDES = []
+
+
+def orfs_command(level, targets, extra=()):
+    config = FLOW_DIR / LEVELS[level] / "config.mk"
+    return ["make", "--no-print-directory", "-C", str(FLOW_HOME), f"DESIGN_CONFIG={config}",
+            f"WORK_HOME={WORK_HOME}", f"NUM_CORES={NUM_CORES}", *OVERRIDES, *extra, *targets]
+
+
+def stage_variables(orfs_stages):
+    table = yaml.safe_load((FLOW_HOME / "scripts" / "variables.yaml").read_text())
+    names = []
+    for name, entry in table.items():
+        stages = entry.get("stages")
+        if not stages or "All stages" in stages or set(stages) & set(orfs_stages):
+            names.append(name)
+    return names
+
+
+def project_variables(level):
+    names = set()
+    for path in [FLOW_DIR / LEVELS[level] / "config.mk", FLOW_DIR / "sizes.mk"]:
+        names.update(re.findall(r"^export\s+(CSC_\w+)", path.read_text(), re.M))
+    return sorted(names)
+
+
+def variable_values(level, names):
+    result = subprocess.run(orfs_command(level, [f"print-{name}" for name in names]),
+                            capture_output=True, text=True, check=True)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(": ")
+        if name in names:
+            values[name] = value.strip()
+    missing = set(names) - set(values)
+    if missing:
+        raise SystemExit(f"stage: ORFS printed no value for {sorted(missing)}")
+    return values
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def input_hash(level, stage):
+    before, orfs_stages, _, checks = STAGES[stage]
+    digest = hashlib.sha256()
+    names = sorted(set(stage_variables(orfs_stages)) | set(project_variables(level)))
+    values = variable_values(level, names)
+    for name in names:
+        digest.update(f"{name}={values[name]}\n".encode())
+        # Build products count through the stamps of the stages that made them.
+        for token in values[name].split():
+            if os.path.isfile(token) and not Path(token).resolve().is_relative_to(WORK_HOME.resolve()):
+                digest.update(f"{token}:{file_digest(token)}\n".encode())
+    for path in sorted((FLOW_DIR / "common").glob("*")):
+        digest.update(f"{path.name}:{file_digest(path)}\n".encode())
+    digest.update(Path(__file__).read_bytes())
+    for tool in (["openroad", "-version"], ["yosys", "-V"]):
+        digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
+    upstream = [(level, before)] if before else []
+    if (level, stage) in CROSS_LEVEL:
+        upstream.append(CROSS_LEVEL[(level, stage)])
+    for up_level, up_stage in upstream:
+        path = stamp_path(up_level, up_stage)
+        if not path.exists():
+            raise SystemExit(f"stage: {LEVELS[up_level]} {up_stage} has not passed yet")
+        digest.update(path.read_bytes())
+    digest.update(f"NUM_CORES={NUM_CORES}\n".encode())
+    return digest.hexdigest()
+
+
+def run(command, env=None):
+    print("+", " ".join(command), flush=True)
+    return subprocess.run(command, env=env).returncode
+
+
+def run_stage(level, stage):
+    _, _, targets, checks = STAGES[stage]
+    env = dict(os.environ, TMPDIR="/tmp", QT_QPA_PLATFORM="offscreen")
+    if stage == "abstract":
+        # One session a corner: with both loaded, the fast view takes the slow clock-to-output.
+        for corner in ("slow", "fast"):
+            code = run(orfs_command(level, ["do-generate_abstract"],
+                                    [f"CORNERS={corner}", "ABSTRACT_SOURCE=3_place"]), env)
+            if code:
+                return code
+        return 0
+    code = run(orfs_command(level, targets), env)
+    for check in checks:
+        if code:
+            break
+        name = Path(check).stem
+        code = run(orfs_command(level, ["run"], [f"RUN_SCRIPT={FLOW_DIR / check}",
+                                                 f"RUN_LOG_NAME_STEM={name}"]), env)
+    return code
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("stage", choices=STAGES)
+    parser.add_argument("--force", action="store_true", help="run even if the inputs are unchanged")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="ORFS variable for this run, counted in the stamp")
+    args = parser.parse_args()
+    OVERRIDES.extend(args.set)
+
+    stamp = stamp_path(args.level, args.stage)
+    current = input_hash(args.level, args.stage)
+    if not args.force and stamp.exists() and stamp.read_text().strip() == current:
+        print(f"{LEVELS[args.level]} {args.stage}: inputs unchanged, up to date")
+        return 0
+
+    stamp.unlink(missing_ok=True)
+    start = time.monotonic()
+    code = run_stage(args.level, args.stage)
+    minutes = (time.monotonic() - start) / 60
+    if code:
+        print(f"{LEVELS[args.level]} {args.stage}: FAILED after {minutes:.1f} min", file=sys.stderr)
+        return code
+    stamp.parent.mkdir(parents=True, exist_ok=True)
+    stamp.write_text(current + "\n")
+    print(f"{LEVELS[args.level]} {args.stage}: passed in {minutes:.1f} min")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
