@@ -6,17 +6,17 @@
 module csc_input_stage
   import csc_pkg::*;
 (
-  input  logic                          clock,
-  input  logic                          reset_n,
-  input  logic                          scan_mode,
-  input  logic                          run,
-  input  logic                          adv,
-  input  logic                          rgb_valid,
-  output logic                          rgb_ready,
+  input  logic                           clock,
+  input  logic                           reset_n,
+  input  logic                           scan_mode,
+  input  logic                           run,
+  input  logic                           adv,
+  input  logic                           rgb_valid,
+  output logic                           rgb_ready,
   input  logic [LANES*PIXEL_IN_BITS-1:0] rgb_data,
-  output logic                          head_valid,
+  output logic                           head_valid,
   output logic [LANES*PIXEL_IN_BITS-1:0] head_data,
-  output logic                          pipe_empty
+  output logic                           pipe_empty
 );
 
   localparam int BEAT_BITS = LANES * PIXEL_IN_BITS;
