@@ -159,10 +159,6 @@ module csc_lane_bank #(
   end
 
   // The top stops the pipeline before it lets the loader write, so a lookup never meets a write.
-  property lookup_write_exclusive;
-    @(posedge clock) !(lookup && write);
-  endproperty
-
-  assert property (lookup_write_exclusive);
+  lookup_write_exclusive: assert property (@(posedge clock) !(lookup && write));
 
 endmodule

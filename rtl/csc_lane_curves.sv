@@ -2,7 +2,7 @@
 //
 // Each curve holds CURVE_ENTRIES entries of 10 bits in flip-flops, written one entry at a time by the loader
 // and cleared by the pixel reset. Both curves are read at the same segment, giving the entries at its low and
-// high end, through AND-OR selects that keep the read depth logarithmic in the entry count.
+// high end, through multiplexers whose depth grows with the logarithm of the entry count.
 module csc_lane_curves
   import csc_pkg::*;
 #(
@@ -22,8 +22,10 @@ module csc_lane_curves
   output logic [9:0]            undercolor_high
 );
 
-  logic [CURVE_ENTRIES-1:0][9:0] black;
-  logic [CURVE_ENTRIES-1:0][9:0] undercolor;
+  localparam int SEGMENTS = CURVE_ENTRIES - 1;
+
+  logic [9:0] black [CURVE_ENTRIES];
+  logic [9:0] undercolor [CURVE_ENTRIES];
 
   // entry registers, one clock gate each
   for (genvar e = 0; e < CURVE_ENTRIES; e++) begin : g_entry
@@ -66,18 +68,22 @@ module csc_lane_curves
     assign undercolor[e] = undercolor_q;
   end
 
-  // segment ends
-  always_comb begin
-    black_low = '0;
-    black_high = '0;
-    undercolor_low = '0;
-    undercolor_high = '0;
-    for (int e = 0; e < CURVE_ENTRIES - 1; e++) begin
-      black_low |= black[e] & {10{segment == INDEX_BITS'(e)}};
-      black_high |= black[e+1] & {10{segment == INDEX_BITS'(e)}};
-      undercolor_low |= undercolor[e] & {10{segment == INDEX_BITS'(e)}};
-      undercolor_high |= undercolor[e+1] & {10{segment == INDEX_BITS'(e)}};
-    end
+  // segment ends, as arrays indexed by the segment
+  logic [9:0] black_start [SEGMENTS];
+  logic [9:0] black_end [SEGMENTS];
+  logic [9:0] undercolor_start [SEGMENTS];
+  logic [9:0] undercolor_end [SEGMENTS];
+
+  for (genvar e = 0; e < SEGMENTS; e++) begin : g_segment
+    assign black_start[e] = black[e];
+    assign black_end[e] = black[e+1];
+    assign undercolor_start[e] = undercolor[e];
+    assign undercolor_end[e] = undercolor[e+1];
   end
+
+  assign black_low = black_start[segment];
+  assign black_high = black_end[segment];
+  assign undercolor_low = undercolor_start[segment];
+  assign undercolor_high = undercolor_end[segment];
 
 endmodule

@@ -18,23 +18,35 @@ module csc_lane_divider_step #(
   // trial remainders, two's complement
   logic [MULTIPLES-1:0][WIDTH-1:0] trial;
   logic [MULTIPLES:0]              fits;
+  logic [MULTIPLES-1:0]            chosen;
 
-  always_comb begin
-    for (int j = 0; j < MULTIPLES; j++) begin
-      trial[j] = {2'b00, remainder, BITS'(0)} - WIDTH'(j) * {{(WIDTH-12){1'b0}}, divisor};
-      fits[j] = !trial[j][WIDTH-1];
-    end
-    fits[MULTIPLES] = 1'b0;
+  assign fits[MULTIPLES] = 1'b0;
+
+  for (genvar j = 0; j < MULTIPLES; j++) begin : g_multiple
+    assign trial[j] = {2'b00, remainder, BITS'(0)} - WIDTH'(j) * {{(WIDTH-12){1'b0}}, divisor};
+    assign fits[j] = !trial[j][WIDTH-1];
+    assign chosen[j] = fits[j] & !fits[j+1];
   end
 
   // largest fitting multiple
-  always_comb begin
-    digit = '0;
-    next_remainder = '0;
-    for (int j = 0; j < MULTIPLES; j++) begin
-      digit |= BITS'(j) & {BITS{fits[j] && !fits[j+1]}};
-      next_remainder |= trial[j][11:0] & {12{fits[j] && !fits[j+1]}};
+  logic [BITS-1:0][MULTIPLES-1:0] digit_terms;
+  logic [11:0][MULTIPLES-1:0]     remainder_terms;
+
+  for (genvar j = 0; j < MULTIPLES; j++) begin : g_select
+    for (genvar b = 0; b < BITS; b++) begin : g_digit
+      assign digit_terms[b][j] = chosen[j] & (((j >> b) & 1) == 1);
     end
+    for (genvar i = 0; i < 12; i++) begin : g_remainder
+      assign remainder_terms[i][j] = chosen[j] & trial[j][i];
+    end
+  end
+
+  for (genvar b = 0; b < BITS; b++) begin : g_digit
+    assign digit[b] = |digit_terms[b];
+  end
+
+  for (genvar i = 0; i < 12; i++) begin : g_remainder
+    assign next_remainder[i] = |remainder_terms[i];
   end
 
 endmodule

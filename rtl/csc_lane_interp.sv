@@ -25,11 +25,9 @@ module csc_lane_interp (
   assign weight[2] = {10'd0, weight2};
   assign weight[3] = {10'd0, weight3};
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      for (int v = 0; v < 4; v++) begin
-        product[c][v] = weight[v] * {7'd0, vertex[v][29-10*c -: 10]};
-      end
+  for (genvar c = 0; c < 3; c++) begin : g_product
+    for (genvar v = 0; v < 4; v++) begin : g_vertex
+      assign product[c][v] = weight[v] * {7'd0, vertex[v][29-10*c -: 10]};
     end
   end
 
@@ -52,11 +50,9 @@ module csc_lane_interp (
   logic [2:0][16:0] sum;
   logic [29:0]      color;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      sum[c] = product_q[c][0] + product_q[c][1] + product_q[c][2] + product_q[c][3] + 17'd64;
-      color[29-10*c -: 10] = sum[c][16:7];
-    end
+  for (genvar c = 0; c < 3; c++) begin : g_sum
+    assign sum[c] = product_q[c][0] + product_q[c][1] + product_q[c][2] + product_q[c][3] + 17'd64;
+    assign color[29-10*c -: 10] = sum[c][16:7];
   end
 
   // rank 8

@@ -100,7 +100,7 @@ module csc_lane_lattice (
   end
 
   // vertex node indices
-  logic [3:0][9:0] node;
+  logic [9:0] node [4];
 
   assign node[0] = 10'd81 * {7'd0, red_cell} + 10'd9 * {7'd0, green_cell} + {7'd0, blue_cell};
   assign node[1] = node[0] + offset1;
@@ -112,12 +112,11 @@ module csc_lane_lattice (
 
   assign rotate = node[0][1:0];
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [1:0] vertex;
-      vertex = 2'(b) - rotate;
-      bank_address[b] = {table_select, node[vertex][9:2]};
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [1:0] vertex;
+
+    assign vertex = 2'(b) - rotate;
+    assign bank_address[b] = {table_select, node[vertex][9:2]};
   end
 
   // weights

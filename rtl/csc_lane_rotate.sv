@@ -9,14 +9,15 @@ module csc_lane_rotate (
 );
 
   // vertex v lies in bank (n0 + v) mod 4
+  logic [29:0]      bank_word [4];
   logic [3:0][29:0] vertex;
 
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      logic [1:0] bank;
-      bank = 2'(v) + rotate;
-      vertex[v] = bank_data[bank];
-    end
+  for (genvar v = 0; v < 4; v++) begin : g_vertex
+    logic [1:0] bank;
+
+    assign bank_word[v] = bank_data[v];
+    assign bank = 2'(v) + rotate;
+    assign vertex[v] = bank_word[bank];
   end
 
   // vertex registers
