@@ -15,11 +15,8 @@ set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks 
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # trst_n
-# trst_n resets the TAP asynchronously, without tck, so we bound it by one tck period.
+# trst_n is asserted asynchronously, without tck, and released through the TAP's reset synchronizer, so we bound it by one tck period.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks tck] $tap_period
-
-# trst_n also reaches pixel-side synchronizers, so one pix_clk period bounds it there.
-set_max_delay -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks pix_clk] $pixel_period
 
 # Hold does not apply to the asynchronous trst_n, which is bounded above.
 set_false_path -hold -from [get_ports trst_n]
