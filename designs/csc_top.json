@@ -93,7 +93,8 @@
   "spec": "doc/specification.rst",
   "model": "model/csc_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "csc_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

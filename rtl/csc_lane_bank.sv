@@ -92,6 +92,7 @@ module csc_lane_bank #(
 
   csc_sram_512x32 u_sram (
     .clock(clock),
+    .reset_n(reset_n),
     .enable(sram_enable),
     .write(write),
     .read(lookup),

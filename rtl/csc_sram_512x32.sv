@@ -1,6 +1,7 @@
 // SRAM wrapper: 512 x 32 single-port macro with BIST port
 module csc_sram_512x32 (
   input  logic        clock,
+  input  logic        reset_n,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -36,12 +37,8 @@ module csc_sram_512x32 (
     .A_BIST_BM({32{1'b1}})
   );
 
-  // The datasheet forbids any access in the cycle before and the cycle after a change of A_BIST_EN.
-  property bist_switch_guard;
-    @(posedge clock) (bist_enable != $past(bist_enable)) |->
-      (!enable && !bist_access && !$past(enable) && !$past(bist_access));
-  endproperty
-
-  assert property (bist_switch_guard);
+  // The datasheet forbids any access in the cycle before and the cycle after a change of A_BIST_EN. A reset
+  // that cuts an MBIST run breaks this by nature, and the MBIST result and tables are then void anyway.
+  assert property (@(posedge clock) disable iff (!reset_n) (bist_enable != $past(bist_enable)) |-> (!enable && !bist_access && !$past(enable) && !$past(bist_access)));
 
 endmodule

@@ -1,0 +1,61 @@
+# Lenhamor-CSC build and check targets
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+export TMPDIR ?= /tmp
+
+LANE_RESULTS = build/flow/results/ihp-sg13g2/csc_lane/base
+TOP_RESULTS = build/flow/results/ihp-sg13g2/csc_top/base
+CHECK_OUT = build/ci
+
+.PHONY: help test ci model cases-check bench mutants early early-lane early-top floorplan-check
+
+help:
+	@echo "make test       the CI checks (what .ci/run calls)"
+	@echo "make model      reference model tests and the vector check"
+	@echo "make bench      signoff lock, design and bench for top and lane"
+	@echo "make mutants    signoff mutants for top and lane"
+	@echo "make lane-place / top-place   physical flow through placement"
+	@echo "make early      signoff --early on every level"
+	@echo "make floorplan-check          floorplan and test targets on the placed lane"
+
+test: ci
+
+ci: model bench mutants ci-lane-gpl early floorplan-check
+
+include flow/flow.mk
+
+# reference model and its vectors
+model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	$(PYTHON) model/gen_cases.py --check
+
+# function: RTL bench through signoff
+bench:
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_OUT)/bench-top
+	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --only lock,design --out $(CHECK_OUT)/bench-lane
+
+mutants:
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(CHECK_OUT)/mutants-top
+	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --only mutants --out $(CHECK_OUT)/mutants-lane
+
+# constraints and taps before routing
+early: early-lane early-top
+
+early-lane: lane-gpl
+	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(CHECK_OUT)/early-lane
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out $(CHECK_OUT)/early-top
+
+# floorplan and test targets, and the same check seen to fail on a damaged copy
+floorplan-check: lane-gpl
+	openroad -python -exit scripts/check_floorplan.py csc_lane $(LANE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CHECK_OUT)
+	CSC_SOURCE=$(LANE_RESULTS)/3_3_place_gp.odb CSC_TARGET=$(CHECK_OUT)/damaged_lane.odb \
+	  openroad -exit -no_init -threads 1 scripts/damage_floorplan.tcl
+	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_lane.odb; then \
+	  echo "floorplan check passed a damaged lane"; exit 1; \
+	else echo "floorplan check failed the damaged lane, as it must"; fi

@@ -1,0 +1,260 @@
+# Floorplan and test targets held against a placed database (run with openroad -python)
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+ROOT = Path(__file__).resolve().parent.parent
+
+LANE_UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 2.0
+MACRO_GAP_UM = 10.0
+CHANNEL_MAX_UM = 40.0
+LANE_TOP_LAYER = "TopMetal1"
+TOP_TOP_LAYER = "TopMetal2"
+LANE_ORIENTATIONS = {"u_lane0": "R0", "u_lane1": "MX", "u_lane2": "R0", "u_lane3": "MX"}
+
+LANE_WEST = ("scan_", "pix_rst_n", "ink_limit", "curve_", "in_", "node_", "bist_")
+LANE_EAST = ("out_", "adv")
+TOP_WEST = ("rgb_", "pix_clk", "pix_rst_n")
+TOP_EAST = ("cmyk_",)
+TOP_SOUTH = ("ahb_", "tap_", "tck", "trst_n", "scan_", "fab_clk", "fab_rst_n")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def passed(message):
+    print(f"ok   {message}")
+
+
+def settings(*files):
+    values = {}
+    for name in files:
+        for line in (ROOT / name).read_text().splitlines():
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                values[match[1]] = match[2]
+    return values
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return tuple(microns(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def pin_side(block, bterm, die):
+    box = bterm.getBBox()
+    x0, y0, x1, y1 = box_um(block, box)
+    dx0, dy0, dx1, dy1 = die
+    sides = []
+    if abs(x0 - dx0) < 1.0:
+        sides.append("west")
+    if abs(x1 - dx1) < 1.0:
+        sides.append("east")
+    if abs(y0 - dy0) < 1.0:
+        sides.append("south")
+    if abs(y1 - dy1) < 1.0:
+        sides.append("north")
+    return sides, (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def pin_layers(bterm):
+    layers = set()
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            layers.add(shape.getTechLayer().getName())
+    return layers
+
+
+def check_sides(block, die, groups):
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        if not bterm.getBPins():
+            fail(f"pin {name} is not placed")
+            continue
+        sides, _, _ = pin_side(block, bterm, die)
+        wanted = [side for side, prefixes in groups.items() if name.startswith(prefixes)]
+        if not wanted:
+            continue
+        if wanted[0] not in sides:
+            fail(f"pin {name} is on {sides or 'no edge'}, expected {wanted[0]}")
+
+
+def check_layers(block, top_layer):
+    tech = block.getDataBase().getTech()
+    limit = tech.findLayer(top_layer).getRoutingLevel()
+    high = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for layer in pin_layers(bterm):
+            if tech.findLayer(layer).getRoutingLevel() > limit:
+                high.add(bterm.getName())
+    if high:
+        fail(f"{len(high)} signal pins above {top_layer}, e.g. {sorted(high)[:3]}")
+    else:
+        passed(f"signal pins at or below {top_layer}")
+
+
+def cell_area(block, inst):
+    master = inst.getMaster()
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def check_lane(block, config):
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    width = float(config["CSC_LANE_WIDTH"])
+    height = float(config["CSC_LANE_HEIGHT"])
+    if abs(die[2] - die[0] - width) > 0.01 or abs(die[3] - die[1] - height) > 0.01:
+        fail(f"lane die {die} differs from the settings {width} x {height}")
+    else:
+        passed(f"lane die {width} x {height} um")
+
+    # macro row along the north edge
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM),
+                    key=lambda inst: inst.getLocation()[0])
+    if len(macros) != 4:
+        fail(f"{len(macros)} SRAMs in the lane, expected 4")
+    halo = float(config.get("CSC_MACRO_HALO", "0"))
+    macro_area = 0.0
+    for index, inst in enumerate(macros):
+        x0, y0, x1, y1 = box_um(block, inst.getBBox().getBox())
+        orient = inst.getOrient()
+        if orient != "R0":
+            fail(f"{inst.getName()} orientation {orient}, expected R0 (pins facing the logic)")
+        if abs(y1 - die[3]) > 0.5:
+            fail(f"{inst.getName()} top at {y1:.2f}, not flush with the lane's north edge {die[3]:.2f}")
+        if x0 < die[0] or x1 > die[2] or y0 < die[1] or y1 > die[3]:
+            fail(f"{inst.getName()} lies outside the die")
+        if not inst.isFixed():
+            fail(f"{inst.getName()} is not fixed")
+        if index:
+            previous = box_um(block, macros[index - 1].getBBox().getBox())
+            gap = x0 - previous[2]
+            if abs(gap - MACRO_GAP_UM) > 0.5:
+                fail(f"gap {gap:.2f} um between {macros[index - 1].getName()} and {inst.getName()}, expected {MACRO_GAP_UM}")
+        macro_area += (x1 - x0 + 2 * halo) * (y1 - y0 + halo)
+    if len(macros) == 4:
+        passed("four SRAMs in a row, R0, flush north")
+
+    # standard-cell utilization below the macro row
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
+    area = sum(cell_area(block, inst) for inst in cells)
+    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+    utilization = 100.0 * area / free
+    print(f"     standard-cell area {area:.0f} um2 over {free:.0f} um2: {utilization:.1f}%")
+    if abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"lane utilization {utilization:.1f}%, target {LANE_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
+    else:
+        passed(f"lane utilization {utilization:.1f}%")
+
+    # pins by side, clock at the middle of the logic edge
+    check_sides(block, die, {"west": LANE_WEST, "east": LANE_EAST})
+    clock = block.findBTerm("pix_clk")
+    if clock is None or not clock.getBPins():
+        fail("pix_clk pin missing")
+    else:
+        sides, x, _ = pin_side(block, clock, die)
+        middle = (die[0] + die[2]) / 2
+        if "south" not in sides or abs(x - middle) > 0.1 * (die[2] - die[0]):
+            fail(f"pix_clk at x = {x:.1f} on {sides}, expected the middle of the south edge")
+        else:
+            passed("pix_clk at the middle of the logic edge")
+
+    if config.get("MAX_ROUTING_LAYER") != LANE_TOP_LAYER:
+        fail(f"lane MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, expected {LANE_TOP_LAYER}")
+    else:
+        passed(f"lane routing up to {LANE_TOP_LAYER}")
+    check_layers(block, LANE_TOP_LAYER)
+
+
+def check_top(block, config):
+    die = box_um(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    notch = (die[0] + 0.6 * width, die[1] + 0.65 * height, die[2], die[3])
+    print(f"     die {width:.1f} x {height:.1f} um, notch from ({notch[0]:.1f}, {notch[1]:.1f})")
+
+    # nothing placed in the notch
+    intruders = []
+    for inst in block.getInsts():
+        if not inst.isPlaced():
+            continue
+        x0, y0, x1, y1 = box_um(block, inst.getBBox().getBox())
+        if x1 > notch[0] + 0.01 and y1 > notch[1] + 0.01:
+            intruders.append(inst.getName())
+    if intruders:
+        fail(f"{len(intruders)} instances in the notch, e.g. {intruders[:3]}")
+    else:
+        passed("nothing placed in the notch")
+
+    # lanes: inside the lower leg, stacked, orientation, channels
+    lanes = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "csc_lane"}
+    if sorted(lanes) != sorted(LANE_ORIENTATIONS):
+        fail(f"lane instances {sorted(lanes)}, expected {sorted(LANE_ORIENTATIONS)}")
+        return
+    boxes = []
+    for name, wanted in LANE_ORIENTATIONS.items():
+        inst = lanes[name]
+        box = box_um(block, inst.getBBox().getBox())
+        boxes.append(box)
+        if inst.getOrient() != wanted:
+            fail(f"{name} orientation {inst.getOrient()}, expected {wanted}")
+        if box[3] > notch[1] + 0.01 and box[2] > notch[0] + 0.01:
+            fail(f"{name} reaches into the notch")
+        if box[0] < die[0] or box[2] > die[2] or box[1] < die[1]:
+            fail(f"{name} outside the die")
+    for lower, upper, name in zip(boxes, boxes[1:], list(LANE_ORIENTATIONS)[1:]):
+        channel = upper[1] - lower[3]
+        if channel < 0:
+            fail(f"{name} overlaps the lane below")
+        elif channel > CHANNEL_MAX_UM:
+            fail(f"channel below {name} is {channel:.1f} um, above {CHANNEL_MAX_UM}")
+        else:
+            passed(f"channel below {name} {channel:.1f} um")
+
+    check_sides(block, die, {"west": TOP_WEST, "east": TOP_EAST, "south": TOP_SOUTH})
+    if config.get("MAX_ROUTING_LAYER") != TOP_TOP_LAYER:
+        fail(f"top MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, expected {TOP_TOP_LAYER}")
+    else:
+        passed(f"top routing up to {TOP_TOP_LAYER}")
+    check_layers(block, TOP_TOP_LAYER)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=("csc_lane", "csc_top"))
+    parser.add_argument("database")
+    args = parser.parse_args()
+
+    if not Path(args.database).is_file():
+        fail(f"database {args.database} not found")
+        return 1
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.database)
+    block = database.getChip().getBlock()
+    config = settings("flow/sizes.mk", f"flow/{args.level}/config.mk")
+    if args.level == "csc_lane":
+        check_lane(block, config)
+    else:
+        check_top(block, config)
+
+    print(f"floorplan check {args.level}: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+sys.exit(main())
