@@ -30,15 +30,13 @@ module csc_mbist (
   input  logic [15:0] bist_fail
 );
 
-  typedef enum logic [2:0] {
-    MARCH_IDLE,
-    MARCH_ENTER,
-    MARCH_RUN,
-    MARCH_LEAVE,
-    MARCH_DRAIN
-  } march_state_t;
+  localparam logic [2:0] MARCH_IDLE = 3'd0;
+  localparam logic [2:0] MARCH_ENTER = 3'd1;
+  localparam logic [2:0] MARCH_RUN = 3'd2;
+  localparam logic [2:0] MARCH_LEAVE = 3'd3;
+  localparam logic [2:0] MARCH_DRAIN = 3'd4;
 
-  march_state_t state;
+  logic [2:0]   state;
   logic [2:0]   element;
   logic         phase;
   logic [8:0]   count;

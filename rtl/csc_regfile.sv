@@ -46,14 +46,12 @@ module csc_regfile
   input  logic        status_mbist_active
 );
 
-  typedef enum logic [2:0] {
-    BUS_IDLE,
-    BUS_WRITE,
-    BUS_ISSUE,
-    BUS_WAIT,
-    BUS_ERROR_FIRST,
-    BUS_ERROR_SECOND
-  } bus_state_t;
+  localparam logic [2:0] BUS_IDLE = 3'd0;
+  localparam logic [2:0] BUS_WRITE = 3'd1;
+  localparam logic [2:0] BUS_ISSUE = 3'd2;
+  localparam logic [2:0] BUS_WAIT = 3'd3;
+  localparam logic [2:0] BUS_ERROR_FIRST = 3'd4;
+  localparam logic [2:0] BUS_ERROR_SECOND = 3'd5;
 
   localparam logic [3:0] WORD_CTRL = REG_CTRL[5:2];
   localparam logic [3:0] WORD_STATUS = REG_STATUS[5:2];
@@ -67,8 +65,8 @@ module csc_regfile
   localparam logic [3:0] WORD_INK_SELECT = REG_INK_SELECT[5:2];
   localparam logic [3:0] WORD_INK_DATA = REG_INK_DATA[5:2];
 
-  bus_state_t bus_state;
-  bus_state_t bus_next;
+  logic [2:0] bus_state;
+  logic [2:0] bus_next;
   logic [3:0] phase_word;
   logic       readyout;
   logic       early_transfer;
