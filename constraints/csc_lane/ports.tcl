@@ -17,6 +17,7 @@ set_output_delay {*}$pixel_reference -max $lane_budget $pixel_outputs
 set_output_delay {*}$pixel_reference -min 0.0 $pixel_outputs
 
 # Reset
+# pix_rst_n arrives from the top's reset synchronizer, so its release is timed like pixel data.
 set reset_input [get_ports pix_rst_n]
 set_input_delay {*}$pixel_reference -max $lane_budget $reset_input
 set_input_delay {*}$pixel_reference -min 0.0 $reset_input

@@ -1,7 +1,7 @@
 # Top exceptions: asynchronous resets and clock crossings
 
 # pix_rst_n
-# pix_rst_n is asserted asynchronously and released through the pixel reset synchronizer, so we bound it by one pix_clk period and leave out hold.
+# pix_rst_n is asserted asynchronously and released through the pixel reset synchronizer, so we bound it by one pix_clk period.
 set_max_delay -ignore_clock_latency -from [get_ports pix_rst_n] -to [get_clocks pix_clk] $pixel_period
 
 # Hold does not apply to the asynchronous pix_rst_n, which is bounded above.
@@ -25,13 +25,13 @@ set_false_path -hold -from [get_ports trst_n]
 # In shift both clocks come from one waveform and the chains cross between their trees, so these
 # crossings are timed as ordinary paths there.
 if {$timing_mode ne "shift"} {
-    # Every crossing into pix_clk ends in a synchronizer or held data qualified by one, so one pix_clk period bounds it and keeps a toggle behind the data it qualifies.
+    # Crossings into pix_clk end in a synchronizer or in held data that a synchronized toggle qualifies. One pix_clk period bounds them, so held data settles before its toggle is seen and a two-stage reset level arrives no later than a three-stage toggle.
     set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks pix_clk] $pixel_period
 
     # Hold does not apply between the asynchronous fab_clk and pix_clk.
     set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks pix_clk]
 
-    # Every crossing into fab_clk ends in a synchronizer or held data qualified by one, so one fab_clk period bounds it and keeps a toggle behind the data it qualifies.
+    # Crossings into fab_clk end in a synchronizer or in held data that a synchronized toggle qualifies. One fab_clk period bounds them, so held data settles before its toggle is seen and a two-stage reset level arrives no later than a three-stage toggle.
     set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks fab_clk] $fabric_period
 
     # Hold does not apply between the asynchronous pix_clk and fab_clk.
@@ -39,13 +39,13 @@ if {$timing_mode ne "shift"} {
 }
 
 # TAP and pixel crossings
-# Every crossing into pix_clk from the TAP ends in a synchronizer or held data qualified by one, so one pix_clk period bounds it.
+# Crossings from the TAP into pix_clk end in a synchronizer or in held data that a synchronized toggle qualifies, so one pix_clk period bounds them.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks pix_clk] $pixel_period
 
 # Hold does not apply between the asynchronous tck and pix_clk.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks pix_clk]
 
-# Every crossing into tck from the pixel side ends in a synchronizer or held status qualified by one, so one tck period bounds it.
+# Crossings from the pixel side into tck end in a synchronizer or in held status that a synchronized toggle qualifies, so one tck period bounds them.
 set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks tck] $tap_period
 
 # Hold does not apply between the asynchronous pix_clk and tck.
