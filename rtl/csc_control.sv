@@ -7,7 +7,6 @@ module csc_control (
   input  logic        fab_rst_n,
   input  logic        tck,
   input  logic        trst_n,
-  input  logic        scan_mode,
 
   input  logic        ahb_sel,
   input  logic [11:0] ahb_addr,
@@ -180,7 +179,6 @@ module csc_control (
   csc_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
-    .scan_mode(scan_mode),
     .tap_tms(tap_tms),
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),

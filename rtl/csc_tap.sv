@@ -7,7 +7,6 @@ module csc_tap
 (
   input  logic        tck,
   input  logic        trst_n,
-  input  logic        scan_mode,
   input  logic        tap_tms,
   input  logic        tap_tdi,
   output logic        tap_tdo,
@@ -48,10 +47,11 @@ module csc_tap
   logic        status_request_seen;
   logic [18:0] status_copy;
 
+  // The TAP is outside the chains and must stay resettable in every mode, so no scan bypass here.
   csc_reset_sync u_reset_sync (
     .clock(tck),
     .reset_in_n(trst_n),
-    .scan_mode(scan_mode),
+    .scan_mode(1'b0),
     .reset_out_n(tap_reset_n)
   );
 

@@ -105,7 +105,6 @@ module csc_top
     .fab_rst_n(fab_rst_n),
     .tck(tck),
     .trst_n(trst_n),
-    .scan_mode(scan_mode),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),
     .ahb_trans(ahb_trans),
