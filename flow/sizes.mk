@@ -1,8 +1,8 @@
 # Outline sizes shared by the lane and the top (derived in the specification, section Floorplan)
 
-# lane strip, first cut for about 380,000 um2 of standard cells at 52% below the macro row
+# lane strip: 52% standard-cell utilization below the macro row (flow/outline.py)
 export CSC_LANE_WIDTH = 1720.32
-export CSC_LANE_HEIGHT = 631.26
+export CSC_LANE_HEIGHT = 536.76
 
 # lower leg of the top: south margin, four lanes, three channels, north margin
 export CSC_WEST_COLUMN = 160.32

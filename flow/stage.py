@@ -3,7 +3,7 @@
 
 A stage's inputs are the values of the ORFS variables that the flow's variable table assigns to that
 stage, the files those values name, the project's own variables (CSC_*), the shared helpers in
-flow/common, the tool versions and the stamp of the stage before it. Their hash is stamped into the
+flow/common (after synthesis), the tool versions and the stamp of the stage before it. Their hash is stamped into the
 build folder when the stage passes, so that a later run repeats the stage only when one of them has
 changed, whatever the files' dates.
 """
@@ -107,9 +107,10 @@ def input_hash(level, stage):
         for token in values[name].split():
             if os.path.isfile(token) and not Path(token).resolve().is_relative_to(WORK_HOME.resolve()):
                 digest.update(f"{token}:{file_digest(token)}\n".encode())
-    for path in sorted((FLOW_DIR / "common").glob("*")):
-        digest.update(f"{path.name}:{file_digest(path)}\n".encode())
-    digest.update(Path(__file__).read_bytes())
+    if before:
+        for path in sorted((FLOW_DIR / "common").glob("*")):
+            digest.update(f"{path.name}:{file_digest(path)}\n".encode())
+    digest.update(repr(STAGES[stage]).encode())
     for tool in (["openroad", "-version"], ["yosys", "-V"]):
         digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
     upstream = [(level, before)] if before else []

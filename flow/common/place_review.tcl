@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
@@ -27,7 +27,7 @@ proc csc_save_images {prefix} {
   gui::set_display_controls "Nets/Clock" visible false
   save_image -resolution $resolution ${prefix}_grid.png
 
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   save_image -resolution $resolution ${prefix}_congestion.png

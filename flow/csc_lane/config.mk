@@ -49,6 +49,7 @@ export TAPCELL_TCL = $(CSC_LANE_DIR)/rows.tcl
 export PDN_TCL = $(CSC_LANE_DIR)/pdn.tcl
 export CSC_MACRO_GAP = 10.08
 export CSC_MACRO_HALO = 7.56
+export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
 
 # routing layers: the lane stops at TopMetal1, which the top crosses with TopMetal2
 export MIN_ROUTING_LAYER = Metal2

@@ -3,7 +3,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set gap $::env(CSC_MACRO_GAP)
-set halo $::env(CSC_MACRO_HALO)
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -36,8 +35,3 @@ foreach entry $banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   set x [expr {$x + $width + $gap}]
 }
-
-# Keep-out under the row, covering the gaps between macros
-set core [$block getCoreArea]
-create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$y - $halo}] \
-  [expr {[$core xMax] / double($dbu)}] $die_top]
