@@ -35,6 +35,8 @@ sdc = ["constraints/csc_lane.sdc"]
 name = ["*"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 # The chains leave through a lockup latch that opens on the falling edge, so scan_out launches half a period late.
 [[timing.port]]
