@@ -10,7 +10,7 @@ LANE_RESULTS = build/flow/results/ihp-sg13g2/csc_lane/base
 TOP_RESULTS = build/flow/results/ihp-sg13g2/csc_top/base
 CHECK_OUT = build/ci
 
-.PHONY: help test ci model cases-check bench mutants early early-lane early-top floorplan-check
+.PHONY: help test ci model bench mutants xprop early early-lane early-top floorplan-check
 
 help:
 	@echo "make test       the CI checks (what .ci/run calls)"
@@ -23,7 +23,7 @@ help:
 
 test: ci
 
-ci: model bench mutants ci-lane-gpl early floorplan-check
+ci: model xprop bench mutants ci-lane-gpl early floorplan-check
 
 include flow/flow.mk
 
@@ -31,6 +31,11 @@ include flow/flow.mk
 model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(PYTHON) model/gen_cases.py --check
+
+# four-state reset check of csc_top, and the same check seen to fail on a damaged copy
+xprop:
+	scripts/xprop/run_xprop.sh
+	scripts/xprop/run_xprop.sh --self-test
 
 # function: RTL bench through signoff
 bench:

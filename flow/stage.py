@@ -40,7 +40,12 @@ STAGES = {
     "abstract": ("place", ["generate_abstract"], [], []),
 }
 
-# The top's floorplan also rests on the lane's abstract.
+# The top's netlist is read into OpenROAD only once the lane's abstract exists, so its floorplan stage
+# starts there and rests on the lane's abstract stamp too.
+TARGETS = {
+    ("top", "synth"): ["do-yosys-canonicalize", "do-yosys"],
+    ("top", "floorplan"): ["do-1_synth", "do-floorplan"],
+}
 CROSS_LEVEL = {("top", "floorplan"): ("lane", "abstract")}
 
 
@@ -110,7 +115,7 @@ def input_hash(level, stage):
     if before:
         for path in sorted((FLOW_DIR / "common").glob("*")):
             digest.update(f"{path.name}:{file_digest(path)}\n".encode())
-    digest.update(repr(STAGES[stage]).encode())
+    digest.update(repr((STAGES[stage], TARGETS.get((level, stage)))).encode())
     for tool in (["openroad", "-version"], ["yosys", "-V"]):
         digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
     upstream = [(level, before)] if before else []
@@ -132,6 +137,7 @@ def run(command, env=None):
 
 def run_stage(level, stage):
     _, _, targets, checks = STAGES[stage]
+    targets = TARGETS.get((level, stage), targets)
     env = dict(os.environ, TMPDIR="/tmp", QT_QPA_PLATFORM="offscreen")
     if stage == "abstract":
         # One session a corner: with both loaded, the fast view takes the slow clock-to-output.

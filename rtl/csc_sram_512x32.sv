@@ -38,7 +38,8 @@ module csc_sram_512x32 (
   );
 
   // The datasheet forbids any access in the cycle before and the cycle after a change of A_BIST_EN. A reset
-  // that cuts an MBIST run breaks this by nature, and the MBIST result and tables are then void anyway.
-  assert property (@(posedge clock) disable iff (!reset_n) (bist_enable != $past(bist_enable)) |-> (!enable && !bist_access && !$past(enable) && !$past(bist_access)));
+  // that cuts an MBIST run breaks this by nature, and the MBIST result and tables are then void anyway. The
+  // property is written without an implication, which Icarus does not parse.
+  assert property (@(posedge clock) disable iff (!reset_n) (bist_enable == $past(bist_enable)) || (!enable && !bist_access && !$past(enable) && !$past(bist_access)));
 
 endmodule

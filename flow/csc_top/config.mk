@@ -1,0 +1,70 @@
+# csc_top: the L-shaped top, with the four lanes as hardened blocks
+
+CSC_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CSC_ROOT := $(abspath $(CSC_TOP_DIR)/../..)
+export CSC_FLOW_DIR := $(abspath $(CSC_TOP_DIR)/..)
+include $(CSC_FLOW_DIR)/sizes.mk
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = csc_top
+export DESIGN_NICKNAME = csc_top
+
+# sources, with the lane as a black box
+# The SRAM's Liberty is read in synthesis only so that the lane's sources, which the front end parses
+# in full, name a known cell.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(CSC_ROOT)/rtl/*.sv))
+export SYNTH_BLACKBOXES = csc_lane
+export SDC_FILE ?= $(CSC_ROOT)/constraints/csc_top.sdc
+CSC_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS = $(CSC_SRAM_LIB)
+
+# lane abstract from the lane's own placed run, one Liberty view a corner
+CSC_LANE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/csc_lane/base
+export ADDITIONAL_LEFS = $(CSC_LANE_RESULTS)/csc_lane.lef
+
+# corners: slow for setup, fast for hold, both loaded in every repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CSC_LANE_RESULTS)/csc_lane_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CSC_LANE_RESULTS)/csc_lane_fast.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CSC_SRAM_LIB)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+
+# outline: the die is the L's bounding box, the notch in its northeast corner is blocked by script
+CSC_DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(CSC_WEST_COLUMN) + $(CSC_LANE_WIDTH) + $(CSC_EAST_COLUMN) }')
+export CSC_LOWER_LEG := $(shell awk 'BEGIN { printf "%.2f", $(CSC_SOUTH_MARGIN) + 4 * $(CSC_LANE_HEIGHT) + 3 * $(CSC_CHANNEL) + $(CSC_NORTH_MARGIN) }')
+CSC_DIE_HEIGHT := $(shell awk 'BEGIN { h = $(CSC_LOWER_LEG) / 0.65 / 3.78; n = int(h); if (n < h) n++; printf "%.2f", n * 3.78 }')
+export CSC_NOTCH_X := $(shell awk 'BEGIN { printf "%.2f", 0.48 * int(0.6 * $(CSC_DIE_WIDTH) / 0.48 + 0.5) }')
+export DIE_AREA = 0 0 $(CSC_DIE_WIDTH) $(CSC_DIE_HEIGHT)
+export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(CSC_DIE_WIDTH) - 2.88, $(CSC_DIE_HEIGHT) - 3.78 }')
+
+# floorplan
+export MAKE_TRACKS = $(CSC_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(CSC_FLOW_DIR)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CSC_TOP_DIR)/floorplan.tcl
+export CSC_SCAN_EXCLUDE = u_control/u_tap/*
+export IO_CONSTRAINTS = $(CSC_TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CSC_TOP_DIR)/lanes.tcl
+export MACRO_PLACE_HALO = 2.88 3.78
+export TAPCELL_TCL = $(CSC_TOP_DIR)/rows.tcl
+export PDN_TCL = $(CSC_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CSC_TOP_DIR)/supply_pins.tcl
+
+# routing layers: the top alone reaches TopMetal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# placement and repair
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(CSC_TOP_DIR)/scan_chains.tcl
+export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
