@@ -57,7 +57,7 @@ RTL.
      - 1
      -
      - south
-     - TAP reset, active low, asynchronous, works without ``tck``
+     - TAP reset, active low, asynchronous, works without ``tck``, must be asserted at power-up
    * - ``rgb_valid``
      - in
      - 1
@@ -264,10 +264,45 @@ nothing. IDLE and BUSY transfers get a zero-wait OKAY.
      - one cycle with ``ahb_readyout`` = 0 and ``ahb_resp`` = 1, then one with ``ahb_readyout`` = 1 and
        ``ahb_resp`` = 1, after any stall cycles
 
-Plain register accesses complete with zero wait. A command (a write of ``CTRL``, ``NODE_DATA``, ``CURVE_DATA`` or
-``INK_CTRL``, or a read of ``INK_DATA``) stalls the data phase until the pixel side answers, which takes about ten
-``fab_clk`` cycles and at most 20 while ``pix_clk`` runs. Reads of write-only registers return 0 with OKAY, writes
-to read-only registers are ignored with OKAY, and reserved bits read 0 and ignore writes.
+Plain register accesses, reads included, complete with zero wait. Read data is taken at the address phase from the
+registers' next values, so a read right behind a write returns the written value. Reads of write-only registers
+return 0 with OKAY, writes to read-only registers are ignored with OKAY, and reserved bits read 0 and ignore writes.
+
+A command (a write of ``CTRL``, ``NODE_DATA``, ``CURVE_DATA`` or ``INK_CTRL``, or a read of ``INK_DATA``) takes the
+write data in its first data-phase cycle, sends the command to the pixel side and stalls until the answer returns.
+The table counts the data-phase cycles with ``ahb_readyout`` low before the last one.
+
+.. list-table:: Data phase of each kind of transfer
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Transfer
+     - Cycles with ``ahb_readyout`` low
+     - Response
+   * - plain register access, IDLE or BUSY
+     - 0
+     - OKAY
+   * - wrong size, unaligned or unmapped address
+     - 1
+     - ERROR
+   * - ``NODE_DATA`` with n > 728, ``CURVE_DATA`` with an entry of N or more, or any command while
+       ``STATUS.PIX_RESET`` is 1, except a ``CTRL`` write of zeros
+     - 2 (one stall, then the ERROR's first cycle)
+     - ERROR
+   * - ``CTRL`` write of zeros while ``STATUS.PIX_RESET`` is 1
+     - 1
+     - OKAY
+   * - ``CTRL``, ``NODE_DATA``, ``CURVE_DATA``, ``INK_CTRL`` answered by the pixel side
+     - 7 to 9
+     - OKAY, or ERROR after one more cycle
+   * - ``INK_DATA`` answered by the pixel side
+     - 9 to 10
+     - OKAY
+
+The stall figures of the last two rows were measured in RTL simulation of the control side with ``pix_clk`` at
+8.695 ns and ``fab_clk`` at 10 ns. They depend on the phase of the two clocks, and a command never stalls for more
+than 20 cycles while ``pix_clk`` runs. A pixel reset during the stall ends the command with ERROR (section Where
+requests meet).
 
 Register map
 ------------
@@ -417,7 +452,8 @@ STATUS
    * - 3
      - MBIST_ACTIVE
      - 0
-     - the MBIST owns the macros, from the accepted start to the guard cycle after the BIST enable falls
+     - the MBIST owns the macros, 5,126 pixel cycles from the cycle after the accepted start (the specification,
+       section MBIST)
    * - 4
      - PIX_RESET
      - 0
@@ -509,8 +545,8 @@ NODE_INDEX and NODE_DATA
 
 A ``NODE_DATA`` write is a loader command. It writes the node into bank n mod 4 at word 256t + (n div 4) in all
 four lanes. It ends with ERROR and writes nothing if n > 728, conversion runs, the pipeline is not empty, the MBIST
-runs or the pixel domain is in reset. After an OKAY, ``NODE_INDEX`` bits 9:0 increase by one, so the 729 nodes of a
-table load with one index write and 729 data writes. After an ERROR the index is unchanged.
+runs or the pixel domain is in reset. After an OKAY, ``NODE_INDEX`` bits 9:0 increase by one and bit 10 stays, so
+the 729 nodes of a table load with one index write and 729 data writes. After an ERROR the index is unchanged.
 
 CURVE_INDEX and CURVE_DATA
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,7 +573,8 @@ CURVE_INDEX and CURVE_DATA
      - entry value
 
 A ``CURVE_DATA`` write is a loader command that sets the entry in all four lanes. It ends with ERROR if the entry
-is N or more, or under the same conditions as a node write. After an OKAY, ``CURVE_INDEX`` bits 6:0 increase by one.
+is N or more, or under the same conditions as a node write. After an OKAY, ``CURVE_INDEX`` bits 6:0 increase by one
+and bit 8 stays. N is 24, so a curve loads with entries 0 to 23.
 
 INK_CTRL, INK_SELECT and INK_DATA
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,10 +606,15 @@ INK_CTRL, INK_SELECT and INK_DATA
 
 The counters are 48-bit saturating sums of C, M, Y and K over every pixel of every beat with ``cmyk_valid`` and
 ``cmyk_ready`` high. An ``INK_CTRL`` write is a command. It is never refused while conversion runs and ends with
-ERROR only during a pixel reset. With both bits set, the snapshot and the clear happen in the same pixel cycle. A
-read of ``INK_DATA`` is a command that fetches the selected word from the pixel side, and it ends with ERROR during a
-pixel reset. The snapshot changes only on a SNAPSHOT command or a pixel reset, which clears the counters and the
-snapshot to 0.
+ERROR only during a pixel reset. SNAPSHOT and CLEAR act independently, and with both bits set the snapshot and the
+clear happen in the same pixel cycle. That cycle divides the beats that leave the output port in two. A snapshot
+holds the beats that left before it, and a clear removes those beats from the counters and keeps every beat from
+that cycle on. The cycle lies after the start of the ``INK_CTRL`` write's data phase and before its OKAY, and an
+``INK_DATA`` read that follows the OKAY returns the new snapshot (the specification, section Ink counters).
+
+A read of ``INK_DATA`` is a command that fetches the selected word from the pixel side, and it ends with ERROR during
+a pixel reset. A saturated counter reads 0xFFFF_FFFF in its low word and 0x0000_FFFF in its high word. The snapshot
+changes only on a SNAPSHOT command or a pixel reset, which clears the counters and the snapshot to 0.
 
 TAP
 ---
@@ -633,16 +675,23 @@ TMS high, selects IDCODE.
 
 An accepted start clears DONE, REFUSED, PASS and FAIL and sets BUSY. A refused start sets REFUSED and leaves the
 other bits. A start is refused unless conversion is stopped, the pipeline is empty, the loader is idle, no MBIST is
-running and the pixel domain is out of reset. The TAP's copy follows the pixel side through a held word and a
-toggle, so a capture from the eighth ``tck`` cycle after the Update-DR on shows the start's outcome, and an earlier
-capture may show the previous status. A run takes about 5,200 pixel cycles and overwrites the tables, so it clears
-TABLES_VALID at its end.
+running and the pixel domain is out of reset. A start that meets a loader write is refused, and so is one in the
+cycle after it (the specification, section MBIST).
+
+Capture-DR of MBIST_STATUS loads the TAP's copy of the status, which follows the pixel side through a held word and
+a toggle pair, and PASS is formed at the capture. With ``tck`` at 80 ns and ``pix_clk`` at 8.695 ns, a capture 11 or
+more ``tck`` cycles after the Update-DR shows the start's outcome. It takes about 4 cycles when no status word is
+crossing and about 8 just after a pixel reset, and 11 at worst, with a word already in flight. An earlier capture
+may show the previous status. A later change on the pixel side, such as DONE at a run's end, reaches the copy within
+the same 11 cycles. A run's length and steps are given in the specification, section MBIST. It overwrites the
+tables, so it clears TABLES_VALID at its end.
 
 Test ports
 ----------
 
-``scan_mode`` is 0 in functional use and during the MBIST, and 1 in scan shift and capture. While it is 1 the
-resets have no effect and every clock gate passes the clock. With ``scan_en`` = 1 the 12 chains shift at 25 MHz on
+``scan_mode`` is 0 in functional use and during the MBIST, and 1 in scan shift and capture. While it is 1,
+``pix_rst_n`` and ``fab_rst_n`` have no effect and every clock gate passes the clock. ``trst_n`` resets the TAP in
+every mode. With ``scan_en`` = 1 the 12 chains shift at 25 MHz on
 ``pix_clk`` and ``fab_clk`` driven with one waveform, and with ``scan_en`` = 0 each clock is pulsed at its own rate
 to capture. The TAP is outside the chains and works in every mode. The chain order and the lockup latches are given
 in the scan chain definition, which the scan script writes from the placed design.
@@ -666,9 +715,11 @@ and is released through two cycles of its own clock. The resets can come alone o
        TAP keeps working.
    * - ``fab_rst_n``
      - The register file returns to its reset values. While ``fab_rst_n`` is low, ``ahb_readyout`` is 1 and
-       ``ahb_resp`` is 0, and no transfer is taken. A transfer presented in the first cycles after the release is
-       recorded and ended with a two-cycle ERROR. The pixel streams go on, and the reset values of ``INK_LIMIT``
-       and ``TAG_MAP`` are applied when conversion is next stopped with the pipeline empty.
+       ``ahb_resp`` is 0, and no transfer is taken, since the masters share the reset. An address phase sampled at
+       one of the first three rising edges of ``fab_clk`` after ``fab_rst_n`` rises is recorded and ended, after
+       one or two stall cycles, with a two-cycle ERROR, and nothing is written. From the fourth rising edge on,
+       transfers complete normally. The pixel streams go on, and the reset values of ``INK_LIMIT`` and ``TAG_MAP``
+       are applied when conversion is next stopped with the pipeline empty.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset, IDCODE is selected, ``tap_tdo_en`` falls, and the TAP's copy of the MBIST
        status reads 0 until the pixel side sends its current status after the release. Conversion, the register
@@ -705,7 +756,7 @@ that either outcome listed may happen, and the design guarantees nothing more.
      - free: written or dropped. The transfer ends with the fabric reset.
    * - MBIST start while conversion runs or the pipeline is not empty
      - refused, REFUSED set, conversion unaffected
-   * - MBIST start while a loader command is in progress
+   * - MBIST start in the pixel cycle after a loader write was accepted
      - refused, REFUSED set, the write completes
    * - MBIST start and a loader command in the same pixel cycle
      - the MBIST start wins and the loader command ends with ERROR
@@ -762,7 +813,7 @@ that either outcome listed may happen, and the design guarantees nothing more.
    * - TAP reset while the MBIST runs
      - the MBIST goes on, and its status reaches the TAP after the release
    * - AHB-Lite transfer in the first cycles after a fabric reset
-     - recorded while the reset synchronizer still holds the slave, then ended with a two-cycle ERROR
+     - recorded while the slave is still held, then ended with a two-cycle ERROR (section Resets at the ports)
    * - pixel reset while the MBIST runs
      - the MBIST stops at once, status cleared, SRAM contents undefined, TABLES_VALID cleared
 
@@ -943,15 +994,21 @@ its pin at the middle of the logic-side edge, and takes ``pix_rst_n`` already sy
      - west
      - lane chains 0 to 2, each from a falling-edge lockup latch, low in the RTL until stitched
 
-The top sends ``node_write`` and ``curve_write`` only while conversion is stopped and the pipeline is empty, so a
-loader write never meets a lookup, and the lane may assert this. The macros' functional enable is a lookup (a valid
-rank-3 beat with ``adv`` = 1) or a node write.
+A beat given on ``in_valid`` in cycle t with ``adv`` = 1 stands on ``out_valid`` and ``out_cmyk`` in cycle t + 15
+when ``adv`` stays 1, through ranks 2 to 16. A lane rank moves only in a cycle with ``adv`` = 1.
 
-Every ``bist_*`` input is registered once at the lane's input and drives the macros' BIST pins from that register,
-so the guard cycles that the top's MBIST controller keeps around each change of ``bist_enable`` reach the pins
-unchanged. ``bist_fail[b]`` is high in cycle t + 4 when the read given at the lane's ports in cycle t
-(``bist_access``, ``bist_read`` and ``bist_check`` all high) returned a 32-bit word that differs from
-``{32{bist_expect}}``, and low otherwise.
+The top sends ``node_write`` and ``curve_write`` only while conversion is stopped and the pipeline is empty, so a
+loader write never meets a lookup, and the lane may assert this. A node write given at the lane's ports in cycle t
+reaches the macro pins in cycle t + 1 and is written at the edge that ends it. A curve write given in cycle t sets
+its entry at the same edge, and one with ``curve_index`` of N or more changes nothing. The macros' functional enable
+is a lookup (a valid rank-3 beat with ``adv`` = 1) or a node write.
+
+Every ``bist_*`` input is registered once at the lane's input, in one copy of the registers for each bank, and
+drives the macros' BIST pins from that register, so the guard cycles that the top's MBIST controller keeps around
+each change of ``bist_enable`` reach the pins unchanged. ``bist_fail[b]`` is high in cycle t + 4 when the read given
+at the lane's ports in cycle t (``bist_access``, ``bist_read`` and ``bist_check`` all high) returned a 32-bit word
+that differs from ``{32{bist_expect}}``, and low otherwise. The bit is a result for each read and is not sticky, and
+the top keeps the sticky fail bits.
 
 The lane's ports are budgeted at 3.5 ns each way at 8.695 ns, which leaves 4.945 ns inside the lane. ``adv`` has
 the same budget from the top's flip-flop to the lane's east pin, and 4.945 ns across the lane to its clock gates.

@@ -118,11 +118,12 @@ where Xv is that colorant's value at vertex v. The result rounds half up and nev
 Black generation and undercolor removal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane holds two curves in flip-flops, black generation (curve 0) and undercolor removal (curve 1), each of
-N = ``CURVE_ENTRIES`` entries of 10 bits. N is set in the package from the trial synthesis, and any N from 17 to 65
-works with the same arithmetic. With m = min(C, M, Y), the curve position is p = m (N - 1). Its upper bits give the
-entry index i = p >> 10 and its low ten bits the fraction f = p & 1023. Because m is at most 1023, p is below
-1024 (N - 1), so i never exceeds N - 2 and entry i + 1 always exists. For either curve T the value is
+Each lane holds two curves in flip-flops, black generation (curve 0) and undercolor removal (curve 1), each of N =
+``CURVE_ENTRIES`` entries of 10 bits. N is 24, set in the package from the trial synthesis (section Cell budgets),
+and any N from 17 to 65 works with the same arithmetic. With m = min(C, M, Y), the curve position is p = m (N - 1).
+Its upper bits give the entry index i = p >> 10 and its low ten bits the fraction f = p & 1023. Because m is at most
+1023, p is below 1024 (N - 1), so i never exceeds N - 2 and entry i + 1 always exists. For either curve T the value
+is
 
    T(m) = (T[i] (1024 - f) + T[i+1] f + 512) >> 10.
 
@@ -146,12 +147,13 @@ D > 0 is scaled with the quotient
 
 and C2 = (C1 q) >> 10, and M2 and Y2 alike. K is never changed. Any other pixel leaves with C2 = C1, M2 = M1 and
 Y2 = Y1. Since S > L means L - K < D, q is at most 1023, and the scaled sum C2 + M2 + Y2 never exceeds L - K. Where
-K alone exceeds L, q is 0 and the pixel leaves with black only.
+K alone exceeds L, q is 0 and the pixel leaves with black only. The lane tests the same condition as D > A with
+A = max(L - K, 0), which selects exactly the same pixels.
 
 Worked examples
 ~~~~~~~~~~~~~~~
 
-The first example takes an image-table pixel through every step with N = 33. The table holds the plain inverse,
+The first example takes an image-table pixel through every step with N = 24. The table holds the plain inverse,
 node (r, g, b) = (1023 - min(128r, 1023), 1023 - min(128g, 1023), 1023 - min(128b, 1023)). The black-generation
 curve holds 16i and the undercolor-removal curve 12i at entry i, and the ink limit is 1000.
 
@@ -174,19 +176,20 @@ curve holds 16i and the undercolor-removal curve 12i at entry i, and the ink lim
    * - interpolated C, M, Y
      - 723, 323, 373 (for example C = (84 x 767 + 44 x 639 + 64) >> 7 = 92,608 >> 7)
    * - curve position
-     - m = 323, p = 10,336, i = 10, f = 96
+     - m = 323, p = 323 x 23 = 7,429, i = 7, f = 7,429 - 7 x 1024 = 261
    * - K and U
-     - K = (160 x 928 + 176 x 96 + 512) >> 10 = 162, U = 121
+     - K = (112 x 763 + 128 x 261 + 512) >> 10 = 116, U = (84 x 763 + 96 x 261 + 512) >> 10 = 87
    * - after undercolor removal
-     - C1 = 602, M1 = 202, Y1 = 252, S = 1,218, D = 1,056
+     - C1 = 636, M1 = 236, Y1 = 286, S = 1,274, D = 1,158
    * - ink limit
-     - q = floor(1024 x 838 / 1,056) = 812
+     - q = floor(1024 x 884 / 1,158) = 781
    * - output
-     - C = 477, M = 160, Y = 199, K = 162, a total of 998 against L = 1000
+     - C = 485, M = 179, Y = 218, K = 116, a total of 998 against L = 1000
 
-In the second example the undercolor curve exceeds its input. With N = 33, the undercolor-removal curve holds 40
-at entry 1, and the pixel interpolates to C = 32, M = 500, Y = 500. Then m = 32, p = 1,024, i = 1 and f = 0, so
-U = 40 and C1 = max(32 - 40, 0) = 0, where plain 10-bit subtraction would have wrapped to 1,016. M1 and Y1 are 460.
+In the second example the undercolor curve exceeds its input. With N = 24, the undercolor-removal curve holds 0 at
+entry 0 and 60 at entry 1, and the pixel interpolates to C = 32, M = 500, Y = 500. Then m = 32, p = 736, i = 0 and
+f = 736, so U = (60 x 736 + 512) >> 10 = 43 and C1 = max(32 - 43, 0) = 0, where plain 10-bit subtraction would have
+wrapped to 1,013. M1 and Y1 are 457.
 
 In the third example a black-only tag carries R = G = B = 200. The pixel leaves as C = M = Y = 0 and K = 823, also
 with an ink limit of 500.
@@ -254,18 +257,25 @@ Advance enable
 ~~~~~~~~~~~~~~
 
 The pipeline advances as a whole. The output stage computes one enable, ``adv``, in a flip-flop in the east column
-and sends it in the same cycle to every lane and to the input stage. The flip-flop may be duplicated for placement,
-but every copy has the same inputs. A lane rank moves (valid bit and data) only in a cycle with ``adv`` = 1, and it
-holds otherwise. In a lane, ``adv`` and each rank's valid bit drive that rank's clock gate, and the macros'
-functional enable for a lookup is gated by ``adv`` as well. A macro keeps its read data while it is not read, so a
-stall needs no buffer after the macros. ``adv`` is the lane's one unregistered input and enters on its east edge.
+and sends it in the same cycle to every lane and to the input stage. The RTL has one such flip-flop, reset to 0. The
+physical flow may duplicate it, and every copy then has the same inputs. A lane rank moves (valid bit and data) only
+in a cycle with ``adv`` = 1, and it holds otherwise. In a lane, ``adv`` and each rank's valid bit drive that rank's
+clock gate, and the macros' functional enable for a lookup is gated by ``adv`` as well. A macro keeps its read data
+while it is not read, so a stall needs no buffer after the macros. ``adv`` is the lane's one unregistered input and
+enters on its east edge.
 
-The output stage has the port register and two skid entries. A stop of the sink in cycle t reaches the output
-stage's occupancy registers in cycle t + 1 and ``adv`` in cycle t + 2, so the lanes can deliver two beats after the
-port register has stalled, one for each register in the loop from ``cmyk_ready`` to ``adv``. ``adv`` is 1 only
-where the port register and the skid entries can hold every beat already held plus the beats of this cycle and the
-next, with the sink assumed stopped from now on. No beat is dropped or duplicated, and a beat in the skid buffer
-leaves before any later one.
+The output stage has the port register and two skid entries. The port register must load in the cycle after a
+transfer, or the next cycle would show the same beat twice, so ``cmyk_ready`` cannot stop at a lone flip-flop. It
+passes through about three gates into the port register's clock-gate enable, the occupancy registers (the valid bit
+and the skid count) and the ink counters' first register, and these form the port's register stage. The loop from
+``cmyk_ready`` to ``adv`` therefore holds two registers, the occupancy registers and ``adv`` itself. A stop of the
+sink in cycle t reaches the occupancy registers in cycle t + 1 and ``adv`` in cycle t + 2, so the lanes deliver two
+more beats after the port register has stalled, and each needs a skid entry. The rule is
+
+   adv(next) = 1 where cmyk_valid + skid_count + adv <= 2,
+
+which holds every beat already held plus those of this cycle and the next with the sink assumed stopped. No beat is
+dropped or duplicated, and a beat in the skid buffer leaves before any later one.
 
 The input stage has the port register and one skid entry. ``rgb_ready`` comes from a flip-flop, so a beat can be
 accepted in a cycle where ``adv`` has already fallen. That beat waits in the skid entry, and ``rgb_ready`` falls in
@@ -287,7 +297,10 @@ halftoner as the sink takes them.
 
 Conversion is stopped when the run state is off and ``rgb_ready`` is low. The pipeline is empty when no valid beat
 stands in rank 1, in the input skid entry or in any lane rank up to 16. Beats in the output stage are already
-converted and do not count. With the sink ready, the pipeline empties within 16 cycles after ``rgb_ready`` falls.
+converted and do not count. One flip-flop in the input stage, reset to 1, holds "stopped and empty" (``rgb_ready``
+low and no valid beat in rank 1, the skid entry or a copy of the lane ranks' valid bits kept in the west column).
+The pixel side's checks use this flip-flop with the run state off, and ``STATUS.PIPE_EMPTY`` shows it. With the sink
+ready, the pipeline empties within 16 cycles after ``rgb_ready`` falls.
 
 TABLES_VALID is software's statement that the tables and curves are loaded. It is cleared by a pixel-domain reset,
 which can damage the SRAM contents and clears the curves, and by the end of each MBIST run, which overwrites the
@@ -303,7 +316,15 @@ the macros' functional port. A curve write sets one entry of one curve in every 
 Table and curve writes are accepted only while conversion is stopped and the pipeline is empty, the MBIST is idle
 and the pixel domain is out of reset. Any other write ends with ERROR and changes nothing. Every beat is therefore
 converted with the tables and curves that were loaded when it entered, and a loader write never meets a lookup on a
-bank. A write takes one pixel cycle at the macros.
+bank.
+
+The pixel side executes a command in the pixel cycle in which it sees the request. An accepted node or curve write
+leaves the loader as a one-cycle ``node_write`` or ``curve_write`` pulse in the next cycle, to all four lanes. The
+bank, word, entry and data lines are not reset and hold their values until the next accepted write. A lane
+registers the loader inputs once, and a node write then goes around the lookup address register through a 2:1
+address multiplexer into the macro (timing at the lane's ports in the interface document, section Integration notes
+for csc_lane). A lane ignores a curve write with an entry of N or more, which the register file has already answered
+with ERROR.
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -321,10 +342,17 @@ Four 48-bit counters sum C, M, Y and K over every pixel of every beat that leave
 and ``cmyk_ready`` both high). They saturate at 2^48 - 1, which a counter reaches after about ten minutes of full-rate
 conversion at full coverage (4 x 1023 per cycle).
 
-A snapshot command copies all four counters at once. The snapshot holds the values before the beat of the cycle in
-which it is taken. A clear command restarts the counters from that cycle's beat, so no beat is lost or counted
-twice. Software reads the snapshot as one selected 32-bit word at a time, fetched from the pixel side, so only 32
-bits and their handshake leave the east column.
+SNAPSHOT and CLEAR are independent bits of one command, which the pixel side turns into pulses in the cycle after
+it executes the command. A pulse in pixel cycle j cuts the count between the beats that leave in cycles j - 1 and
+j. SNAPSHOT copies all four counters as they stood before the beat of cycle j, and CLEAR restarts them from that
+beat, so no beat is lost or counted twice, and both together do both. The add is split into a low and a high 24-bit
+half one cycle apart, and the snapshot takes each half in step with it.
+
+Software reads the snapshot as one selected 32-bit word at a time, fetched from the pixel side, so only 32 bits and
+their handshake leave the east column. The selected word is driven from a register, ``ink_word``, which follows
+``ink_select`` one cycle later and shows a new snapshot from cycle j + 4. An ``INK_DATA`` fetch sets ``ink_select``
+in the cycle after it executes and samples ``ink_word`` two cycles after it executes. A counter that has saturated
+reads as all ones (0xFFFF_FFFF for bits 31:0 and 0x0000_FFFF for bits 47:32).
 
 Clocks and crossings
 --------------------
@@ -369,15 +397,22 @@ The register file talks to the pixel side through request and answer toggle pair
 curve writes, ink commands and ink word fetches) share one pair with a held command word, since AHB-Lite presents
 only one transfer at a time. Configuration copies have their own pair. The pixel side's state for ``STATUS`` and
 ``CTRL`` reads crosses as levels. The TAP sends the MBIST start as a toggle, and the pixel side returns the MBIST
-status as a held word with a toggle.
+status as a held word with a toggle pair.
+
+Held data is left out of its sender's reset, so that a reset never changes it while the other side may be taking
+it. The command word and the configuration copy keep their values through a fabric reset, and the answer's error
+flag and read data keep theirs through a pixel reset. ``STATUS.CONFIG_PENDING`` is formed in the fabric domain from
+its own request toggle and the synchronized answer.
 
 Handshakes across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric and pixel resets are each synchronized into the other domain, and the TAP reset into the pixel domain.
-There a reset-active level clears the receiving side of every handshake with the reset domain, with priority over
-the handshake. A reset therefore clears both ends of a toggle pair, and no pair keeps a history across a reset of
-one side.
+Each domain's reset-active level is a flip-flop that its reset clears and that rises in the first cycle after the
+release. The fabric and pixel levels are each synchronized into the other domain, and the pixel level into the TAP
+domain and the TAP level into the pixel domain. These synchronizers reset to "out of reset" with their own domain,
+except the TAP level's synchronizer in the pixel domain, which has no reset. In the receiving domain a reset-active level clears the
+receiving side of every handshake with the reset domain, with priority over the handshake. A reset therefore clears
+both ends of a toggle pair, and no pair keeps a history across a reset of one side.
 
 Between the fabric and pixel domains, the reset-active level passes through two synchronizer stages and every
 handshake toggle through three. The toggle change that a reset causes (an answer toggle cleared to zero can look
@@ -390,18 +425,25 @@ The TAP's handshake flip-flops are cleared asynchronously by ``trst_n``, because
 reset-active level is synchronized into the pixel domain and clears the pixel side of the MBIST handshake there. A
 pixel reset cannot be relied on to reach the TAP domain, since ``tck`` is slower than the shortest reset and may be
 stopped. The pixel side therefore keeps its record of the last start request it answered, and the synchronizer of
-the TAP's request toggle, through a pixel reset, and only the TAP's reset clears them. A request that is new at the
-pixel side while it is in reset is refused after the release, and the status word that the pixel side sends after
-each of its resets shows the MBIST as neither busy nor done.
+the TAP's request toggle, through a pixel reset. A request that is pending at the pixel side while it is in reset,
+or in the first cycle after the release, is refused. A TAP reset makes the pixel side take the request toggle's
+current value without starting, so a request caught by the TAP reset is dropped unless the pixel side had already
+taken it. These records have no reset of their own, so ``trst_n`` must be asserted at power-up, as IEEE 1149.1
+requires. Without it a stale request would be refused, not started.
+
+The pixel side sends a new status word ({FAIL, REFUSED, BUSY, DONE}) whenever the status changes and the TAP has
+answered the previous word, and always sends one after a pixel reset or a TAP reset. The word after a pixel reset
+shows the MBIST as neither busy nor done. The TAP forms PASS from its copy at Capture-DR.
 
 AHB-Lite after a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An AHB-Lite slave cannot refuse an address phase while ``ahb_ready`` is high from another slave. For the two
-cycles in which the released ``fab_rst_n`` is still held inside the reset synchronizer, a flip-flop reset only by
-the raw ``fab_rst_n`` records a selected NONSEQ or SEQ address phase with ``ahb_ready`` high. After the release the
-slave holds ``ahb_readyout`` low for that transfer and ends it with a two-cycle ERROR. A transfer in the first cycles
-after a fabric reset is thereby never lost with an OKAY.
+An AHB-Lite slave cannot refuse an address phase while ``ahb_ready`` is high from another slave. After
+``fab_rst_n`` rises, the slave stays held for two cycles in the reset synchronizer and one more until the fabric's
+reset-active level rises. In those cycles a flip-flop reset only by the raw ``fab_rst_n`` records a selected NONSEQ
+or SEQ address phase with ``ahb_ready`` high. The slave then holds ``ahb_readyout`` low for that transfer and ends it
+with a two-cycle ERROR, so a transfer in the first cycles after a fabric reset is never lost with an OKAY. The
+cycle counts at the ports are in the interface document, section Resets at the ports.
 
 Resets
 ~~~~~~
@@ -418,17 +460,20 @@ A reset of one domain alone does the following. No port accepts a transfer while
    * - ``pix_rst_n``
      - Clears every valid bit of the input stage, the lanes and the output stage, so the beats inside are lost.
        ``rgb_ready`` and ``cmyk_valid`` fall at once and stay low until RUN is accepted again. Clears the run state,
-       TABLES_VALID, the curves (to 0), the loader, the ink counters and their snapshot, and the MBIST controller
-       (a running MBIST stops without its guard cycles). The applied configuration returns to its reset values.
-       The SRAM contents may be damaged.
+       TABLES_VALID, the curves (to 0), the loader's write pulses, the ink counters and their snapshot, and the
+       MBIST controller with its status (a running MBIST stops without its guard cycles). The applied configuration
+       returns to its reset values. It leaves alone the SRAM contents, which may be damaged, the loader's bank,
+       word and data lines, the answer's error flag and data, and the TAP synchronizers and start record of the
+       MBIST controller.
      - The register file ends an outstanding command with ERROR, and it ends new commands with ERROR while
        ``STATUS.PIX_RESET`` is 1, except a ``CTRL`` write of zeros, which it answers with OKAY itself. Its own
        registers keep their values, and after the release it sends one full configuration copy, which is applied
-       at once. The TAP keeps working, and an MBIST start made meanwhile is
-       refused after the release.
+       at once. The TAP keeps working, and an MBIST start made meanwhile is refused after the release. The TAP
+       clears its copy of the MBIST status if it sees the reset, and receives a cleared status word after the
+       release in any case.
    * - ``fab_rst_n``
      - Returns every register-file register to its reset value, ends the AHB-Lite slave's transfer and drops a
-       command in flight.
+       command in flight. It leaves alone the held command word and configuration copy.
      - The pixel side clears its end of both handshakes. A command that it had taken before it saw the reset is
        completed, and one that it had not taken is dropped, and the order is free. Conversion goes on. After the
        release the pixel side receives the register file's reset values as a configuration copy, applied when
@@ -440,8 +485,9 @@ A reset of one domain alone does the following. No port accepts a transfer while
        or dropped, and the order is free. A running MBIST goes on to its end, and after the release the pixel side
        sends the TAP its current status.
 
-While ``scan_mode`` is 1 the reset synchronizers hold their outputs released, so the tester controls every
-register through the chains.
+While ``scan_mode`` is 1 the pixel and fabric reset synchronizers hold their outputs released, so the tester
+controls every register of the chains. The TAP is outside the chains, and its reset synchronizer ignores
+``scan_mode``, so ``trst_n`` resets the TAP in every mode.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -546,19 +592,47 @@ that launches into it and opens on the falling edge. Shift hold at the fast corn
 between lanes and between the two legs of the L are kept short.
 
 Every chain holds one lane chain and one top segment. The three chains of a lane differ by at most one register,
-and so do the twelve top segments, so two chains differ by at most two registers plus their lockup latches. As a
-first cut from the rank table, a lane has about 2,000 registers (660 of them in the curves at N = 33) and the top
-about 1,500 outside the TAP. A chain then holds about 670 lane registers and 125 top registers, and a difference of
-a few cells is under 1% of that mean, well inside the 5% limit. The counts are redone from the first synthesis.
+and so do the twelve top segments, so two chains differ by at most two registers plus their lockup latches. The
+first synthesis gives about 2,080 flip-flops per lane (480 of them in the curves at N = 24) and about 1,200 in the
+top. A chain then holds about 693 lane registers and 100 top registers, about 793 in all, and a difference of a few
+cells is under 1% of that mean, well inside the 5% limit. These counts are estimates until scan insertion.
 
 MBIST
 ~~~~~
 
 The MBIST controller runs March C- on all 16 macros in parallel through their BIST ports:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10 operations on each of 512 words, one
-operation in each cycle, so 5,120 cycles. The data background is a word of all zeros or all ones. Each lane
-compares its read data with the expected word beside its read-data registers and sends one fail bit for each bank
-to the top, where the controller keeps a sticky fail bit for each of the 16 macros.
+operation in each cycle, so 5,120 cycles. An element with two operations reads a word and writes it in the next
+cycle. Ascending elements use address k for the k-th word and descending ones 511 - k. The data background is a
+word of all zeros or all ones, given as one bit, ``bist_data``, which is 1 in elements 1, 3 and 5 (counted from 0)
+and 0 otherwise. Every read is compared (``bist_check`` equals ``bist_read``) against the inverse of the element's
+background (``bist_expect`` is the inverse of ``bist_data``). Each lane compares its read data with the expected
+word beside its read-data registers and sends one fail bit for each bank and read to the top, where the controller
+keeps a sticky fail bit for each of the 16 macros.
+
+A run accepted in pixel cycle a proceeds as below, counted at the controller's outputs, which are the lanes' BIST
+ports. The macro pins see each step one cycle later, through the lanes' BIST input registers.
+
+.. list-table:: MBIST run, start accepted in cycle a
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cycle
+     - Step
+   * - a + 1
+     - ``STATUS.MBIST_ACTIVE`` and BUSY rise (entry cycle)
+   * - a + 2
+     - ``bist_enable`` rises, no access
+   * - a + 3 to a + 5,122
+     - the 5,120 operations, ``bist_access`` high
+   * - a + 5,123
+     - last cycle with ``bist_enable`` high, no access (leave cycle)
+   * - a + 5,124 to a + 5,126
+     - ``bist_enable`` low, the last read's fail bits arrive in a + 5,126
+   * - end of a + 5,126
+     - DONE set, BUSY and ``STATUS.MBIST_ACTIVE`` cleared, TABLES_VALID cleared
+
+``STATUS.MBIST_ACTIVE`` is thus high for 5,126 pixel cycles.
 
 The macros' datasheet forbids any access in the cycle before and the cycle after a change of the BIST enable. At
 the macro pins, where the BIST enable in cycle t differs from cycle t - 1, both the functional and the BIST memory
@@ -566,24 +640,29 @@ enables are low in cycles t - 1 and t. The SRAM wrapper asserts this. All BIST c
 register at each lane's input, so the spacing set by the controller is kept at the pins. A pixel reset during an
 MBIST run is the one exception, and it leaves the SRAM contents undefined.
 
-A run takes the 5,120 operation cycles, the guard cycles on both sides of each BIST enable change, four cycles for
-the last comparison to return and a few cycles for the start and the status to cross. That is about 5,200 pixel
-cycles, against the limit of 30,000. The testbench measures it as ``mbist_cycles``, from the start's Update-DR to
-the first status capture that shows DONE, in ``pix_clk`` cycles.
+The testbench measures ``mbist_cycles`` through the TAP, in ``pix_clk`` cycles from the start's Update-DR to the
+first MBIST_STATUS capture that shows DONE. It adds to the 5,126 active cycles the start's crossing into the pixel
+domain (about five pixel cycles), the status word's crossing back to the TAP (interface document, section TAP) and
+the spacing of the testbench's polls. We expect about 5,200 to 5,300 cycles, against the limit of 30,000.
 
 The MBIST starts only while conversion is stopped, the pipeline is empty, the loader is idle, no MBIST is running
-and the pixel domain is out of reset. Otherwise the start is refused and the TAP's status shows REFUSED. Run and
+and the pixel domain is out of reset. The loader is idle when no write pulse leaves it in that cycle, so a start
+seen in the cycle after an accepted loader write is refused. Otherwise the start is refused and the TAP's status
+shows REFUSED. Run and
 MBIST requests are arbitrated in the pixel domain. While the MBIST owns the macros, ``rgb_ready`` stays low and a
 RUN = 1 command is answered with ERROR, and table and curve writes end with ERROR as well. Where a RUN = 1 command
-and an MBIST start arrive in the same pixel cycle, the MBIST start wins and the RUN command gets ERROR. The end of
-a run clears TABLES_VALID, since the March words overwrite the tables.
+and an MBIST start arrive in the same pixel cycle, the MBIST start wins and the RUN command gets ERROR, and so does
+a loader command or a write of TABLES_VALID = 1. The end of a run clears TABLES_VALID, since the March words
+overwrite the tables, and this clear wins over a ``CTRL`` write in the same cycle.
 
 TAP
 ~~~
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, BYPASS, IDCODE and two MBIST data
 registers. The block has no pads, so the TAP has no boundary-scan register, and the chip's own TAP provides boundary
-scan. ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck``.
+scan. ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck``. Update-IR and Update-DR act on the
+rising edge that leaves the Update state, half a cycle later than IEEE 1149.1 describes. The new instruction and
+the start request take effect from the following state, and no scan sequence can observe the difference.
 
 Timing budgets
 --------------
@@ -591,9 +670,11 @@ Timing budgets
 Port budgets
 ~~~~~~~~~~~~
 
-Every data port is registered at the boundary, and each port budget counts from the mean clock arrival at its
-registers. The inside time is the period less the outside delay and the setup uncertainty. Every input is driven
-by ``sg13g2_buf_4`` and every output loaded with 10 fF. The budgets hold in every mode.
+Every data port is registered at the boundary. The handshake inputs reach their registers through a few gates
+(``rgb_valid`` and ``cmyk_ready`` feed clock-gate enables and occupancy registers, section Advance enable), and
+``rgb_data`` through the skid multiplexer. Each port budget counts from the mean clock arrival at its registers. The
+inside time is the period less the outside delay and the setup uncertainty. Every input is driven by
+``sg13g2_buf_4`` and every output loaded with 10 fF. The budgets hold in every mode.
 
 .. list-table:: Port budgets at the top
    :header-rows: 1
@@ -784,22 +865,29 @@ alone.
 Cell budgets
 ------------
 
-.. list-table:: Planned cells
+.. list-table:: Planned and synthesized cells
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 14 10 38 38
 
    * - Level
-     - Cells
-     - Parts
+     - Plan
+     - Planned parts
+     - Synthesized
    * - ``csc_lane``
      - 18,000
      - interpolator 4,500, curves 4,000 at 33 entries, ink limit 4,000, bank slices 2,000, the rest 3,500
+     - 17,857 logic cells at N = 24, 18,840 with buffers and ties
    * - ``csc_top``
      - 12,000
      - register file 2,600, ink counters 2,400, output stage 1,700, input stage 1,200, MBIST 1,000, the rest 3,100
+     - about 5,200 with the lanes as black boxes: input stage 435, output stage 1,207, ink counters 1,984, control
+       1,525
    * - whole block
      - 84,000
      - four lanes and the top
+     - about 76,600 logic cells before placement buffering
 
-The curves move the lane's size most. The trial synthesis sets ``CURVE_ENTRIES`` between 17 and 65 to come nearest
-18,000 cells per lane.
+The curves move the lane's size most. ``CURVE_ENTRIES`` is 24, the size nearest 18,000 lane cells among those
+synthesized, as the run record of the lane's trial synthesis gives. The lane figures come from that run and the top
+figures from the first synthesis of the top. The top needs far fewer cells than planned, and nothing is added to
+reach the plan's figure.
