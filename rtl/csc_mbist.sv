@@ -213,13 +213,19 @@ module csc_mbist (
     if (!pix_reset_n) begin
       status_request <= 1'b0;
       status_force <= 1'b1;
-      status_word <= 19'd0;
     end else if (!tap_alive_seen) begin
       status_request <= 1'b0;
       status_force <= 1'b1;
     end else if (status_send) begin
       status_request <= !status_request;
       status_force <= 1'b0;
+    end
+  end
+
+  // The word is held data for the TAP, so our reset must not change it while the TAP may be copying it. It is
+  // loaded only with a send, and the forced send after the reset carries the cleared status.
+  always_ff @(posedge pix_clk) begin
+    if (pix_alive && tap_alive_seen && status_send) begin
       status_word <= status_now;
     end
   end
