@@ -142,8 +142,9 @@ def run_stage(level, stage):
     if stage == "abstract":
         # One session a corner: with both loaded, the fast view takes the slow clock-to-output.
         for corner in ("slow", "fast"):
-            code = run(orfs_command(level, ["do-generate_abstract"],
-                                    [f"CORNERS={corner}", "ABSTRACT_SOURCE=3_place"]), env)
+            code = run(orfs_command(level, ["run"], [f"CORNERS={corner}",
+                                                     f"RUN_SCRIPT={FLOW_DIR / 'common/abstract.tcl'}",
+                                                     f"RUN_LOG_NAME_STEM=abstract_{corner}"]), env)
             if code:
                 return code
         return 0

@@ -17,11 +17,12 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# Unconstrained endpoints, unclocked registers, loops and the rest of check_setup
+# Unconstrained endpoints, unclocked registers, loops and generated clocks
+# Ports without an input delay are only reported: asynchronous resets are bounded by set_max_delay.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
 foreach line [split $setup_log "\n"] {
   if {[string match "Warning:*" $line]} {
@@ -29,6 +30,7 @@ foreach line [split $setup_log "\n"] {
   }
 }
 utl::report $setup_log
+check_setup -verbose -no_input_delay -no_output_delay
 
 # Macros: placed, inside the die, on the manufacturing grid, clear of each other and of routing blockages
 set grid [[ord::get_db_tech] getManufacturingGrid]

@@ -55,7 +55,7 @@ export MACRO_PLACEMENT_TCL = $(CSC_TOP_DIR)/lanes.tcl
 export MACRO_PLACE_HALO = 2.88 3.78
 export TAPCELL_TCL = $(CSC_TOP_DIR)/rows.tcl
 export PDN_TCL = $(CSC_TOP_DIR)/pdn.tcl
-export POST_PDN_TCL = $(CSC_TOP_DIR)/supply_pins.tcl
+export POST_PDN_TCL = $(CSC_TOP_DIR)/pdn_finish.tcl
 
 # routing layers: the top alone reaches TopMetal2
 export MIN_ROUTING_LAYER = Metal2

@@ -14,7 +14,8 @@ add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # TopMetal2 straps east and west across the die
-# Each entry is a VDD strap, a gap and a VSS strap above it. Straps wider than 5 um keep 5 um from
+# Each entry is a VDD strap's lower edge, the straps' width and the gap to the VSS strap above it
+# (pdngen's offset is to a strap's centre line). Straps wider than 5 um keep 5 um from
 # their neighbours (TM2.bR). The south bus comes first, then pairs every 90 um over each lane, one
 # narrow pair in each channel and in the north margin, and pairs every 90 um in the upper leg.
 set block [ord::get_db_block]
@@ -40,8 +41,8 @@ for {set y [expr {$::env(CSC_LOWER_LEG) + 30.0}]} {$y + 55.0 <= $die_top - 10.0}
 
 foreach pair $pairs {
   lassign $pair y width spacing
-  add_pdn_stripe -grid top -layer TopMetal2 -width $width -spacing $spacing \
-    -offset [expr {$y - $core_y}] -number_of_straps 1 -starts_with POWER -extend_to_boundary
+  add_pdn_stripe -grid top -layer TopMetal2 -width $width -spacing $spacing -pitch 90.0 \
+    -offset [expr {$y + $width / 2 - $core_y}] -number_of_straps 1 -starts_with POWER -extend_to_boundary
 }
 
 # Lanes: their TopMetal1 supply pins join the TopMetal2 straps that cross them
