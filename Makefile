@@ -53,7 +53,7 @@ early-lane: lane-gpl
 	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(CHECK_OUT)/early-lane
 
 early-top: top-synth
-	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_synth.v --out $(CHECK_OUT)/early-top
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out $(CHECK_OUT)/early-top
 
 # floorplan and test targets, and the same check seen to fail on a damaged copy
 floorplan-check: lane-gpl

@@ -6,7 +6,7 @@ design = "designs/csc_lane.json"
 results = "build/flow/results/ihp-sg13g2/csc_lane/base"
 
 [files]
-synth = "$results/1_synth.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

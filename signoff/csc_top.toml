@@ -8,7 +8,7 @@ results = "build/flow/results/ihp-sg13g2/csc_top/base"
 lane = "build/flow/results/ihp-sg13g2/csc_lane/base"
 
 [files]
-synth = "$results/1_synth.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
