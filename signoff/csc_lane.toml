@@ -30,6 +30,11 @@ sdc = ["constraints/csc_lane.sdc"]
 name = "mbist"
 sdc = ["constraints/csc_lane.sdc"]
 
+# The chains leave through a lockup latch that opens on the falling edge, so scan_out launches half a period late.
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+
 # lane port budgets, set by the top's floorplan
 [[timing.port]]
 name = ["*"]
@@ -37,11 +42,6 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# The chains leave through a lockup latch that opens on the falling edge, so scan_out launches half a period late.
-[[timing.port]]
-name = ["scan_out*"]
-output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
