@@ -16,7 +16,7 @@ foreach scene {slow fast} {
   puts $report [format "%-5s worst setup slack %8s ns, worst hold slack %8s ns" $scene \
     [csc_worst_slack $scene max] [csc_worst_slack $scene min]]
 }
-puts $report [format "all   setup TNS %.3f ns" [sta::total_negative_slack_cmd max]]
+puts $report [format "all   setup TNS %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
 # Worst setup paths at the slow corner
 puts $report "\nWorst setup paths at the slow corner (one per endpoint)"

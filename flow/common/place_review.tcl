@@ -7,6 +7,10 @@ global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_D
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/3_place_grt_paths.rpt
+report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {fanout cap slew} \
+  >> $::env(REPORTS_DIR)/3_place_grt_paths.rpt
 
 proc csc_save_images {prefix} {
   set block [ord::get_db_block]

@@ -21,6 +21,7 @@ CSC_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 CSC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(CSC_SRAM_DIR)/lef/$(CSC_SRAM).lef
 export ADDITIONAL_GDS = $(CSC_SRAM_DIR)/gds/$(CSC_SRAM).gds
+# Named here, the SRAM is a black box to the front end, which reads no model of it.
 export ADDITIONAL_LIBS = $(CSC_SRAM_DIR)/lib/$(CSC_SRAM)_slow_1p08V_125C.lib
 
 # corners: slow for setup, fast for hold, both loaded in every repair
@@ -55,11 +56,10 @@ export MACRO_PLACE_HALO = $(CSC_MACRO_HALO) $(CSC_MACRO_HALO)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# placement and repair at the slow corner with hold watched at the fast one
+# placement, with the scan chains stitched after global placement and setup repaired after resizing
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_LANE_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
-export SKIP_REPORT_METRICS = 0

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
     continue
   }
-  if {![regexp {bank\\?\[?([0-9]+)} [$inst getName] -> bank]} {
+  if {![regexp {u_bank([0-9]+)/} [$inst getName] -> bank]} {
     error "SRAM [$inst getName] has no bank number in its name"
   }
   lappend banks [list $bank $inst]

@@ -20,19 +20,4 @@ foreach row [$block getRows] {
   }
 }
 
-# Standard-cell utilization over the rows, the core less the macros and their keep-out
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-utl::report [format "Rows: %d below y = %.2f um, %.0f um2" [llength [$block getRows]] \
-  [expr {$keepout_bottom / double($dbu)}] $row_area]
-utl::report [format "Standard-cell area %.0f um2, utilization %.1f%%" $cell_area [expr {100 * $cell_area / $row_area}]]
+source $::env(CSC_FLOW_DIR)/common/row_utilization.tcl

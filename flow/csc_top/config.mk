@@ -61,7 +61,7 @@ export POST_PDN_TCL = $(CSC_TOP_DIR)/pdn_finish.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
-# placement and repair
+# placement, with the scan chains stitched after global placement and setup repaired after resizing
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100

@@ -22,18 +22,4 @@ foreach row [$block getRows] {
   }
 }
 
-# Standard-cell utilization over the rows
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-utl::report [format "Rows: %d, %.0f um2; standard-cell area %.0f um2, utilization %.1f%%" \
-  [llength [$block getRows]] $row_area $cell_area [expr {100 * $cell_area / $row_area}]]
+source $::env(CSC_FLOW_DIR)/common/row_utilization.tcl
