@@ -1,0 +1,2366 @@
+// Lenhamor-CSC top-level testbench, checked against the reference model's vectors
+`timescale 1ns/1ps
+
+module csc_tb;
+  import csc_pkg::*;
+
+  localparam int MAX_PIXELS = 4096;
+  localparam int TABLE_WORDS = 2 * NODES_PER_TABLE;
+  localparam int LATENCY = 17;
+  localparam logic [2:0] WORD = 3'b010;
+
+  // STATUS bits
+  localparam int ST_RUNNING = 0;
+  localparam int ST_TABLES_VALID = 1;
+  localparam int ST_PIPE_EMPTY = 2;
+  localparam int ST_MBIST_ACTIVE = 3;
+  localparam int ST_PIX_RESET = 4;
+  localparam int ST_CONFIG_PENDING = 5;
+
+  // MBIST status word bits
+  localparam int MB_DONE = 0;
+  localparam int MB_BUSY = 1;
+  localparam int MB_REFUSED = 2;
+  localparam int MB_PASS = 3;
+
+  typedef enum int {SINK_READY, SINK_RANDOM, SINK_HOLD} sink_mode_t;
+
+  // A beat may carry a second allowed result, where the specification leaves an outcome free.
+  typedef struct {
+    logic [127:0] data;
+    logic [167:0] expected;
+    logic [167:0] alternative;
+    bit           has_alternative;
+  } source_t;
+
+  typedef struct {
+    logic [167:0] expected;
+    logic [167:0] alternative;
+    bit           has_alternative;
+    longint       accept_cycle;
+    bit           check_latency;
+  } flight_t;
+
+  // clocks
+  real  pix_period_ns = 8.695;
+  real  tck_fall_ns = 0.0;
+  real  tck_stretch_ns = 0.0;
+  logic pix_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic tck = 1'b0;
+
+  // The three clocks start at unrelated phases, and pix_clk keeps its period exactly by scheduling absolute edges.
+  initial begin
+    real edge_ns;
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      pix_period_ns = text.atoreal();
+    end
+    edge_ns = 0.613;
+    forever begin
+      #(edge_ns - $realtime);
+      pix_clk = 1'b1;
+      edge_ns += pix_period_ns / 2.0;
+      #(edge_ns - $realtime);
+      pix_clk = 1'b0;
+      edge_ns += pix_period_ns / 2.0;
+    end
+  end
+
+  initial begin
+    #2.371;
+    forever begin
+      fab_clk = 1'b1;
+      #5.0;
+      fab_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // TCK may be held low for longer than half a period, which moves its phase against the other clocks.
+  initial begin
+    #13.907;
+    forever begin
+      tck = 1'b1;
+      #40.0;
+      tck_fall_ns = $realtime;
+      tck = 1'b0;
+      #(40.0 + tck_stretch_ns);
+      tck_stretch_ns = 0.0;
+    end
+  end
+
+  // resets and ports
+  logic         pix_rst_n = 1'b1;
+  logic         fab_rst_n = 1'b1;
+  logic         trst_n = 1'b1;
+  logic         rgb_valid = 1'b0;
+  logic         rgb_ready;
+  logic [127:0] rgb_data = '0;
+  logic         cmyk_valid;
+  logic         cmyk_ready = 1'b0;
+  logic [167:0] cmyk_data;
+  logic         ahb_sel;
+  logic [11:0]  ahb_addr;
+  logic [1:0]   ahb_trans;
+  logic         ahb_write;
+  logic [2:0]   ahb_size;
+  logic [31:0]  ahb_wdata;
+  logic         ahb_ready;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic         tap_tms;
+  logic         tap_tdi;
+  logic         tap_tdo;
+  logic         tap_tdo_en;
+  logic [11:0]  scan_out;
+
+  csc_top dut (
+    .pix_clk(pix_clk),
+    .pix_rst_n(pix_rst_n),
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .rgb_valid(rgb_valid),
+    .rgb_ready(rgb_ready),
+    .rgb_data(rgb_data),
+    .cmyk_valid(cmyk_valid),
+    .cmyk_ready(cmyk_ready),
+    .cmyk_data(cmyk_data),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_ready),
+    .ahb_rdata(ahb_rdata),
+    .ahb_readyout(ahb_readyout),
+    .ahb_resp(ahb_resp),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_tdo_en(tap_tdo_en),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(12'h000),
+    .scan_out(scan_out)
+  );
+
+  csc_tb_ahb u_ahb (
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_ready),
+    .ahb_rdata(ahb_rdata),
+    .ahb_readyout(ahb_readyout),
+    .ahb_resp(ahb_resp)
+  );
+
+  csc_tb_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tck_fall_ns(tck_fall_ns),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_tdo_en(tap_tdo_en)
+  );
+
+  string test_name = "workload";
+  int    seed = 1;
+
+  // Sweep bounds are variables rather than constants, so that Verilator does not unroll the long loop bodies.
+  int    reset_rounds = 7;
+  int    loader_reset_kinds = 3;
+  int    copy_reset_kinds = 2;
+  int    first_cycle_tries = 4;
+  int    caught_write_tries = 4;
+  int    instruction_codes = 16;
+  real   sweep_step_ns = 4.3;
+  real   copy_sweep_ns = 90.0;
+  real   race_first_ns = -30.0;
+  real   race_last_ns = 80.0;
+  real   race_step_ns = 3.3;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s: %s at %0.1f ns", test_name, message, $realtime);
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------
+  // scenario vectors
+
+  logic [32:0] scenario_pixels [0:MAX_PIXELS];
+  logic [42:0] scenario_expect [0:MAX_PIXELS];
+  logic [32:0] scenario_nodes [0:TABLE_WORDS];
+  logic [10:0] scenario_curves [0:2*CURVE_ENTRIES];
+  logic [12:0] scenario_config [0:2];
+  string       scenario_name = "";
+  int          curve_words = 2 * CURVE_ENTRIES;
+  int          scenario_beats = 0;
+  logic [11:0] scenario_limit;
+  logic [7:0]  scenario_tag_map;
+
+  function automatic int scenario_pixel_count(input string name);
+    int    file;
+    int    count;
+    string line;
+    string found;
+    file = $fopen("tests/cases/index.txt", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/index.txt");
+    end
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "%s %d", found, count) == 2 && found == name) begin
+        $fclose(file);
+        return count;
+      end
+    end
+    $fclose(file);
+    fail($sformatf("scenario %s is not in tests/cases/index.txt", name));
+    return 0;
+  endfunction
+
+  // Every word gets a marker bit above its width before $readmemh, so a short or missing file is caught.
+  task automatic read_scenario(input string name);
+    int pixels;
+    string stem;
+    string short_file;
+    stem = {"tests/cases/", name};
+    pixels = scenario_pixel_count(name);
+    if (pixels % 4 != 0 || pixels > MAX_PIXELS || pixels == 0) begin
+      fail($sformatf("scenario %s has %0d pixels", name, pixels));
+    end
+    foreach (scenario_pixels[i]) scenario_pixels[i] = {1'b1, 32'h0};
+    foreach (scenario_expect[i]) scenario_expect[i] = {1'b1, 42'h0};
+    foreach (scenario_nodes[i]) scenario_nodes[i] = {1'b1, 32'h0};
+    foreach (scenario_curves[i]) scenario_curves[i] = {1'b1, 10'h0};
+    foreach (scenario_config[i]) scenario_config[i] = {1'b1, 12'h0};
+    $readmemh({stem, ".pixels.hex"}, scenario_pixels);
+    $readmemh({stem, ".expect.hex"}, scenario_expect);
+    $readmemh({stem, ".nodes.hex"}, scenario_nodes);
+    $readmemh({stem, ".curves.hex"}, scenario_curves);
+    $readmemh({stem, ".config.hex"}, scenario_config);
+    short_file = "";
+    for (int i = 0; i <= MAX_PIXELS; i++) begin
+      if (scenario_pixels[i][32] != (i >= pixels) || scenario_expect[i][42] != (i >= pixels)) short_file = "pixels";
+    end
+    for (int i = 0; i <= TABLE_WORDS; i++) begin
+      if (scenario_nodes[i][32] != (i >= TABLE_WORDS) || (i < TABLE_WORDS && scenario_nodes[i][31:30] != 2'b00)) begin
+        short_file = "nodes";
+      end
+    end
+    for (int i = 0; i <= curve_words; i++) begin
+      if (scenario_curves[i][10] != (i >= curve_words)) short_file = "curves";
+    end
+    if (scenario_config[0][12] || scenario_config[1][12] || !scenario_config[2][12] || scenario_config[1][11:8] != 0) begin
+      short_file = "config";
+    end
+    if (short_file != "") begin
+      fail($sformatf("%s: the %s file does not match %0d pixels, %0d node words and %0d curve entries", name,
+                     short_file, pixels, TABLE_WORDS, curve_words));
+    end
+    scenario_name = name;
+    scenario_beats = pixels / 4;
+    scenario_limit = scenario_config[0][11:0];
+    scenario_tag_map = scenario_config[1][7:0];
+  endtask
+
+  function automatic logic [127:0] scenario_beat(input int beat);
+    logic [127:0] data;
+    for (int p = 0; p < 4; p++) begin
+      data[32*p +: 32] = scenario_pixels[4*beat + p][31:0];
+    end
+    return data;
+  endfunction
+
+  function automatic logic [167:0] scenario_beat_expected(input int beat);
+    logic [167:0] data;
+    for (int p = 0; p < 4; p++) begin
+      data[42*p +: 42] = scenario_expect[4*beat + p][41:0];
+    end
+    return data;
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------
+  // what the bench knows the block holds
+
+  logic [29:0] table_shadow [0:TABLE_WORDS-1];
+  logic [9:0]  curve_shadow [0:1][0:CURVE_ENTRIES-1];
+  logic [11:0] register_limit = INK_LIMIT_RESET;
+  logic [7:0]  register_tag_map = TAG_MAP_RESET;
+
+  function automatic int curve_value(input int curve, input int minimum);
+    int position;
+    int index;
+    int fraction;
+    position = minimum * (CURVE_ENTRIES - 1);
+    index = position >> 10;
+    fraction = position & 1023;
+    return (int'(curve_shadow[curve][index]) * (1024 - fraction) + int'(curve_shadow[curve][index+1]) * fraction
+            + 512) >> 10;
+  endfunction
+
+  // Output of a pixel that sits on a lattice node (all fractions zero), from the specification's arithmetic:
+  // the weights are then 128, 0, 0 and 0, so C, M and Y are the node's own values. Probes of this kind check
+  // single nodes and the applied configuration where no scenario of the model fits.
+  function automatic logic [41:0] node_pixel_output(input logic [1:0] tag, input int r, input int g, input int b,
+                                                    input logic [11:0] limit, input logic [7:0] tag_map);
+    int table_select;
+    int c;
+    int m;
+    int y;
+    int k;
+    int u;
+    int minimum;
+    int sum;
+    int quotient;
+    logic [29:0] word;
+    table_select = tag_map[2*tag];
+    if (tag_map[2*tag+1] && r == g && g == b) begin
+      return {tag, 30'h0, 10'(1023 - 128 * r)};
+    end
+    word = table_shadow[NODES_PER_TABLE * table_select + 81 * r + 9 * g + b];
+    c = word[29:20];
+    m = word[19:10];
+    y = word[9:0];
+    minimum = c < m ? c : m;
+    minimum = minimum < y ? minimum : y;
+    k = curve_value(0, minimum);
+    u = curve_value(1, minimum);
+    c = c > u ? c - u : 0;
+    m = m > u ? m - u : 0;
+    y = y > u ? y - u : 0;
+    sum = c + m + y;
+    if (sum + k > int'(limit) && sum > 0) begin
+      quotient = (1024 * (int'(limit) > k ? int'(limit) - k : 0)) / sum;
+      c = (c * quotient) >> 10;
+      m = (m * quotient) >> 10;
+      y = (y * quotient) >> 10;
+    end
+    return {tag, 10'(c), 10'(m), 10'(y), 10'(k)};
+  endfunction
+
+  function automatic logic [31:0] node_pixel_input(input logic [1:0] tag, input int r, input int g, input int b);
+    return {tag, 10'(128 * r), 10'(128 * g), 10'(128 * b)};
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------
+  // pixel source, sink and scoreboard
+
+  source_t      source_data [$];
+  flight_t      in_flight [$];
+  int           alternative_matches = 0;
+  int           source_gap_percent = 0;
+  bit           source_flush = 1'b0;
+  sink_mode_t   sink_mode = SINK_READY;
+  int           sink_ready_percent = 100;
+  bit           latency_check = 1'b0;
+  bit           input_closed_check = 1'b0;
+  bit           reset_checks = 1'b0;
+  longint       pix_cycle = 0;
+  longint       accepted_beats = 0;
+  longint       delivered_beats = 0;
+  longint       first_accept_cycle = -1;
+  real          first_accept_ns = 0.0;
+  real          last_delivery_ns = 0.0;
+  int           latency_seen_max = -1;
+  int           latency_seen_min = 1000000;
+  longint       accept_cycles [$];
+  bit           held_valid = 1'b0;
+  logic [167:0] held_data;
+
+  // running sums of C, M, Y and K over delivered beats, and their history for snapshots taken while counting
+  longint       delivered_sums [4] = '{0, 0, 0, 0};
+  bit           keep_history = 1'b0;
+  longint       sum_history [$][4];
+
+  function automatic string pixel_text(input logic [41:0] pixel);
+    return $sformatf("tag %0d C %0d M %0d Y %0d K %0d", pixel[41:40], pixel[39:30], pixel[29:20], pixel[19:10],
+                     pixel[9:0]);
+  endfunction
+
+  always @(posedge pix_clk) begin
+    flight_t beat;
+    pix_cycle = pix_cycle + 1;
+
+    // input handshake
+    if (input_closed_check && rgb_ready) begin
+      fail("rgb_ready high while the input must be closed");
+    end
+    if (rgb_valid && rgb_ready) begin
+      source_t offered;
+      if (source_data.size() == 0) begin
+        fail("beat accepted with no beat on the source");
+      end
+      offered = source_data.pop_front();
+      beat.expected = offered.expected;
+      beat.alternative = offered.alternative;
+      beat.has_alternative = offered.has_alternative;
+      beat.accept_cycle = pix_cycle;
+      beat.check_latency = latency_check;
+      in_flight.push_back(beat);
+      if (accepted_beats == 0) begin
+        first_accept_cycle = pix_cycle;
+        first_accept_ns = $realtime;
+      end
+      accept_cycles.push_back(pix_cycle);
+      accepted_beats++;
+    end
+
+    // output handshake
+    if (cmyk_valid && cmyk_ready) begin
+      if (in_flight.size() == 0) begin
+        fail($sformatf("output beat with no beat in flight (%s)", pixel_text(cmyk_data[41:0])));
+      end
+      beat = in_flight.pop_front();
+      if (beat.has_alternative && cmyk_data === beat.alternative) begin
+        alternative_matches++;
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          if (cmyk_data[42*p +: 42] !== beat.expected[42*p +: 42]) begin
+            fail($sformatf("output beat %0d pixel %0d is %s, expected %s", delivered_beats, p,
+                           pixel_text(cmyk_data[42*p +: 42]), pixel_text(beat.expected[42*p +: 42])));
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        delivered_sums[0] += cmyk_data[42*p+30 +: 10];
+        delivered_sums[1] += cmyk_data[42*p+20 +: 10];
+        delivered_sums[2] += cmyk_data[42*p+10 +: 10];
+        delivered_sums[3] += cmyk_data[42*p +: 10];
+      end
+      if (beat.check_latency && latency_check) begin
+        if (pix_cycle - beat.accept_cycle != LATENCY) begin
+          fail($sformatf("beat %0d took %0d cycles port to port, the specification gives %0d", delivered_beats,
+                         pix_cycle - beat.accept_cycle, LATENCY));
+        end
+        latency_seen_max = latency_seen_max > LATENCY ? latency_seen_max : int'(pix_cycle - beat.accept_cycle);
+        latency_seen_min = latency_seen_min < LATENCY ? latency_seen_min : int'(pix_cycle - beat.accept_cycle);
+      end
+      if (keep_history) begin
+        sum_history.push_back(delivered_sums);
+      end
+      delivered_beats++;
+      last_delivery_ns = $realtime;
+    end
+
+    // a stalled output beat must stay as it is
+    if (held_valid && pix_rst_n && (!cmyk_valid || cmyk_data !== held_data)) begin
+      fail("cmyk_valid or cmyk_data changed while the sink held cmyk_ready low");
+    end
+    held_valid = cmyk_valid && !cmyk_ready && pix_rst_n;
+    held_data = cmyk_data;
+
+    // pixel reset holds both streams closed
+    if (reset_checks && !pix_rst_n && (rgb_ready || cmyk_valid)) begin
+      fail("rgb_ready or cmyk_valid high during pixel reset");
+    end
+
+    // next source beat
+    // A beat once offered stays until it is taken, unless the test withdraws the source.
+    if (source_flush) begin
+      source_data.delete();
+      rgb_valid <= 1'b0;
+      source_flush = 1'b0;
+    end else if (!(rgb_valid && !rgb_ready)) begin
+      if (source_data.size() > 0 && $urandom_range(99) >= source_gap_percent) begin
+        rgb_valid <= 1'b1;
+        rgb_data <= source_data[0].data;
+      end else begin
+        rgb_valid <= 1'b0;
+      end
+    end
+
+    // sink
+    case (sink_mode)
+      SINK_READY: cmyk_ready <= 1'b1;
+      SINK_RANDOM: cmyk_ready <= $urandom_range(99) < sink_ready_percent;
+      default: cmyk_ready <= 1'b0;
+    endcase
+  end
+
+  // The reset drops every beat inside, by the specification, and both streams close at once.
+  always @(negedge pix_rst_n) begin
+    in_flight.delete();
+    held_valid = 1'b0;
+    #0.1;
+    if (reset_checks && (rgb_ready || cmyk_valid)) begin
+      fail("rgb_ready or cmyk_valid still high 0.1 ns after pix_rst_n fell");
+    end
+  end
+
+  task automatic enqueue_beat(input logic [127:0] data, input logic [167:0] expected);
+    source_t beat;
+    beat.data = data;
+    beat.expected = expected;
+    beat.alternative = '0;
+    beat.has_alternative = 1'b0;
+    source_data.push_back(beat);
+  endtask
+
+  task automatic enqueue_beat_either(input logic [127:0] data, input logic [167:0] expected,
+                                     input logic [167:0] alternative);
+    source_t beat;
+    beat.data = data;
+    beat.expected = expected;
+    beat.alternative = alternative;
+    beat.has_alternative = 1'b1;
+    source_data.push_back(beat);
+  endtask
+
+  task automatic enqueue_scenario(input int first, input int count);
+    if (first + count > scenario_beats) begin
+      fail($sformatf("scenario %s has no beats %0d to %0d", scenario_name, first, first + count - 1));
+    end
+    for (int i = first; i < first + count; i++) begin
+      enqueue_beat(scenario_beat(i), scenario_beat_expected(i));
+    end
+  endtask
+
+  task automatic withdraw_source();
+    source_flush = 1'b1;
+    @(posedge pix_clk);
+    @(posedge pix_clk);
+  endtask
+
+  task automatic wait_source_taken(input int limit_cycles, input string what);
+    longint deadline;
+    deadline = pix_cycle + limit_cycles;
+    wait (source_data.size() == 0 || pix_cycle > deadline);
+    if (source_data.size() != 0) begin
+      fail($sformatf("%s: %0d beats still waiting after %0d cycles", what, source_data.size(), limit_cycles));
+    end
+  endtask
+
+  task automatic wait_delivered(input int limit_cycles, input string what);
+    longint deadline;
+    deadline = pix_cycle + limit_cycles;
+    wait (in_flight.size() == 0 || pix_cycle > deadline);
+    if (in_flight.size() != 0) begin
+      fail($sformatf("%s: %0d beats still in flight after %0d cycles", what, in_flight.size(), limit_cycles));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // register access
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data, output logic response);
+    logic [31:0] unused;
+    u_ahb.transfer(1'b1, address, WORD, data, 1'b0, unused, response);
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data, output logic response);
+    u_ahb.transfer(1'b0, address, WORD, 32'h0, 1'b0, data, response);
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] unused;
+    logic response;
+    u_ahb.access(1'b1, address, WORD, data, 1'b0, u_ahb.EXPECT_OKAY, 32'h0, 32'h0, what, unused, response);
+    if (address == REG_INK_LIMIT) register_limit = data[11:0];
+    if (address == REG_TAG_MAP) register_tag_map = data[7:0];
+  endtask
+
+  task automatic write_error(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] unused;
+    logic response;
+    u_ahb.access(1'b1, address, WORD, data, 1'b0, u_ahb.EXPECT_ERROR, 32'h0, 32'h0, what, unused, response);
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data, input string what);
+    logic response;
+    u_ahb.access(1'b0, address, WORD, 32'h0, 1'b0, u_ahb.EXPECT_OKAY, 32'h0, 32'h0, what, data, response);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                             input string what);
+    logic [31:0] data;
+    logic response;
+    u_ahb.access(1'b0, address, WORD, 32'h0, 1'b0, u_ahb.EXPECT_OKAY, mask, value, what, data, response);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_ok(REG_STATUS, status, "STATUS");
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit_ns, input string what);
+    u_ahb.poll(REG_STATUS, 32'h1 << bit_index, 32'(value) << bit_index, real'(limit_ns),
+               $sformatf("%s, STATUS bit %0d", what, bit_index));
+  endtask
+
+  task automatic expect_status(input int bit_index, input logic value, input string what);
+    read_expect(REG_STATUS, 32'h1 << bit_index, 32'(value) << bit_index, $sformatf("%s, STATUS bit %0d", what,
+                bit_index));
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // table, curve and configuration loading
+
+  real node_write_ns = 0.0;
+
+  task automatic load_table(input int table_select, input int skip_first, input int skip_second);
+    logic [31:0] data [$];
+    logic responses [$];
+    int start;
+    start = 0;
+    while (start < NODES_PER_TABLE) begin
+      int stop;
+      stop = start;
+      while (stop < NODES_PER_TABLE && stop != skip_first && stop != skip_second) begin
+        data.push_back(32'(scenario_nodes[NODES_PER_TABLE * table_select + stop][29:0]));
+        stop++;
+      end
+      if (stop > start) begin
+        write_ok(REG_NODE_INDEX, 32'((table_select << 10) | start), "NODE_INDEX");
+        u_ahb.write_stream(REG_NODE_DATA, data, responses);
+        foreach (responses[i]) begin
+          if (responses[i]) begin
+            fail($sformatf("NODE_DATA write of table %0d node %0d ended with ERROR", table_select, start + i));
+          end
+        end
+        for (int n = start; n < stop; n++) begin
+          table_shadow[NODES_PER_TABLE * table_select + n] = scenario_nodes[NODES_PER_TABLE * table_select + n][29:0];
+        end
+        data.delete();
+      end
+      start = stop + 1;
+    end
+  endtask
+
+  // Both tables, leaving out up to two nodes given as table word indices (729 t + n), or -1.
+  task automatic load_tables_except(input int skip_first, input int skip_second);
+    real start_ns;
+    start_ns = $realtime;
+    for (int t = 0; t < 2; t++) begin
+      load_table(t, skip_first - NODES_PER_TABLE * t, skip_second - NODES_PER_TABLE * t);
+    end
+    node_write_ns = ($realtime - start_ns) / TABLE_WORDS;
+  endtask
+
+  task automatic load_tables();
+    load_tables_except(-1, -1);
+  endtask
+
+  task automatic load_curves();
+    logic [31:0] data [$];
+    logic responses [$];
+    for (int curve = 0; curve < 2; curve++) begin
+      write_ok(REG_CURVE_INDEX, 32'(curve << 8), "CURVE_INDEX");
+      data.delete();
+      for (int i = 0; i < CURVE_ENTRIES; i++) begin
+        data.push_back(32'(scenario_curves[CURVE_ENTRIES * curve + i][9:0]));
+      end
+      u_ahb.write_stream(REG_CURVE_DATA, data, responses);
+      foreach (responses[i]) begin
+        if (responses[i]) begin
+          fail($sformatf("CURVE_DATA write of curve %0d entry %0d ended with ERROR", curve, i));
+        end
+      end
+      for (int i = 0; i < CURVE_ENTRIES; i++) begin
+        curve_shadow[curve][i] = scenario_curves[CURVE_ENTRIES * curve + i][9:0];
+      end
+    end
+  endtask
+
+  task automatic write_config(input logic [11:0] limit, input logic [7:0] tag_map);
+    write_ok(REG_INK_LIMIT, 32'(limit), "INK_LIMIT");
+    write_ok(REG_TAG_MAP, 32'(tag_map), "TAG_MAP");
+  endtask
+
+  // whole scenario, then wait for the configuration to be applied
+  task automatic load_scenario();
+    load_tables();
+    load_curves();
+    write_config(scenario_limit, scenario_tag_map);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "configuration applied after loading");
+  endtask
+
+  function automatic bit tables_match_scenario();
+    for (int i = 0; i < TABLE_WORDS; i++) begin
+      if (table_shadow[i] !== scenario_nodes[i][29:0]) return 1'b0;
+    end
+    for (int i = 0; i < 2 * CURVE_ENTRIES; i++) begin
+      if (curve_shadow[i / CURVE_ENTRIES][i % CURVE_ENTRIES] !== scenario_curves[i][9:0]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic start_run(input string what);
+    write_ok(REG_CTRL, 32'h3, what);
+    wait_status(ST_RUNNING, 1'b1, 1000, what);
+  endtask
+
+  task automatic stop_run(input string what);
+    write_ok(REG_CTRL, 32'h2, what);
+  endtask
+
+  task automatic stop_and_drain(input string what);
+    stop_run(what);
+    withdraw_source();
+    wait_delivered(4000, what);
+    wait_status(ST_PIPE_EMPTY, 1'b1, 2000, what);
+    wait_status(ST_RUNNING, 1'b0, 2000, what);
+  endtask
+
+  // Runs beats of the current scenario through the block and waits until all have left.
+  task automatic convert(input int first, input int count, input string what);
+    enqueue_scenario(first, count);
+    wait_source_taken(40 * count + 2000, what);
+    wait_delivered(40 * count + 2000, what);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // TAP access
+
+  logic [3:0] tap_instruction = TAP_IDCODE;
+
+  task automatic tap_select(input logic [3:0] instruction);
+    logic [3:0] captured;
+    u_tap.shift_ir(instruction, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR gave %b, the specification gives 0001", captured));
+    end
+    tap_instruction = instruction;
+  endtask
+
+  task automatic tap_idcode_check(input string what);
+    logic [63:0] captured;
+    u_tap.shift_dr(64'h0, 32, captured);
+    if (captured[31:0] !== TAP_IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE reads 0x%08h, expected 0x%08h", what, captured[31:0], TAP_IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic mbist_status(output logic [19:0] status);
+    logic [63:0] captured;
+    if (tap_instruction != TAP_MBIST_STATUS) begin
+      tap_select(TAP_MBIST_STATUS);
+    end
+    u_tap.shift_dr(64'h0, 20, captured);
+    status = captured[19:0];
+  endtask
+
+  // Update-DR of MBIST_CTRL with 1 requests a start, and the time and cycle of that falling edge are kept.
+  real mbist_update_ns = 0.0;
+  longint mbist_update_cycle = 0;
+
+  task automatic mbist_start();
+    logic [63:0] captured;
+    if (tap_instruction != TAP_MBIST_CTRL) begin
+      tap_select(TAP_MBIST_CTRL);
+    end
+    fork
+      u_tap.shift_dr(64'h1, 1, captured);
+      begin
+        // The scan drives TMS after six falling edges, and the sixth is the one in Update-DR.
+        @(negedge tck);
+        repeat (5) @(negedge tck);
+        mbist_update_ns = $realtime;
+        mbist_update_cycle = pix_cycle;
+      end
+    join
+    if (captured[0] !== 1'b0) begin
+      fail("MBIST_CTRL Capture-DR did not load 0");
+    end
+  endtask
+
+  // Polls DONE with one-bit scans of MBIST_STATUS, then returns the whole word and the cycles from the update.
+  task automatic mbist_wait_done(input int limit_cycles, output logic [19:0] status, output longint cycles);
+    logic tdo;
+    logic tdo_en;
+    longint capture_cycle;
+    tap_select(TAP_MBIST_STATUS);
+    forever begin
+      u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+      u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+      capture_cycle = pix_cycle;
+      u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+      u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+      u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+      if (tdo === 1'b1) begin
+        break;
+      end
+      if (pix_cycle - mbist_update_cycle > limit_cycles) begin
+        fail($sformatf("MBIST not done %0d cycles after its start", pix_cycle - mbist_update_cycle));
+      end
+    end
+    cycles = capture_cycle - mbist_update_cycle;
+    mbist_status(status);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // resets
+
+  // The resets fall after time zero, so that every asynchronous reset sees its edge.
+  task automatic start_bench();
+    #0.2;
+    trst_n = 1'b0;
+    pix_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+
+    // Two-state simulation starts every synchronized reset already low, so it gives the logic no edge and the
+    // registers are reset only by the first clock edges; the checks of reset behaviour start after them.
+    repeat (3) @(posedge fab_clk);
+    repeat (3) @(posedge pix_clk);
+    reset_checks = 1'b1;
+    u_ahb.check_enable = 1'b1;
+    #120.0;
+    trst_n = 1'b1;
+    #7.3;
+    pix_rst_n = 1'b1;
+    #4.9;
+    fab_rst_n = 1'b1;
+    u_tap.check_enable = 1'b1;
+    wait_status(ST_PIX_RESET, 1'b0, 1000, "pixel domain out of reset");
+    wait_status(ST_CONFIG_PENDING, 1'b0, 1000, "first configuration copy");
+    foreach (curve_shadow[c, i]) curve_shadow[c][i] = '0;
+    foreach (table_shadow[i]) table_shadow[i] = 'x;
+  endtask
+
+  // A pixel reset clears the curves and the run state, and the register file's copy is applied at once after it.
+  task automatic pixel_reset_effects();
+    foreach (curve_shadow[c, i]) curve_shadow[c][i] = '0;
+  endtask
+
+  task automatic fabric_reset_effects();
+    register_limit = INK_LIMIT_RESET;
+    register_tag_map = TAG_MAP_RESET;
+  endtask
+
+  task automatic pulse_reset(input bit pix, input bit fab, input bit tap, input real length_ns);
+    if (pix) pix_rst_n = 1'b0;
+    if (fab) fab_rst_n = 1'b0;
+    if (tap) trst_n = 1'b0;
+    #(length_ns);
+    pix_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    trst_n = 1'b1;
+    if (pix) pixel_reset_effects();
+    if (fab) fabric_reset_effects();
+    if (tap) tap_instruction = TAP_IDCODE;
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // figures
+
+  task automatic report_latency();
+    if (latency_seen_max < 0) begin
+      fail("no beat was timed port to port");
+    end
+    $display("FIGURE latency_cycles %0d", latency_seen_max);
+    if (latency_seen_min != LATENCY || latency_seen_max != LATENCY) begin
+      fail($sformatf("port-to-port latency from %0d to %0d cycles, the specification gives %0d", latency_seen_min,
+                     latency_seen_max, LATENCY));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // conversion runs
+
+  // photographic page, four lines at full rate
+  task automatic test_workload();
+    int line_cycles;
+    int worst;
+    read_scenario("photo");
+    load_scenario();
+    sink_mode = SINK_READY;
+    latency_check = 1'b1;
+    enqueue_scenario(0, scenario_beats);
+    repeat (3) @(posedge pix_clk);
+    start_run("RUN for the workload");
+    wait_source_taken(20 * scenario_beats, "workload input");
+    wait_delivered(2000, "workload output");
+
+    worst = 0;
+    for (int line = 0; line < scenario_beats / 256; line++) begin
+      line_cycles = int'(accept_cycles[256 * line + 255] - accept_cycles[256 * line]) + 1;
+      worst = line_cycles > worst ? line_cycles : worst;
+    end
+    $display("FIGURE line_cycles %0d", worst);
+    report_latency();
+    $display("FIGURE workload_start_ns %0d", longint'($floor(first_accept_ns)));
+    $display("FIGURE workload_end_ns %0d", longint'($ceil(last_delivery_ns)));
+    if (worst != 256) begin
+      fail($sformatf("a 1,024-pixel line took %0d cycles to enter, the specification gives 256", worst));
+    end
+    stop_and_drain("stop after the workload");
+  endtask
+
+  // random pixels under random backpressure and input gaps
+  task automatic test_backpressure();
+    bit done;
+    int percents [5] = '{0, 25, 50, 85, 100};
+    read_scenario("random");
+    load_scenario();
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 50;
+    source_gap_percent = 25;
+    start_run("RUN under backpressure");
+    enqueue_scenario(0, scenario_beats);
+    done = 1'b0;
+    fork
+      begin
+        wait_source_taken(60 * scenario_beats, "input under backpressure");
+        wait_delivered(60 * scenario_beats, "output under backpressure");
+        done = 1'b1;
+      end
+      // The sink's readiness changes every 40 cycles, from stopped to always ready, so the skid buffers fill
+      // and empty many times.
+      while (!done) begin
+        repeat (40) @(posedge pix_clk);
+        sink_ready_percent = percents[$urandom_range(4)];
+        source_gap_percent = $urandom_range(3) * 20;
+      end
+    join
+    sink_mode = SINK_READY;
+    stop_and_drain("stop after backpressure");
+    if (accepted_beats != scenario_beats || delivered_beats != scenario_beats) begin
+      fail($sformatf("%0d beats accepted and %0d delivered of %0d", accepted_beats, delivered_beats,
+                     scenario_beats));
+    end
+  endtask
+
+  // every tag with neutral text
+  task automatic test_tags_neutral();
+    read_scenario("tags");
+    load_scenario();
+    latency_check = 1'b1;
+    start_run("RUN for the tags");
+    convert(0, scenario_beats, "tags");
+    report_latency();
+    stop_and_drain("stop after the tags");
+  endtask
+
+  // ink limit below black and above every sum; the configuration changes between pages
+  task automatic test_ink_limit();
+    read_scenario("ink_low");
+    load_scenario();
+    latency_check = 1'b1;
+    start_run("RUN with the low ink limit");
+    convert(0, scenario_beats, "ink_low");
+    stop_and_drain("stop after ink_low");
+
+    read_scenario("ink_high");
+    if (!tables_match_scenario()) begin
+      load_tables();
+      load_curves();
+    end
+    write_config(scenario_limit, scenario_tag_map);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "high ink limit applied");
+    start_run("RUN with the high ink limit");
+    convert(0, scenario_beats, "ink_high");
+    report_latency();
+    stop_and_drain("stop after ink_high");
+  endtask
+
+  // undercolor curve above its own input (design review R8)
+  task automatic test_ucr_floor();
+    read_scenario("ucr_floor");
+    load_scenario();
+    latency_check = 1'b1;
+    start_run("RUN with the undercolor curve above its input");
+    convert(0, scenario_beats, "ucr_floor");
+    report_latency();
+    stop_and_drain("stop after ucr_floor");
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // probes on single nodes
+
+  // the configuration that the pixel side applies, as the bench expects it
+  logic [11:0] applied_limit = INK_LIMIT_RESET;
+  logic [7:0]  applied_tag_map = TAG_MAP_RESET;
+
+  typedef struct {
+    logic [1:0] tag;
+    int         r;
+    int         g;
+    int         b;
+  } probe_t;
+
+  function automatic int probe_word(input probe_t probe, input logic [7:0] tag_map);
+    return NODES_PER_TABLE * tag_map[2*probe.tag] + 81 * probe.r + 9 * probe.g + probe.b;
+  endfunction
+
+  function automatic logic [41:0] probe_output(input probe_t probe);
+    return node_pixel_output(probe.tag, probe.r, probe.g, probe.b, applied_limit, applied_tag_map);
+  endfunction
+
+  // True where the probe's output would change if its node held the other word, so that a probe cannot be blind.
+  function automatic bit probe_sees_node(input probe_t probe, input logic [29:0] other);
+    logic [41:0] output_before;
+    logic [41:0] after;
+    logic [29:0] kept;
+    int word;
+    word = probe_word(probe, applied_tag_map);
+    output_before = probe_output(probe);
+    kept = table_shadow[word];
+    table_shadow[word] = other;
+    after = probe_output(probe);
+    table_shadow[word] = kept;
+    return output_before !== after;
+  endfunction
+
+  function automatic bit probe_sees_curve(input probe_t probe, input int curve, input int entry,
+                                          input logic [9:0] other);
+    logic [41:0] output_before;
+    logic [41:0] after;
+    logic [9:0] kept;
+    output_before = probe_output(probe);
+    kept = curve_shadow[curve][entry];
+    curve_shadow[curve][entry] = other;
+    after = probe_output(probe);
+    curve_shadow[curve][entry] = kept;
+    return output_before !== after;
+  endfunction
+
+  // the curve entry that weighs most in a node probe's black value
+  function automatic int probe_curve_entry(input probe_t probe);
+    logic [29:0] word;
+    int minimum;
+    int position;
+    word = table_shadow[probe_word(probe, applied_tag_map)];
+    minimum = word[29:20];
+    minimum = word[19:10] < minimum ? word[19:10] : minimum;
+    minimum = word[9:0] < minimum ? word[9:0] : minimum;
+    position = minimum * (CURVE_ENTRIES - 1);
+    return (position & 1023) < 512 ? position >> 10 : (position >> 10) + 1;
+  endfunction
+
+  // one beat with the probe in all four lanes
+  task automatic enqueue_probe(input probe_t probe);
+    logic [127:0] data;
+    logic [167:0] expected;
+    for (int p = 0; p < 4; p++) begin
+      data[32*p +: 32] = node_pixel_input(probe.tag, probe.r, probe.g, probe.b);
+      expected[42*p +: 42] = probe_output(probe);
+    end
+    enqueue_beat(data, expected);
+  endtask
+
+  // A short run of probe beats from a stopped, empty block, ending stopped and empty again.
+  task automatic run_probes(input probe_t probes [$], input string what);
+    start_run(what);
+    foreach (probes[i]) begin
+      enqueue_probe(probes[i]);
+    end
+    wait_source_taken(200, what);
+    wait_delivered(200, what);
+    stop_and_drain(what);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // ink counters
+
+  longint ink_base [4] = '{0, 0, 0, 0};
+
+  task automatic read_ink_snapshot(output longint counts [4]);
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int colorant = 0; colorant < 4; colorant++) begin
+      write_ok(REG_INK_SELECT, 32'(2 * colorant), "INK_SELECT");
+      read_expect(REG_INK_SELECT, 32'hFFFF_FFFF, 32'(2 * colorant), "INK_SELECT read back");
+      read_ok(REG_INK_DATA, low, "INK_DATA low word");
+      write_ok(REG_INK_SELECT, 32'(2 * colorant + 1), "INK_SELECT");
+      read_ok(REG_INK_DATA, high, "INK_DATA high word");
+      if (high[31:16] != 0) begin
+        fail($sformatf("INK_DATA high word 0x%08h has bits above 15", high));
+      end
+      counts[colorant] = {high[15:0], low};
+    end
+  endtask
+
+  task automatic check_ink_snapshot(input longint expected [4], input string what);
+    longint counts [4];
+    read_ink_snapshot(counts);
+    for (int colorant = 0; colorant < 4; colorant++) begin
+      if (counts[colorant] != expected[colorant]) begin
+        fail($sformatf("%s: ink snapshot of colorant %0d is %0d, the delivered beats sum to %0d", what, colorant,
+                       counts[colorant], expected[colorant]));
+      end
+    end
+  endtask
+
+  task automatic ink_command(input logic [1:0] command, input string what);
+    write_ok(REG_INK_CTRL, 32'(command), what);
+  endtask
+
+  function automatic void counts_since_base(output longint counts [4]);
+    for (int colorant = 0; colorant < 4; colorant++) begin
+      counts[colorant] = delivered_sums[colorant] - ink_base[colorant];
+    end
+  endfunction
+
+  // Finds the history point j in [low, high] whose sums less the base equal the snapshot, or returns -1.
+  function automatic int history_match(input longint counts [4], input longint base [4], input int low,
+                                       input int high);
+    for (int j = low; j <= high && j < sum_history.size(); j++) begin
+      bit same = 1'b1;
+      for (int colorant = 0; colorant < 4; colorant++) begin
+        if (sum_history[j][colorant] - base[colorant] != counts[colorant]) same = 1'b0;
+      end
+      if (same) return j;
+    end
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------
+  // table load errors, configuration copies and ink counters
+
+  task automatic test_table_load_errors();
+    logic [31:0] data;
+    logic response;
+    probe_t probe;
+    probe_t probes [$];
+    int word;
+    int entry;
+    longint counts [4];
+    int window_low;
+    int window_high;
+    int split;
+    longint start;
+
+    // bus errors change nothing
+    write_ok(REG_INK_LIMIT, 32'h5A5, "INK_LIMIT");
+    write_ok(REG_TAG_MAP, 32'h96, "TAG_MAP");
+    begin
+      logic [2:0] bad_sizes [$] = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b101, 3'b110, 3'b111};
+      logic [11:0] bad_addresses [$] = '{12'h009, 12'h00A, 12'h00B, 12'h00E, 12'h02C, 12'h030, 12'h400, 12'h7FC,
+                                         12'hFFC, 12'hFFF};
+      foreach (bad_sizes[i]) begin
+        u_ahb.transfer(1'b1, REG_INK_LIMIT, bad_sizes[i], 32'h123, 1'b0, data, response);
+        if (response !== 1'b1) break;
+        u_ahb.transfer(1'b0, REG_TAG_MAP, bad_sizes[i], 32'h0, 1'b0, data, response);
+        if (response !== 1'b1) break;
+      end
+      if (response !== 1'b1) fail("a transfer of another size than a word got OKAY");
+      foreach (bad_addresses[i]) begin
+        u_ahb.transfer(1'b1, bad_addresses[i], WORD, 32'h0, 1'b0, data, response);
+        if (response !== 1'b1) break;
+        u_ahb.transfer(1'b0, bad_addresses[i], WORD, 32'h0, 1'b0, data, response);
+        if (response !== 1'b1) break;
+      end
+      if (response !== 1'b1) fail("an unaligned or unmapped transfer got OKAY");
+    end
+    read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'h5A5, "INK_LIMIT after refused writes");
+    read_expect(REG_TAG_MAP, 32'hFFFF_FFFF, 32'h96, "TAG_MAP after refused writes");
+    u_ahb.idle_transfer(2'b00);
+    u_ahb.idle_transfer(2'b01);
+
+    // reserved bits, write-only and read-only registers
+    write_ok(REG_INK_LIMIT, 32'hFFFF_F5A5, "INK_LIMIT with reserved bits");
+    read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'h5A5, "INK_LIMIT reserved bits");
+    write_ok(REG_TAG_MAP, 32'hFFFF_FF96, "TAG_MAP with reserved bits");
+    read_expect(REG_TAG_MAP, 32'hFFFF_FFFF, 32'h96, "TAG_MAP reserved bits");
+    write_ok(REG_NODE_INDEX, 32'hFFFF_FFFF, "NODE_INDEX with reserved bits");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'h7FF, "NODE_INDEX reserved bits");
+    write_ok(REG_CURVE_INDEX, 32'hFFFF_FFFF, "CURVE_INDEX with reserved bits");
+    read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'h17F, "CURVE_INDEX reserved bits");
+    write_ok(REG_INK_SELECT, 32'hFFFF_FFFF, "INK_SELECT with reserved bits");
+    read_expect(REG_INK_SELECT, 32'hFFFF_FFFF, 32'h7, "INK_SELECT reserved bits");
+    read_expect(REG_NODE_DATA, 32'hFFFF_FFFF, 32'h0, "NODE_DATA read");
+    read_expect(REG_CURVE_DATA, 32'hFFFF_FFFF, 32'h0, "CURVE_DATA read");
+    read_expect(REG_INK_CTRL, 32'hFFFF_FFFF, 32'h0, "INK_CTRL read");
+    write_ok(REG_STATUS, 32'hFFFF_FFFF, "STATUS write");
+    read_expect(REG_STATUS, 32'hFFFF_FFC0, 32'h0, "STATUS reserved bits");
+    expect_status(ST_RUNNING, 1'b0, "STATUS after a write");
+
+    // RUN without TABLES_VALID
+    write_error(REG_CTRL, 32'h1, "RUN without TABLES_VALID");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a refused RUN");
+    expect_status(ST_RUNNING, 1'b0, "refused RUN");
+
+    // index out of range
+    begin
+      int bad_nodes [$] = '{729, 1023, 1024 + 729, 2047};
+      foreach (bad_nodes[i]) begin
+        write_ok(REG_NODE_INDEX, 32'(bad_nodes[i]), "NODE_INDEX out of range");
+        write_error(REG_NODE_DATA, 32'h0, $sformatf("NODE_DATA at index 0x%03h", bad_nodes[i]));
+        read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(bad_nodes[i]), "NODE_INDEX after a refused write");
+      end
+    end
+    begin
+      int bad_entries [$] = '{CURVE_ENTRIES, 127, 256 + CURVE_ENTRIES, 256 + 127};
+      foreach (bad_entries[i]) begin
+        write_ok(REG_CURVE_INDEX, 32'(bad_entries[i]), "CURVE_INDEX out of range");
+        write_error(REG_CURVE_DATA, 32'h0, $sformatf("CURVE_DATA at index 0x%03h", bad_entries[i]));
+        read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'(bad_entries[i]), "CURVE_INDEX after a refused write");
+      end
+    end
+
+    // load, with the index counting up
+    read_scenario("ink_high");
+    load_scenario();
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(1024 + NODES_PER_TABLE), "NODE_INDEX after loading table 1");
+    read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'(256 + CURVE_ENTRIES), "CURVE_INDEX after loading curve 1");
+
+    // the probe node and curve entry that refused writes aim at
+    probe = '{tag: 2'd0, r: 3, g: 4, b: 5};
+    word = probe_word(probe, applied_tag_map);
+    entry = probe_curve_entry(probe);
+    if (!probe_sees_node(probe, ~table_shadow[word]) || !probe_sees_curve(probe, 0, entry, ~curve_shadow[0][entry])) begin
+      fail("the probe pixel would not show a changed node or curve entry");
+    end
+    probes.push_back(probe);
+
+    // counters from a known start
+    ink_command(2'b11, "ink snapshot and clear while stopped");
+    counts_since_base(counts);
+    check_ink_snapshot(counts, "snapshot of everything since reset");
+    ink_base = delivered_sums;
+
+    // writes while conversion runs
+    start_run("RUN for refused writes");
+    enqueue_scenario(0, 96);
+    start = accepted_beats;
+    wait (accepted_beats >= start + 16);
+    write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+    write_error(REG_NODE_DATA, 32'(~table_shadow[word]), "node write while running");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)),
+                "NODE_INDEX after a write refused while running");
+    write_ok(REG_CURVE_INDEX, 32'(entry), "CURVE_INDEX");
+    write_error(REG_CURVE_DATA, 32'(~curve_shadow[0][entry]), "curve write while running");
+    read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'(entry), "CURVE_INDEX after a write refused while running");
+
+    // two configuration writes while running stay pending together
+    write_ok(REG_INK_LIMIT, 32'h12C, "INK_LIMIT while running");
+    expect_status(ST_CONFIG_PENDING, 1'b1, "configuration written while running");
+    write_ok(REG_TAG_MAP, 32'h34, "TAG_MAP while running");
+    enqueue_probe(probe);
+
+    // snapshot while counting
+    keep_history = 1'b1;
+    sum_history.delete();
+    sum_history.push_back(delivered_sums);
+    wait (accepted_beats >= start + 48);
+    window_low = sum_history.size() - 1;
+    ink_command(2'b01, "snapshot while counting");
+    window_high = sum_history.size() - 1;
+    enqueue_scenario(96, 32);
+    wait_source_taken(2000, "beats after the snapshot");
+    wait_delivered(2000, "beats after the snapshot");
+    expect_status(ST_CONFIG_PENDING, 1'b1, "configuration still pending while running");
+
+    // stop with beats held inside by the sink
+    sink_mode = SINK_HOLD;
+    enqueue_scenario(128, 64);
+    wait (source_data.size() < 64);
+    repeat (40) @(posedge pix_clk);
+    if (rgb_ready) fail("rgb_ready still high with the sink stopped for 40 cycles");
+    stop_run("stop with beats held inside");
+    withdraw_source();
+    expect_status(ST_PIPE_EMPTY, 1'b0, "beats held inside");
+    expect_status(ST_RUNNING, 1'b0, "stopped with beats held inside");
+    write_error(REG_NODE_DATA, 32'(~table_shadow[word]), "node write with beats inside");
+    write_error(REG_CURVE_DATA, 32'(~curve_shadow[0][entry]), "curve write with beats inside");
+    expect_status(ST_CONFIG_PENDING, 1'b1, "configuration pending with beats inside");
+    sink_mode = SINK_READY;
+    wait_delivered(2000, "beats held inside");
+    wait_status(ST_PIPE_EMPTY, 1'b1, 2000, "drained");
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "configuration applied once stopped and empty");
+
+    // the snapshot taken while counting matches one point of the delivered sums
+    read_ink_snapshot(counts);
+    split = history_match(counts, ink_base, window_low, window_high);
+    if (split < 0) begin
+      fail($sformatf("snapshot taken while counting (C %0d) matches no point between beats %0d and %0d",
+                     counts[0], window_low, window_high));
+    end
+
+    // The new configuration converts the next page, and the probe shows the refused writes changed nothing.
+    read_scenario("ink_low");
+    if (!tables_match_scenario() || scenario_limit != 12'h12C || scenario_tag_map != 8'h34) begin
+      fail("ink_low does not share the tables and curves of ink_high with limit 300");
+    end
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+    start_run("RUN with the applied configuration");
+    enqueue_scenario(0, 64);
+    enqueue_probe(probe);
+
+    // clear while counting, with a snapshot in the same command
+    sum_history.delete();
+    sum_history.push_back(delivered_sums);
+    start = accepted_beats;
+    wait (accepted_beats >= start + 20);
+    window_low = sum_history.size() - 1;
+    ink_command(2'b11, "snapshot and clear while counting");
+    window_high = sum_history.size() - 1;
+    enqueue_scenario(64, 64);
+    wait_source_taken(2000, "beats after the clear");
+    wait_delivered(2000, "beats after the clear");
+    stop_and_drain("stop after the clear");
+    read_ink_snapshot(counts);
+    split = history_match(counts, ink_base, window_low, window_high);
+    if (split < 0) begin
+      fail($sformatf("snapshot with clear (C %0d) matches no point between beats %0d and %0d", counts[0],
+                     window_low, window_high));
+    end
+    ink_command(2'b01, "snapshot after the clear");
+    ink_base = sum_history[split];
+    counts_since_base(counts);
+    check_ink_snapshot(counts, "counters restarted by the clear");
+    keep_history = 1'b0;
+
+    // Writes accepted once stopped and empty: the index counts on, and the probe shows the new node.
+    write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+    write_ok(REG_NODE_DATA, 32'(~table_shadow[word] & 30'h3FFF_FFFF), "node write while stopped and empty");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE) + 1),
+                "NODE_INDEX after an accepted write");
+    table_shadow[word] = ~table_shadow[word];
+    run_probes(probes, "probe of the rewritten node");
+  endtask
+
+  // Runs a probe whose node may hold either the word the bench knows or another word, and finds out which.
+  task automatic probe_either(input probe_t probe, input logic [29:0] other, input string what,
+                              output bit holds_other);
+    logic [127:0] data;
+    logic [167:0] expected;
+    logic [167:0] alternative;
+    logic [29:0] kept;
+    int word;
+    int match_count;
+    word = probe_word(probe, applied_tag_map);
+    if (!probe_sees_node(probe, other)) begin
+      fail($sformatf("%s: the probe cannot tell the two node words apart", what));
+    end
+    kept = table_shadow[word];
+    for (int p = 0; p < 4; p++) begin
+      data[32*p +: 32] = node_pixel_input(probe.tag, probe.r, probe.g, probe.b);
+      expected[42*p +: 42] = probe_output(probe);
+    end
+    table_shadow[word] = other;
+    for (int p = 0; p < 4; p++) begin
+      alternative[42*p +: 42] = probe_output(probe);
+    end
+    table_shadow[word] = kept;
+    match_count = alternative_matches;
+    start_run(what);
+    enqueue_beat_either(data, expected, alternative);
+    wait_source_taken(200, what);
+    wait_delivered(200, what);
+    stop_and_drain(what);
+    holds_other = alternative_matches != match_count;
+    if (holds_other) begin
+      table_shadow[word] = other;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // resets
+
+  // waits for the bus to take an address phase at the given register
+  task automatic wait_address_phase(input logic [11:0] address);
+    do @(posedge fab_clk); while (!(ahb_sel && ahb_trans[1] && ahb_ready && ahb_addr == address));
+  endtask
+
+  function automatic logic [31:0] node_index_value(input int word);
+    return 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE));
+  endfunction
+
+  // after a pixel reset: out of reset, with the register file's copy applied at once
+  task automatic wait_pixel_released(input string what);
+    wait_status(ST_PIX_RESET, 1'b0, 2000, what);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, what);
+    applied_limit = register_limit;
+    applied_tag_map = register_tag_map;
+  endtask
+
+  // after a fabric reset while stopped and empty: the reset values applied
+  task automatic wait_fabric_released(input string what);
+    repeat (3) @(posedge fab_clk);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, what);
+    applied_limit = INK_LIMIT_RESET;
+    applied_tag_map = TAG_MAP_RESET;
+  endtask
+
+  task automatic restore_config(input string what);
+    write_config(scenario_limit, scenario_tag_map);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, what);
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+  endtask
+
+  // pixel reset alone in mid-traffic
+  task automatic test_reset_pix();
+    logic [31:0] data;
+    logic response;
+    probe_t probe_caught;
+    probe_t probe_first;
+    probe_t probes [$];
+    int word_caught;
+    int word_first;
+    longint start;
+    longint counts [4];
+
+    read_scenario("lattice_edges");
+    load_scenario();
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+    probe_caught = '{tag: 2'd0, r: 2, g: 3, b: 4};
+    probe_first = '{tag: 2'd1, r: 5, g: 1, b: 6};
+    word_caught = probe_word(probe_caught, applied_tag_map);
+    word_first = probe_word(probe_first, applied_tag_map);
+    if (!probe_sees_node(probe_caught, ~table_shadow[word_caught])
+        || !probe_sees_node(probe_first, ~table_shadow[word_first])) begin
+      fail("a probe pixel would not show its node changed");
+    end
+
+    // reset in mid-traffic
+    latency_check = 1'b1;
+    start_run("RUN before the pixel reset");
+    enqueue_scenario(0, 128);
+    start = accepted_beats;
+    wait (accepted_beats >= start + 37);
+    #3.3;
+    pix_rst_n = 1'b0;
+    input_closed_check = 1'b1;
+    withdraw_source();
+
+    // commands are refused during the reset, plain registers work
+    wait_status(ST_PIX_RESET, 1'b1, 200, "pixel reset seen by the register file");
+    read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h34, "STATUS during the pixel reset");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL during the pixel reset");
+    write_error(REG_CTRL, 32'h3, "RUN during the pixel reset");
+    write_error(REG_NODE_DATA, 32'h0, "node write during the pixel reset");
+    write_error(REG_CURVE_DATA, 32'h0, "curve write during the pixel reset");
+    write_error(REG_INK_CTRL, 32'h1, "ink snapshot during the pixel reset");
+    bus_read(REG_INK_DATA, data, response);
+    if (response !== 1'b1) fail("INK_DATA read during the pixel reset ended with OKAY");
+    read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'(register_limit), "INK_LIMIT during the pixel reset");
+    write_ok(REG_NODE_INDEX, node_index_value(word_first), "NODE_INDEX during the pixel reset");
+
+    // a node write in the first cycle after the release
+    #1.7;
+    pix_rst_n = 1'b1;
+    pixel_reset_effects();
+    u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(~table_shadow[word_first] & 30'h3FFF_FFFF), 1'b1, data, response);
+    if (response !== 1'b1) begin
+      fail("node write in the first cycle after the pixel reset ended with OKAY while STATUS.PIX_RESET was 1");
+    end
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, node_index_value(word_first), "NODE_INDEX after the refused write");
+    wait_pixel_released("release of the pixel reset");
+
+    // run state, tables-valid flag and ink counters are cleared
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after the pixel reset");
+    expect_status(ST_TABLES_VALID, 1'b0, "TABLES_VALID after the pixel reset");
+    expect_status(ST_RUNNING, 1'b0, "run state after the pixel reset");
+    check_ink_snapshot('{0, 0, 0, 0}, "ink snapshot after the pixel reset");
+    ink_command(2'b01, "snapshot after the pixel reset");
+    check_ink_snapshot('{0, 0, 0, 0}, "ink counters after the pixel reset");
+    ink_base = delivered_sums;
+    write_error(REG_CTRL, 32'h1, "RUN without TABLES_VALID after the pixel reset");
+
+    // a node write caught by a second reset before the pixel side can have taken it
+    write_ok(REG_NODE_INDEX, node_index_value(word_caught), "NODE_INDEX");
+    fork
+      u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(~table_shadow[word_caught] & 30'h3FFF_FFFF), 1'b0, data,
+                     response);
+      begin
+        wait_address_phase(REG_NODE_DATA);
+        #3.1;
+        pix_rst_n = 1'b0;
+      end
+    join
+    if (response !== 1'b1) fail("node write caught by the pixel reset ended with OKAY");
+    #100.0;
+    pix_rst_n = 1'b1;
+    pixel_reset_effects();
+    wait_pixel_released("release of the second pixel reset");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after the second pixel reset");
+    write_error(REG_CTRL, 32'h1, "RUN without TABLES_VALID after the second pixel reset");
+
+    // Both probe nodes are left out of the reload, so they show what the refused writes did. The curves are
+    // still cleared at this point.
+    load_tables_except(word_caught, word_first);
+    input_closed_check = 1'b0;
+    probes.push_back(probe_caught);
+    probes.push_back(probe_first);
+    run_probes(probes, "probes after the pixel resets, curves cleared");
+
+    // conversion of the page after the reload
+    load_curves();
+    start_run("RUN after the reload");
+    convert(128, scenario_beats - 128, "lattice_edges after the reload");
+    report_latency();
+    stop_and_drain("stop after the reload");
+  endtask
+
+  // fabric reset alone in mid-traffic
+  task automatic test_reset_fab();
+    logic [31:0] data;
+    logic response;
+    probe_t probe;
+    probe_t probes [$];
+    int word;
+    longint start;
+    longint counts [4];
+    logic [29:0] written;
+    bit took;
+    int written_count;
+
+    read_scenario("lattice_edges");
+    load_scenario();
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+
+    // reset in mid-traffic: conversion goes on with the applied configuration
+    latency_check = 1'b1;
+    start_run("RUN before the fabric reset");
+    enqueue_scenario(0, 160);
+    start = accepted_beats;
+    wait (accepted_beats >= start + 29);
+    #2.9;
+    fab_rst_n = 1'b0;
+    #150.0;
+    fab_rst_n = 1'b1;
+    fabric_reset_effects();
+    repeat (3) @(posedge fab_clk);
+    read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'hFFF, "INK_LIMIT after the fabric reset");
+    read_expect(REG_TAG_MAP, 32'hFFFF_FFFF, 32'h0, "TAG_MAP after the fabric reset");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'h0, "NODE_INDEX after the fabric reset");
+    read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'h0, "CURVE_INDEX after the fabric reset");
+    read_expect(REG_INK_SELECT, 32'hFFFF_FFFF, 32'h0, "INK_SELECT after the fabric reset");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL after the fabric reset, still running");
+    expect_status(ST_RUNNING, 1'b1, "conversion goes on after the fabric reset");
+    expect_status(ST_CONFIG_PENDING, 1'b1, "reset values pending while running");
+    enqueue_scenario(160, 32);
+    wait_source_taken(4000, "beats after the fabric reset");
+    wait_delivered(4000, "beats after the fabric reset");
+    expect_status(ST_CONFIG_PENDING, 1'b1, "reset values still pending while running");
+
+    // the reset values take effect once stopped and empty
+    stop_and_drain("stop after the fabric reset");
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "reset values applied");
+    applied_limit = INK_LIMIT_RESET;
+    applied_tag_map = TAG_MAP_RESET;
+    probe = '{tag: 2'd1, r: 4, g: 6, b: 1};
+    if (probe_word(probe, scenario_tag_map) == probe_word(probe, TAG_MAP_RESET)
+        || table_shadow[probe_word(probe, scenario_tag_map)] == table_shadow[probe_word(probe, TAG_MAP_RESET)]) begin
+      fail("the tag map probe cannot tell the two maps apart");
+    end
+    probes.push_back(probe);
+    probes.push_back('{tag: 2'd3, r: 0, g: 7, b: 2});
+    run_probes(probes, "probes with the reset configuration");
+    restore_config("scenario configuration applied again");
+
+    // A transfer in each of the first cycles after the release: the two cycles in which the reset synchronizer
+    // still holds the slave end with ERROR, later ones are taken normally.
+    for (int cycle = 1; cycle <= first_cycle_tries; cycle++) begin
+      fab_rst_n = 1'b0;
+      #(100.0 + 1.3 * cycle);
+      fab_rst_n = 1'b1;
+      fabric_reset_effects();
+      if (cycle > 1) begin
+        repeat (cycle - 1) @(posedge fab_clk);
+        #1.0;
+      end
+      u_ahb.transfer(1'b1, REG_INK_LIMIT, WORD, 32'h100 + cycle, 1'b1, data, response);
+      if (cycle <= 2 && response !== 1'b1) begin
+        fail($sformatf("write in cycle %0d after the fabric reset ended with OKAY", cycle));
+      end
+      if (cycle > 2 && response !== 1'b0) begin
+        fail($sformatf("write in cycle %0d after the fabric reset ended with ERROR", cycle));
+      end
+      read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, cycle <= 2 ? 32'hFFF : 32'h100 + cycle,
+                  $sformatf("INK_LIMIT after a write in cycle %0d after the fabric reset", cycle));
+    end
+    fab_rst_n = 1'b0;
+    #101.7;
+    fab_rst_n = 1'b1;
+    fabric_reset_effects();
+    u_ahb.transfer(1'b0, REG_STATUS, WORD, 32'h0, 1'b1, data, response);
+    if (response !== 1'b1) fail("read in the first cycle after the fabric reset ended with OKAY");
+    wait_fabric_released("reset values applied after the first-cycle accesses");
+
+    // A node write caught by the fabric reset is written or dropped, and the next commands are answered normally.
+    probe = '{tag: 2'd0, r: 6, g: 2, b: 3};
+    word = probe_word(probe, TAG_MAP_RESET);
+    written_count = 0;
+    for (int delay = 0; delay < caught_write_tries; delay++) begin
+      written = table_shadow[word] ^ (30'h2A5_4A95 << delay);
+      write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
+      fork
+        u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(written), 1'b0, data, response);
+        begin
+          wait_address_phase(REG_NODE_DATA);
+          #(3.1 + 23.3 * delay);
+          fab_rst_n = 1'b0;
+        end
+      join
+      if (!u_ahb.aborted) fail("node write ended before the fabric reset that should catch it");
+      #110.0;
+      fab_rst_n = 1'b1;
+      fabric_reset_effects();
+      wait_fabric_released("reset values applied after the caught write");
+      probe_either(probe, written, "probe of the node write caught by the fabric reset", took);
+      written_count += took;
+
+      write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX after the caught write");
+      write_ok(REG_NODE_DATA, 32'(scenario_nodes[word][29:0]), "node write after the caught write");
+      read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, node_index_value(word) + 1, "NODE_INDEX after the next write");
+      table_shadow[word] = scenario_nodes[word][29:0];
+      probes.delete();
+      probes.push_back(probe);
+      run_probes(probes, "probe of the node rewritten after the caught write");
+    end
+    $display("node writes caught by a fabric reset: %0d of 4 written", written_count);
+
+    // an ink word fetch caught by the fabric reset, then fetches that return the right words
+    ink_command(2'b01, "snapshot before the caught fetch");
+    counts_since_base(counts);
+    fork
+      u_ahb.transfer(1'b0, REG_INK_DATA, WORD, 32'h0, 1'b0, data, response);
+      begin
+        wait_address_phase(REG_INK_DATA);
+        #13.3;
+        fab_rst_n = 1'b0;
+      end
+    join
+    #100.0;
+    fab_rst_n = 1'b1;
+    fabric_reset_effects();
+    wait_fabric_released("reset values applied after the caught fetch");
+    check_ink_snapshot(counts, "ink words after a caught fetch");
+
+    // the rest of the page
+    restore_config("scenario configuration for the rest of the page");
+    start_run("RUN for the rest of the page");
+    convert(192, scenario_beats - 192, "lattice_edges after the fabric resets");
+    report_latency();
+    stop_and_drain("stop after the fabric resets");
+  endtask
+
+  // resets at their minimum length
+  localparam real RESET_MIN_NS = 100.0;
+
+  bit     background_stop = 1'b0;
+  int     background_running = 0;
+  real    pix_reset_fall_ns = -1.0e9;
+  real    pix_reset_rise_ns = -1.0e9;
+  real    fab_reset_rise_ns = -1.0e9;
+  bit     tap_reset_seen = 1'b0;
+
+  always @(negedge pix_rst_n) pix_reset_fall_ns = $realtime;
+  always @(posedge pix_rst_n) pix_reset_rise_ns = $realtime;
+  always @(posedge fab_rst_n) fab_reset_rise_ns = $realtime;
+  always @(negedge trst_n) tap_reset_seen = 1'b1;
+
+  // Register traffic beside the pixel streams. A command may end with ERROR only where it overlaps a pixel reset
+  // and the time that reset takes to cross, or where it starts in the first cycles after a fabric reset.
+  task automatic background_bus();
+    logic [31:0] data;
+    logic response;
+    real start_ns;
+    int choice;
+    background_running++;
+    while (!background_stop) begin
+      choice = $urandom_range(3);
+      start_ns = $realtime;
+      case (choice)
+        0: u_ahb.transfer(1'b0, REG_STATUS, WORD, 32'h0, 1'b0, data, response);
+        1: u_ahb.transfer(1'b0, REG_INK_DATA, WORD, 32'h0, 1'b0, data, response);
+        2: u_ahb.transfer(1'b1, REG_INK_CTRL, WORD, 32'h1, 1'b0, data, response);
+        default: u_ahb.transfer(1'b1, REG_INK_SELECT, WORD, 32'($urandom_range(7)), 1'b0, data, response);
+      endcase
+      if (!u_ahb.aborted && response !== 1'b0) begin
+        bit near_pixel_reset;
+        bit after_fabric_reset;
+        near_pixel_reset = (choice == 1 || choice == 2) && $realtime >= pix_reset_fall_ns
+                           && start_ns <= pix_reset_rise_ns + 120.0;
+        after_fabric_reset = start_ns >= fab_reset_rise_ns && start_ns <= fab_reset_rise_ns + 25.0;
+        if (!near_pixel_reset && !after_fabric_reset) begin
+          fail($sformatf("background access %0d started at %0.1f ns ended with ERROR", choice, start_ns));
+        end
+      end
+      repeat ($urandom_range(6)) @(posedge fab_clk);
+    end
+    background_running--;
+  endtask
+
+  // IDCODE scans; a scan that a TAP reset cuts is not judged, and the driver returns to Run-Test/Idle
+  task automatic background_tap();
+    logic [63:0] captured;
+    background_running++;
+    while (!background_stop) begin
+      tap_reset_seen = 1'b0;
+      u_tap.shift_dr(64'h0, 32, captured);
+      if (tap_reset_seen) begin
+        u_tap.reset_by_tms();
+        tap_instruction = TAP_IDCODE;
+      end else if (captured[31:0] !== TAP_IDCODE_VALUE) begin
+        fail($sformatf("background IDCODE scan read 0x%08h", captured[31:0]));
+      end
+    end
+    background_running--;
+  endtask
+
+  task automatic assert_resets(input bit pix, input bit fab, input bit tap);
+    if (pix) pix_rst_n = 1'b0;
+    if (fab) fab_rst_n = 1'b0;
+    if (tap) trst_n = 1'b0;
+  endtask
+
+  task automatic release_resets(input bit pix, input bit fab, input bit tap);
+    pix_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    trst_n = 1'b1;
+    if (pix) pixel_reset_effects();
+    if (fab) fabric_reset_effects();
+  endtask
+
+  // back to a stopped, empty block with the scenario's curves and configuration, after any resets
+  task automatic recover(input bit pix, input bit fab, input string what);
+    sink_mode = SINK_READY;
+    if (pix) begin
+      wait_pixel_released(what);
+      read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, {what, ": CTRL"});
+      input_closed_check = 1'b0;
+      load_curves();
+    end else begin
+      stop_and_drain(what);
+    end
+    if (fab) begin
+      repeat (3) @(posedge fab_clk);
+      read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'hFFF, {what, ": INK_LIMIT"});
+      wait_status(ST_CONFIG_PENDING, 1'b0, 2000, what);
+      applied_limit = INK_LIMIT_RESET;
+      applied_tag_map = TAG_MAP_RESET;
+    end
+    restore_config(what);
+  endtask
+
+  // a node of the image table whose C, M and Y sum to at least the given figure, so an ink limit below it shows
+  function automatic probe_t find_probe(input int sum);
+    for (int r = 0; r < 8; r++) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int b = 0; b < 8; b++) begin
+          logic [29:0] node;
+          node = table_shadow[81 * r + 9 * g + b];
+          if (int'(node[29:20]) + int'(node[19:10]) + int'(node[9:0]) >= sum) begin
+            return '{tag: 2'd0, r: r, g: g, b: b};
+          end
+        end
+      end
+    end
+    fail($sformatf("no node of the image table sums to %0d", sum));
+    return '{tag: 2'd0, r: 0, g: 0, b: 0};
+  endfunction
+
+  task automatic test_reset_min();
+    bit combos [7][3] = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{1, 1, 0}, '{1, 1, 1}, '{0, 1, 1}, '{1, 0, 1}};
+    int next_beat;
+    probe_t probe;
+    probe_t probes [$];
+    int word;
+    real duration_ns;
+    real start_ns;
+    logic [31:0] data;
+    logic response;
+    logic [29:0] written;
+    bit took;
+    int outcome_counts [3][4];
+    int iteration;
+
+    read_scenario("lattice_edges");
+    load_scenario();
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+    next_beat = 0;
+
+    // Each combination starts from a random state: random backpressure and gaps, register and TAP traffic, and
+    // a random moment.
+    for (int round = 0; round < reset_rounds; round++) begin
+      bit pix;
+      bit fab;
+      bit tap;
+      string what;
+      pix = combos[round][0];
+      fab = combos[round][1];
+      tap = combos[round][2];
+      what = $sformatf("round %0d (pixel %0d, fabric %0d, TAP %0d)", round, pix, fab, tap);
+      if (next_beat + 64 > scenario_beats) next_beat = 0;
+      start_run(what);
+      sink_mode = SINK_RANDOM;
+      sink_ready_percent = 40 + $urandom_range(60);
+      source_gap_percent = $urandom_range(30);
+      enqueue_scenario(next_beat, 64);
+      next_beat += 64;
+      background_stop = 1'b0;
+      fork
+        background_bus();
+        background_tap();
+      join_none
+      #(20.0 + $urandom_range(1500) + $urandom_range(999) / 1000.0);
+      assert_resets(pix, fab, tap);
+      if (pix) begin
+        input_closed_check = 1'b1;
+        source_flush = 1'b1;
+      end
+      #(RESET_MIN_NS);
+      release_resets(pix, fab, tap);
+      background_stop = 1'b1;
+      wait (background_running == 0);
+      source_gap_percent = 0;
+      if (tap) begin
+        u_tap.reset_by_tms();
+        tap_instruction = TAP_IDCODE;
+        tap_idcode_check({what, ": IDCODE after the TAP reset"});
+      end
+      recover(pix, fab, what);
+      start_run(what);
+      convert(next_beat, 16, {what, ": conversion afterwards"});
+      next_beat += 16;
+      stop_and_drain(what);
+    end
+
+    // a node probe that reads table 0 under the scenario's map and the reset map
+    probe = '{tag: 2'd0, r: 1, g: 5, b: 3};
+    word = probe_word(probe, applied_tag_map);
+    if (probe_word(probe, TAG_MAP_RESET) != word) fail("the loader probe reads another table after a reset");
+    write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
+    fork
+      write_ok(REG_NODE_DATA, 32'(table_shadow[word]), "node write for timing");
+      begin
+        wait_address_phase(REG_NODE_DATA);
+        start_ns = $realtime;
+      end
+    join
+    duration_ns = $realtime - start_ns;
+    $display("a node write takes %0.1f ns from its address phase", duration_ns);
+
+    // Resets at each moment of a loader write. OKAY must mean written; ERROR means not written, except that a
+    // pixel reset may meet a write already taken, which the specification leaves free. A reset that falls
+    // before the command can have crossed (two pixel cycles after its address phase) must leave the node alone.
+    foreach (outcome_counts[i, j]) outcome_counts[i][j] = 0;
+    iteration = 0;
+    for (int kind = 0; kind < loader_reset_kinds; kind++) begin
+      bit pix;
+      bit fab;
+      pix = kind != 1;
+      fab = kind != 0;
+      for (real offset = 0.0; offset < duration_ns + 15.0; offset += sweep_step_ns) begin
+        string what;
+        bit early;
+        iteration++;
+        what = $sformatf("loader write with %s reset %0.1f ns after its address phase",
+                         kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both", offset);
+        written = table_shadow[word] ^ (30'h1F7_C5A3 * 30'(iteration));
+        write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
+        fork
+          u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(written), 1'b0, data, response);
+          begin
+            wait_address_phase(REG_NODE_DATA);
+            #(offset);
+            assert_resets(pix, fab, 1'b0);
+            #(RESET_MIN_NS);
+            release_resets(pix, fab, 1'b0);
+          end
+        join
+        early = pix && offset < 2.0 * pix_period_ns;
+        if (pix) begin
+          wait_pixel_released(what);
+        end
+        if (fab) begin
+          wait_fabric_released(what);
+        end
+        probe_either(probe, written, what, took);
+        if (!u_ahb.aborted && response === 1'b0 && !took) begin
+          fail($sformatf("%s: OKAY but the node was not written", what));
+        end
+        if ((u_ahb.aborted || response === 1'b1) && took && early) begin
+          fail($sformatf("%s: ERROR, and the node was written after the reset", what));
+        end
+        outcome_counts[kind][u_ahb.aborted ? 2 : response === 1'b1 ? 1 : 0] += 1;
+        outcome_counts[kind][3] += took;
+      end
+      $display("loader writes under %s resets: %0d OKAY, %0d ERROR, %0d ended by the reset, %0d written",
+               kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both", outcome_counts[kind][0], outcome_counts[kind][1],
+               outcome_counts[kind][2], outcome_counts[kind][3]);
+    end
+
+    // Resets at each moment of a configuration copy: afterwards the pixel side holds what the register file holds.
+    probe = find_probe(1300);
+    for (int kind = 0; kind < copy_reset_kinds; kind++) begin
+      for (real offset = 0.0; offset < copy_sweep_ns; offset += sweep_step_ns) begin
+        string what;
+        logic [11:0] limit;
+        logic [41:0] output_before;
+        what = $sformatf("configuration copy with %s reset %0.1f ns after the write", kind == 0 ? "pixel" : "fabric",
+                         offset);
+        limit = applied_limit == 12'h190 ? 12'h2BC : 12'h190;
+        write_ok(REG_INK_LIMIT, 32'(limit), what);
+        #(offset);
+        assert_resets(kind == 0, kind == 1, 1'b0);
+        #(RESET_MIN_NS);
+        release_resets(kind == 0, kind == 1, 1'b0);
+        output_before = probe_output(probe);
+        if (kind == 0) begin
+          wait_pixel_released(what);
+        end else begin
+          wait_fabric_released(what);
+        end
+        read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'(register_limit), what);
+        if (kind == 0 && probe_output(probe) === output_before) begin
+          fail($sformatf("%s: the probe cannot tell the two ink limits apart", what));
+        end
+        probes.delete();
+        probes.push_back(probe);
+        run_probes(probes, what);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // MBIST and TAP
+
+  task automatic check_mbist_status(input logic [19:0] status, input logic [3:0] flags, input string what);
+    if (status[3:0] !== flags || status[19:4] !== 16'h0) begin
+      fail($sformatf("%s: MBIST status DONE %b BUSY %b REFUSED %b PASS %b FAIL 0x%04h, expected %b", what,
+                     status[MB_DONE], status[MB_BUSY], status[MB_REFUSED], status[MB_PASS], status[19:4],
+                     {flags[3], flags[2], flags[1], flags[0]}));
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [19:0] status;
+    longint cycles;
+
+    // IDCODE first, then the status before any run
+    u_tap.reset_by_tms();
+    tap_idcode_check("IDCODE after reset");
+    mbist_status(status);
+    check_mbist_status(status, 4'b0000, "status before the MBIST");
+
+    // The tables are declared valid so that the run's end must clear the flag.
+    write_ok(REG_CTRL, 32'h2, "TABLES_VALID before the MBIST");
+    expect_status(ST_TABLES_VALID, 1'b1, "TABLES_VALID before the MBIST");
+    expect_status(ST_MBIST_ACTIVE, 1'b0, "MBIST idle");
+
+    mbist_start();
+    wait_status(ST_MBIST_ACTIVE, 1'b1, 1000, "MBIST owns the macros");
+    write_error(REG_CTRL, 32'h3, "RUN while the MBIST runs");
+    mbist_wait_done(30000, status, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    check_mbist_status(status, 4'b1001, "status after the MBIST");
+    if (cycles >= 30000) begin
+      fail($sformatf("MBIST took %0d cycles, the specification allows 30,000", cycles));
+    end
+
+    // the tables must be loaded again
+    wait_status(ST_MBIST_ACTIVE, 1'b0, 1000, "MBIST released the macros");
+    expect_status(ST_TABLES_VALID, 1'b0, "TABLES_VALID after the MBIST");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after the MBIST");
+    write_error(REG_CTRL, 32'h1, "RUN without TABLES_VALID after the MBIST");
+    read_scenario("lattice_edges");
+    load_scenario();
+    latency_check = 1'b1;
+    start_run("RUN after the MBIST and a reload");
+    convert(0, 64, "lattice_edges after the MBIST");
+    report_latency();
+    stop_and_drain("stop after the MBIST");
+  endtask
+
+  task automatic test_tap();
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    logic [19:0] status;
+    logic tdo;
+    logic tdo_en;
+
+    // IDCODE after trst_n, after TMS reset and selected by instruction
+    tap_idcode_check("IDCODE after trst_n");
+    u_tap.reset_by_tms();
+    tap_idcode_check("IDCODE after the TMS reset");
+    tap_select(TAP_IDCODE);
+    tap_idcode_check("IDCODE by instruction");
+
+    // register lengths: what goes into TDI comes out after the register's length
+    pattern = 64'hC3A5_96E1_5B2D_4F87;
+    u_tap.shift_dr(pattern, 40, captured);
+    if (captured[31:0] !== TAP_IDCODE_VALUE || captured[39:32] !== pattern[7:0]) begin
+      fail($sformatf("IDCODE register is not 32 bits: 0x%010h", captured[39:0]));
+    end
+    for (int code = 0; code < instruction_codes; code++) begin
+      if (code == TAP_IDCODE || code == TAP_MBIST_CTRL || code == TAP_MBIST_STATUS) continue;
+      tap_select(4'(code));
+      u_tap.shift_dr(pattern, 12, captured);
+      if (captured[0] !== 1'b0 || captured[11:1] !== pattern[10:0]) begin
+        fail($sformatf("instruction %b is not a one-bit BYPASS: 0x%03h", code, captured[11:0]));
+      end
+    end
+    tap_select(TAP_MBIST_CTRL);
+    u_tap.shift_dr(64'h0, 4, captured);
+    if (captured[3:0] !== 4'b0000) fail($sformatf("MBIST_CTRL captured 0x%h", captured[3:0]));
+    tap_select(TAP_MBIST_STATUS);
+    u_tap.shift_dr(pattern, 28, captured);
+    if (captured[19:0] !== 20'h0 || captured[27:20] !== pattern[7:0]) begin
+      fail($sformatf("MBIST_STATUS is not 20 bits or not clear: 0x%07h", captured[27:0]));
+    end
+    expect_status(ST_MBIST_ACTIVE, 1'b0, "MBIST_CTRL update with 0");
+
+    // trst_n alone in the middle of a shift, with BYPASS selected
+    tap_select(TAP_BYPASS);
+    u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+    for (int i = 0; i < 10; i++) begin
+      u_tap.step(1'b0, pattern[i], tdo, tdo_en);
+    end
+    #17.0;
+    trst_n = 1'b0;
+    #1.0;
+    if (tap_tdo_en !== 1'b0) fail("tap_tdo_en still high after trst_n fell");
+    #(RESET_MIN_NS);
+    trst_n = 1'b1;
+    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+    tap_instruction = TAP_IDCODE;
+    tap_idcode_check("IDCODE after trst_n in mid-shift");
+    read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h4, "STATUS after trst_n alone");
+
+    // trst_n with tck held low
+    tap_select(TAP_BYPASS);
+    @(posedge tck);
+    tck_stretch_ns = 400.0;
+    @(negedge tck);
+    #60.0;
+    trst_n = 1'b0;
+    #(RESET_MIN_NS);
+    trst_n = 1'b1;
+    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+    tap_instruction = TAP_IDCODE;
+    tap_idcode_check("IDCODE after trst_n with tck stopped");
+
+    // TAP use during a pixel reset: IDCODE and BYPASS work, and an MBIST start is refused after the release.
+    pix_rst_n = 1'b0;
+    wait_status(ST_PIX_RESET, 1'b1, 200, "pixel reset seen");
+    tap_idcode_check("IDCODE during the pixel reset");
+    tap_select(TAP_BYPASS);
+    u_tap.shift_dr(pattern, 8, captured);
+    if (captured[7:0] !== {pattern[6:0], 1'b0}) fail("BYPASS during the pixel reset");
+    mbist_start();
+    u_tap.idle(10);
+    pix_rst_n = 1'b1;
+    pixel_reset_effects();
+    wait_pixel_released("release after the MBIST start");
+    u_tap.idle(10);
+    mbist_status(status);
+    check_mbist_status(status, 4'b0100, "MBIST start during the pixel reset");
+    expect_status(ST_MBIST_ACTIVE, 1'b0, "MBIST start during the pixel reset");
+  endtask
+
+  // MBIST start at a given lead before its Update-DR falling edge, raced by a command presented at that lead
+  task automatic race_mbist(input logic [11:0] address, input logic [31:0] command, input real lead_ns,
+                            output logic response, output bit accepted);
+    logic [19:0] status;
+    logic [31:0] data;
+    real present_ns;
+    real phase;
+    if (tap_instruction != TAP_MBIST_CTRL) begin
+      tap_select(TAP_MBIST_CTRL);
+    end
+    fork
+      mbist_start();
+      begin
+        @(negedge tck);
+        present_ns = $realtime + 400.0 - lead_ns;
+        // keep the presentation clear of a fab_clk rising edge
+        phase = present_ns - 2.371 - 10.0 * $floor((present_ns - 2.371) / 10.0);
+        if (phase < 0.3 || phase > 9.7) present_ns += 0.6;
+        #(present_ns - $realtime);
+        u_ahb.transfer(1'b1, address, WORD, command, 1'b1, data, response);
+      end
+    join
+    u_tap.idle(8);
+    mbist_status(status);
+    accepted = status[MB_BUSY];
+    if (status[MB_REFUSED] == accepted || status[MB_DONE]) begin
+      fail($sformatf("MBIST status after a start: DONE %b BUSY %b REFUSED %b", status[MB_DONE], status[MB_BUSY],
+                     status[MB_REFUSED]));
+    end
+  endtask
+
+  // ends an MBIST run early with a pixel reset, which the specification allows
+  task automatic abort_mbist(input string what);
+    pix_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    pix_rst_n = 1'b1;
+    pixel_reset_effects();
+    wait_pixel_released(what);
+    expect_status(ST_MBIST_ACTIVE, 1'b0, what);
+  endtask
+
+  task automatic test_mbist_interlock();
+    logic [19:0] status;
+    logic response;
+    bit accepted;
+    longint start;
+    probe_t probe;
+    int word;
+    int counts [4];
+    int run_wins;
+    int mbist_wins;
+    longint cycles;
+
+    read_scenario("lattice_edges");
+    load_scenario();
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+
+    // start refused during conversion
+    latency_check = 1'b1;
+    start_run("RUN before the MBIST start");
+    enqueue_scenario(0, 128);
+    start = accepted_beats;
+    wait (accepted_beats >= start + 8);
+    mbist_start();
+    u_tap.idle(8);
+    mbist_status(status);
+    check_mbist_status(status, 4'b0100, "MBIST start during conversion");
+    expect_status(ST_MBIST_ACTIVE, 1'b0, "MBIST start during conversion");
+    wait_source_taken(4000, "conversion after the refused start");
+    wait_delivered(4000, "conversion after the refused start");
+    report_latency();
+
+    // start refused while stopped with beats held inside
+    latency_check = 1'b0;
+    sink_mode = SINK_HOLD;
+    enqueue_scenario(128, 48);
+    wait (source_data.size() < 48);
+    repeat (40) @(posedge pix_clk);
+    stop_run("stop with beats held inside");
+    withdraw_source();
+    mbist_start();
+    u_tap.idle(8);
+    mbist_status(status);
+    check_mbist_status(status, 4'b0100, "MBIST start with beats held inside");
+    sink_mode = SINK_READY;
+    wait_delivered(4000, "beats held inside");
+    wait_status(ST_PIPE_EMPTY, 1'b1, 2000, "drained");
+
+    // a run, with table writes, RUN and another start refused while it owns the macros
+    mbist_start();
+    wait_status(ST_MBIST_ACTIVE, 1'b1, 1000, "MBIST owns the macros");
+    enqueue_scenario(176, 1);
+    input_closed_check = 1'b1;
+    write_error(REG_NODE_DATA, 32'h0, "node write while the MBIST runs");
+    write_error(REG_CURVE_DATA, 32'h0, "curve write while the MBIST runs");
+    write_error(REG_CTRL, 32'h3, "RUN while the MBIST runs");
+    write_error(REG_CTRL, 32'h2, "TABLES_VALID while the MBIST runs");
+    write_ok(REG_CTRL, 32'h0, "CTRL cleared while the MBIST runs");
+    write_ok(REG_INK_LIMIT, 32'(scenario_limit), "INK_LIMIT while the MBIST runs");
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "configuration applied during the MBIST");
+    mbist_start();
+    u_tap.idle(8);
+    mbist_status(status);
+    if (!status[MB_REFUSED] || !status[MB_BUSY]) fail("second MBIST start while one runs was not refused");
+    mbist_wait_done(30000, status, cycles);
+    if (!status[MB_DONE] || !status[MB_PASS] || status[MB_BUSY] || status[19:4] != 0) begin
+      fail($sformatf("MBIST status 0x%05h after the run with a refused start", status));
+    end
+    wait_status(ST_MBIST_ACTIVE, 1'b0, 1000, "MBIST ended");
+    expect_status(ST_TABLES_VALID, 1'b0, "TABLES_VALID after the MBIST");
+    input_closed_check = 1'b0;
+    withdraw_source();
+
+    // A pixel reset clears the MBIST status, so that every start below shows its own outcome.
+    abort_mbist("pixel reset before the race sweeps");
+    u_tap.idle(8);
+    mbist_status(status);
+    check_mbist_status(status, 4'b0000, "MBIST status after a pixel reset");
+
+    // RUN against an MBIST start at every lead around the crossing: exactly one of them wins
+    run_wins = 0;
+    mbist_wins = 0;
+    for (real lead = race_first_ns; lead < race_last_ns; lead += race_step_ns) begin
+      race_mbist(REG_CTRL, 32'h3, lead, response, accepted);
+      if (response === 1'b0 && accepted) fail($sformatf("RUN %0.1f ns ahead: both RUN and the MBIST won", lead));
+      if (response !== 1'b0 && !accepted) fail($sformatf("RUN %0.1f ns ahead: neither RUN nor the MBIST won", lead));
+      if (accepted) begin
+        mbist_wins++;
+        if (rgb_ready) fail("rgb_ready high while the MBIST runs");
+        abort_mbist("MBIST stopped after the race");
+      end else begin
+        run_wins++;
+        write_ok(REG_CTRL, 32'h0, "stop after RUN won");
+        wait_status(ST_RUNNING, 1'b0, 1000, "stopped after RUN won");
+        abort_mbist("pixel reset to clear the refused status");
+      end
+    end
+    $display("RUN against MBIST start: RUN won %0d, MBIST won %0d", run_wins, mbist_wins);
+    if (run_wins == 0 || mbist_wins == 0) fail("the race sweep never crossed between RUN and the MBIST");
+
+    // a node write against an MBIST start
+    probe = '{tag: 2'd0, r: 3, g: 3, b: 6};
+    word = probe_word(probe, TAG_MAP_RESET);
+    foreach (counts[i]) counts[i] = 0;
+    for (real lead = race_first_ns; lead < race_last_ns; lead += race_step_ns) begin
+      write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
+      race_mbist(REG_NODE_DATA, 32'h0, lead, response, accepted);
+      if (response !== 1'b0 && !accepted) begin
+        fail($sformatf("node write %0.1f ns ahead of the MBIST start: ERROR, and the start refused", lead));
+      end
+      counts[{accepted, response === 1'b1}]++;
+      abort_mbist("pixel reset after the node write race");
+    end
+    $display("node write against MBIST start: start refused %0d, start won %0d, write first %0d", counts[0],
+             counts[3], counts[2]);
+    if (counts[0] == 0) fail("no MBIST start met a loader command in progress");
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // main
+  // Each run is its own process, which keeps every compiled function to one run's size.
+
+  real watchdog_ns = 2.0e6;
+  bit  bench_started = 1'b0;
+  bit  test_known = 1'b0;
+
+  task automatic finish_bench();
+    if (in_flight.size() != 0) begin
+      fail($sformatf("%0d beats never left", in_flight.size()));
+    end
+    $display("accepted %0d beats, delivered %0d, %0d AHB transfers, %0.0f ns", accepted_beats, delivered_beats,
+             u_ahb.transfers, $realtime);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+      end
+    join_none
+    start_bench();
+    bench_started = 1'b1;
+    #1.0;
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "workload") begin
+      test_known = 1'b1;
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "backpressure") begin
+      test_known = 1'b1;
+      test_backpressure();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "tags_neutral") begin
+      test_known = 1'b1;
+      test_tags_neutral();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "ink_limit") begin
+      test_known = 1'b1;
+      test_ink_limit();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "ucr_floor") begin
+      test_known = 1'b1;
+      test_ucr_floor();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "table_load_errors") begin
+      test_known = 1'b1;
+      test_table_load_errors();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "reset_pix") begin
+      test_known = 1'b1;
+      test_reset_pix();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "reset_fab") begin
+      test_known = 1'b1;
+      test_reset_fab();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "reset_min") begin
+      test_known = 1'b1;
+      test_reset_min();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "mbist") begin
+      test_known = 1'b1;
+      test_mbist();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "tap") begin
+      test_known = 1'b1;
+      test_tap();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "mbist_interlock") begin
+      test_known = 1'b1;
+      test_mbist_interlock();
+      finish_bench();
+    end
+  end
+
+endmodule

@@ -1,0 +1,344 @@
+// AHB-Lite master and shared bus for the top-level testbench
+module csc_tb_ahb (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  output logic        ahb_sel,
+  output logic [11:0] ahb_addr,
+  output logic [1:0]  ahb_trans,
+  output logic        ahb_write,
+  output logic [2:0]  ahb_size,
+  output logic [31:0] ahb_wdata,
+  output logic        ahb_ready,
+  input  logic [31:0] ahb_rdata,
+  input  logic        ahb_readyout,
+  input  logic        ahb_resp
+);
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD = 3'b010;
+  localparam int STALL_LIMIT = 2000;
+  localparam int COMMAND_WAIT_LIMIT = 20;
+
+  typedef enum int {REQUEST_NONE, REQUEST_SINGLE, REQUEST_POLL, REQUEST_STREAM, REQUEST_IDLE} request_t;
+  typedef enum int {EXPECT_ANY, EXPECT_OKAY, EXPECT_ERROR} expect_t;
+
+  // bus state
+  // fab_rst_n resets the masters and the bus as well as this slave. Another slave keeps ahb_ready high whenever
+  // this one has no data phase, so a transfer presented while this slave is still held by its reset synchronizer
+  // is taken by the bus.
+  logic slave_data_phase = 1'b0;
+  logic error_first = 1'b0;
+  logic other_ready = 1'b1;
+  logic check_enable = 1'b0;
+  int   wait_cycles = 0;
+  int   transfers = 0;
+  bit   aborted = 1'b0;
+
+  // the request being served
+  request_t    request = REQUEST_NONE;
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_data;
+  logic [1:0]  request_trans;
+  bit          request_now;
+  expect_t     request_expect;
+  logic [31:0] request_mask;
+  logic [31:0] request_value;
+  real         request_limit_ns;
+  string       request_what;
+  logic [31:0] stream_data [$];
+  logic        stream_responses [$];
+  logic [31:0] result_data;
+  logic        result_response;
+
+  assign ahb_ready = slave_data_phase ? ahb_readyout : other_ready;
+
+  initial begin
+    ahb_sel = 1'b0;
+    ahb_addr = '0;
+    ahb_trans = IDLE;
+    ahb_write = 1'b0;
+    ahb_size = WORD;
+    ahb_wdata = '0;
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: ahb: %s at %0.1f ns", message, $realtime);
+    $finish;
+  endfunction
+
+  // bus decoder and response checks
+  // A command stalls at most 20 cycles while pix_clk runs, and an ERROR adds its first cycle to that.
+  always @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      slave_data_phase <= 1'b0;
+      error_first <= 1'b0;
+      wait_cycles <= 0;
+    end else begin
+      if (check_enable && slave_data_phase) begin
+        if (error_first && !(ahb_resp && ahb_readyout)) begin
+          fail("ERROR response without its second cycle");
+        end
+        if (!error_first && ahb_resp && ahb_readyout) begin
+          fail("one-cycle ERROR response");
+        end
+        if (!ahb_readyout && wait_cycles >= COMMAND_WAIT_LIMIT + 1) begin
+          fail($sformatf("data phase held for more than %0d wait cycles", COMMAND_WAIT_LIMIT + 1));
+        end
+      end
+      error_first <= slave_data_phase && ahb_resp && !ahb_readyout;
+      wait_cycles <= (slave_data_phase && !ahb_readyout) ? wait_cycles + 1 : 0;
+      if (ahb_ready) begin
+        slave_data_phase <= ahb_sel;
+      end
+    end
+  end
+
+  // While fab_rst_n is low the slave shows a ready OKAY and takes nothing.
+  always @(posedge fab_clk) begin
+    if (check_enable && !fab_rst_n && !(ahb_readyout && !ahb_resp)) begin
+      fail("ahb_readyout low or ahb_resp high during the fabric reset");
+    end
+  end
+
+  // Every transfer is driven by this one process, which keeps the code that the tests expand small.
+  initial begin
+    forever begin
+      wait (request != REQUEST_NONE);
+      case (request)
+        REQUEST_SINGLE: serve_checked();
+        REQUEST_POLL: serve_poll();
+        REQUEST_STREAM: serve_stream();
+        default: serve_idle();
+      endcase
+      request = REQUEST_NONE;
+    end
+  end
+
+  // one transfer
+  // With request_now set, the address phase is driven at once rather than after the next clock edge, so that the
+  // caller can place it in a chosen cycle.
+  task automatic serve_single();
+    int stall;
+
+    if (request_now) begin
+      ahb_sel = 1'b1;
+      ahb_addr = request_address;
+      ahb_trans = NONSEQ;
+      ahb_write = request_write;
+      ahb_size = request_size;
+    end else begin
+      @(posedge fab_clk);
+      ahb_sel <= 1'b1;
+      ahb_addr <= request_address;
+      ahb_trans <= NONSEQ;
+      ahb_write <= request_write;
+      ahb_size <= request_size;
+    end
+    aborted = 1'b0;
+    result_data = 'x;
+    result_response = 1'bx;
+
+    // address phase
+    stall = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        ahb_sel <= 1'b0;
+        ahb_trans <= IDLE;
+        aborted = 1'b1;
+        return;
+      end
+      if (ahb_ready) break;
+      stall++;
+      if (stall > STALL_LIMIT) begin
+        fail($sformatf("address phase at 0x%03h held for %0d cycles", request_address, stall));
+      end
+    end
+    ahb_sel <= 1'b0;
+    ahb_trans <= IDLE;
+    ahb_wdata <= request_write ? request_data : 32'h0;
+
+    // data phase
+    stall = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (ahb_ready) break;
+      stall++;
+      if (stall > STALL_LIMIT) begin
+        fail($sformatf("data phase at 0x%03h stalled for %0d cycles", request_address, stall));
+      end
+    end
+    result_data = ahb_rdata;
+    result_response = ahb_resp;
+    transfers++;
+  endtask
+
+  // one transfer, with its response and read data held to what the test expects
+  task automatic serve_checked();
+    string kind;
+    serve_single();
+    kind = request_write ? $sformatf("write of 0x%08h to 0x%03h", request_data, request_address)
+                         : $sformatf("read of 0x%03h", request_address);
+    if (request_expect != EXPECT_ANY && aborted) begin
+      fail($sformatf("%s: %s was ended by a fabric reset", request_what, kind));
+    end
+    if (request_expect == EXPECT_OKAY && result_response !== 1'b0) begin
+      fail($sformatf("%s: %s ended with ERROR", request_what, kind));
+    end
+    if (request_expect == EXPECT_ERROR && result_response !== 1'b1) begin
+      fail($sformatf("%s: %s ended with OKAY, the specification gives ERROR", request_what, kind));
+    end
+    if (!aborted && !request_write && (result_data & request_mask) !== (request_value & request_mask)) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", request_what, request_address,
+                     result_data, request_value, request_mask));
+    end
+  endtask
+
+  // reads until the masked value matches
+  task automatic serve_poll();
+    real start_ns;
+    start_ns = $realtime;
+    request_write = 1'b0;
+    request_size = WORD;
+    request_now = 1'b0;
+    forever begin
+      serve_single();
+      if (aborted || result_response !== 1'b0) begin
+        fail($sformatf("%s: read of 0x%03h did not end with OKAY", request_what, request_address));
+      end
+      if ((result_data & request_mask) == (request_value & request_mask)) break;
+      if ($realtime - start_ns > request_limit_ns) begin
+        fail($sformatf("%s: 0x%03h reads 0x%08h after %0.0f ns, waiting for 0x%08h under mask 0x%08h",
+                       request_what, request_address, result_data, request_limit_ns, request_value, request_mask));
+      end
+    end
+  endtask
+
+  // pipelined writes to one address
+  // Each address phase overlaps the data phase before it, as a bus master streams a table.
+  task automatic serve_stream();
+    int issued;
+    int stall;
+    bit address_pending;
+    bit data_pending;
+
+    stream_responses.delete();
+    @(posedge fab_clk);
+    ahb_sel <= 1'b1;
+    ahb_addr <= request_address;
+    ahb_trans <= NONSEQ;
+    ahb_write <= 1'b1;
+    ahb_size <= WORD;
+    issued = 1;
+    address_pending = 1'b1;
+    data_pending = 1'b0;
+    stall = 0;
+    while (address_pending || data_pending) begin
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        fail($sformatf("fabric reset during a write stream to 0x%03h", request_address));
+      end
+      if (!ahb_ready) begin
+        stall++;
+        if (stall > STALL_LIMIT) begin
+          fail($sformatf("write stream to 0x%03h stalled for %0d cycles", request_address, stall));
+        end
+        continue;
+      end
+      stall = 0;
+      if (data_pending) begin
+        stream_responses.push_back(ahb_resp);
+        transfers++;
+      end
+      data_pending = address_pending;
+      if (address_pending) begin
+        ahb_wdata <= stream_data[issued-1];
+      end
+      if (issued < stream_data.size()) begin
+        issued++;
+      end else begin
+        address_pending = 1'b0;
+        ahb_sel <= 1'b0;
+        ahb_trans <= IDLE;
+      end
+    end
+  endtask
+
+  // IDLE or BUSY with the slave selected: a zero-wait OKAY
+  task automatic serve_idle();
+    @(posedge fab_clk);
+    ahb_sel <= 1'b1;
+    ahb_trans <= request_trans;
+    ahb_addr <= 12'h000;
+    ahb_write <= 1'b1;
+    do @(posedge fab_clk); while (!ahb_ready);
+    ahb_sel <= 1'b0;
+    ahb_trans <= IDLE;
+    @(posedge fab_clk);
+    if (!(ahb_readyout && !ahb_resp)) begin
+      fail($sformatf("HTRANS %b did not get a zero-wait OKAY", request_trans));
+    end
+  endtask
+
+  // requests from the tests
+
+  task automatic access(input logic write, input logic [11:0] address, input logic [2:0] size,
+                        input logic [31:0] write_data, input bit present_now, input expect_t expected,
+                        input logic [31:0] mask, input logic [31:0] value, input string what,
+                        output logic [31:0] read_data, output logic response);
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_data = write_data;
+    request_now = present_now;
+    request_expect = expected;
+    request_mask = mask;
+    request_value = value;
+    request_what = what;
+    request = REQUEST_SINGLE;
+    wait (request == REQUEST_NONE);
+    read_data = result_data;
+    response = result_response;
+  endtask
+
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
+                          input logic [31:0] write_data, input bit present_now,
+                          output logic [31:0] read_data, output logic response);
+    access(write, address, size, write_data, present_now, EXPECT_ANY, 32'h0, 32'h0, "", read_data, response);
+  endtask
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input real limit_ns, input string what);
+    request_address = address;
+    request_mask = mask;
+    request_value = value;
+    request_limit_ns = limit_ns;
+    request_what = what;
+    request = REQUEST_POLL;
+    wait (request == REQUEST_NONE);
+  endtask
+
+  task automatic write_stream(input logic [11:0] address, input logic [31:0] data [$], output logic responses [$]);
+    responses.delete();
+    if (data.size() == 0) return;
+    request_address = address;
+    stream_data = data;
+    request = REQUEST_STREAM;
+    wait (request == REQUEST_NONE);
+    responses = stream_responses;
+  endtask
+
+  task automatic idle_transfer(input logic [1:0] trans);
+    request_trans = trans;
+    request = REQUEST_IDLE;
+    wait (request == REQUEST_NONE);
+  endtask
+
+endmodule
