@@ -190,6 +190,16 @@ module csc_tb;
   real   race_last_ns = 80.0;
   real   race_step_ns = 3.3;
 
+  // The bench keeps its own generator, seeded by +seed, so a run repeats exactly in every simulator.
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'(random_state[47:16] % limit);
+  endfunction
+
   function automatic void fail(input string message);
     $display("BENCH FAIL: %s: %s at %0.1f ns", test_name, message, $realtime);
     $finish;
@@ -390,6 +400,9 @@ module csc_tb;
 
   always @(posedge pix_clk) begin
     flight_t beat;
+    logic next_valid;
+    logic [127:0] next_data;
+    logic next_ready;
     pix_cycle = pix_cycle + 1;
 
     // input handshake
@@ -465,27 +478,30 @@ module csc_tb;
       fail("rgb_ready or cmyk_valid high during pixel reset");
     end
 
-    // next source beat
-    // A beat once offered stays until it is taken, unless the test withdraws the source.
+    // next source beat and sink
+    // Inputs change 1 ns after the rising edge, so no simulator ordering decides the cycle a beat moves in. A beat
+    // once offered stays until it is taken, unless the test withdraws the source.
+    next_valid = rgb_valid;
+    next_data = rgb_data;
     if (source_flush) begin
       source_data.delete();
-      rgb_valid <= 1'b0;
+      next_valid = 1'b0;
       source_flush = 1'b0;
     end else if (!(rgb_valid && !rgb_ready)) begin
-      if (source_data.size() > 0 && $urandom_range(99) >= source_gap_percent) begin
-        rgb_valid <= 1'b1;
-        rgb_data <= source_data[0].data;
-      end else begin
-        rgb_valid <= 1'b0;
+      next_valid = source_data.size() > 0 && random_below(100) >= source_gap_percent;
+      if (next_valid) begin
+        next_data = source_data[0].data;
       end
     end
-
-    // sink
     case (sink_mode)
-      SINK_READY: cmyk_ready <= 1'b1;
-      SINK_RANDOM: cmyk_ready <= $urandom_range(99) < sink_ready_percent;
-      default: cmyk_ready <= 1'b0;
+      SINK_READY: next_ready = 1'b1;
+      SINK_RANDOM: next_ready = random_below(100) < sink_ready_percent;
+      default: next_ready = 1'b0;
     endcase
+    #1.0;
+    rgb_valid = next_valid;
+    rgb_data = next_data;
+    cmyk_ready = next_ready;
   end
 
   // The reset drops every beat inside, by the specification, and both streams close at once.
@@ -723,6 +739,17 @@ module csc_tb;
 
   logic [3:0] tap_instruction = TAP_IDCODE;
 
+  // After trst_n the TAP waits two tck cycles in Test-Logic-Reset for its reset synchronizer, so TMS stays high
+  // for two cycles before it moves to Run-Test/Idle. A TAP that trst_n had not reset would leave its state here.
+  task automatic tap_leave_reset();
+    logic tdo;
+    logic tdo_en;
+    u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+    u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
+    tap_instruction = TAP_IDCODE;
+  endtask
+
   task automatic tap_select(input logic [3:0] instruction);
     logic [3:0] captured;
     u_tap.shift_ir(instruction, captured);
@@ -820,8 +847,13 @@ module csc_tb;
     #4.9;
     fab_rst_n = 1'b1;
     u_tap.check_enable = 1'b1;
+
+    // A transfer in the first two cycles after the release would be refused, by the specification.
+    repeat (3) @(posedge fab_clk);
     wait_status(ST_PIX_RESET, 1'b0, 1000, "pixel domain out of reset");
     wait_status(ST_CONFIG_PENDING, 1'b0, 1000, "first configuration copy");
+
+    tap_leave_reset();
     foreach (curve_shadow[c, i]) curve_shadow[c][i] = '0;
     foreach (table_shadow[i]) table_shadow[i] = 'x;
   endtask
@@ -917,8 +949,8 @@ module csc_tb;
       // and empty many times.
       while (!done) begin
         repeat (40) @(posedge pix_clk);
-        sink_ready_percent = percents[$urandom_range(4)];
-        source_gap_percent = $urandom_range(3) * 20;
+        sink_ready_percent = percents[random_below(5)];
+        source_gap_percent = random_below(4) * 20;
       end
     join
     sink_mode = SINK_READY;
@@ -1220,11 +1252,12 @@ module csc_tb;
     check_ink_snapshot(counts, "snapshot of everything since reset");
     ink_base = delivered_sums;
 
-    // writes while conversion runs
+    // writes while conversion runs, and snapshot words read while beats leave
     start_run("RUN for refused writes");
     enqueue_scenario(0, 96);
     start = accepted_beats;
     wait (accepted_beats >= start + 16);
+    check_ink_snapshot(counts, "snapshot words read while beats leave");
     write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
     write_error(REG_NODE_DATA, 32'(~table_shadow[word]), "node write while running");
     read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)),
@@ -1439,6 +1472,7 @@ module csc_tb;
     bus_read(REG_INK_DATA, data, response);
     if (response !== 1'b1) fail("INK_DATA read during the pixel reset ended with OKAY");
     read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'(register_limit), "INK_LIMIT during the pixel reset");
+    write_ok(REG_INK_LIMIT, 32'h3E8, "INK_LIMIT during the pixel reset");
     write_ok(REG_NODE_INDEX, node_index_value(word_first), "NODE_INDEX during the pixel reset");
 
     // a node write in the first cycle after the release
@@ -1482,15 +1516,18 @@ module csc_tb;
     write_error(REG_CTRL, 32'h1, "RUN without TABLES_VALID after the second pixel reset");
 
     // Both probe nodes are left out of the reload, so they show what the refused writes did. The curves are
-    // still cleared at this point.
+    // still cleared at this point, and the ink limit written during the reset applies.
     load_tables_except(word_caught, word_first);
     input_closed_check = 1'b0;
+    if (applied_limit != 12'h3E8) fail("the bench lost the ink limit written during the reset");
     probes.push_back(probe_caught);
     probes.push_back(probe_first);
+    probes.push_back(find_probe(1100));
     run_probes(probes, "probes after the pixel resets, curves cleared");
 
     // conversion of the page after the reload
     load_curves();
+    restore_config("configuration of the page after the reload");
     start_run("RUN after the reload");
     convert(128, scenario_beats - 128, "lattice_edges after the reload");
     report_latency();
@@ -1666,25 +1703,26 @@ module csc_tb;
     int choice;
     background_running++;
     while (!background_stop) begin
-      choice = $urandom_range(3);
+      choice = random_below(4);
       start_ns = $realtime;
       case (choice)
         0: u_ahb.transfer(1'b0, REG_STATUS, WORD, 32'h0, 1'b0, data, response);
         1: u_ahb.transfer(1'b0, REG_INK_DATA, WORD, 32'h0, 1'b0, data, response);
         2: u_ahb.transfer(1'b1, REG_INK_CTRL, WORD, 32'h1, 1'b0, data, response);
-        default: u_ahb.transfer(1'b1, REG_INK_SELECT, WORD, 32'($urandom_range(7)), 1'b0, data, response);
+        default: u_ahb.transfer(1'b1, REG_INK_SELECT, WORD, 32'(random_below(8)), 1'b0, data, response);
       endcase
       if (!u_ahb.aborted && response !== 1'b0) begin
         bit near_pixel_reset;
         bit after_fabric_reset;
         near_pixel_reset = (choice == 1 || choice == 2) && $realtime >= pix_reset_fall_ns
-                           && start_ns <= pix_reset_rise_ns + 120.0;
-        after_fabric_reset = start_ns >= fab_reset_rise_ns && start_ns <= fab_reset_rise_ns + 25.0;
+                           && (!pix_rst_n || pix_reset_rise_ns < pix_reset_fall_ns
+                               || start_ns <= pix_reset_rise_ns + 120.0);
+        after_fabric_reset = $realtime >= fab_reset_rise_ns && start_ns <= fab_reset_rise_ns + 25.0;
         if (!near_pixel_reset && !after_fabric_reset) begin
           fail($sformatf("background access %0d started at %0.1f ns ended with ERROR", choice, start_ns));
         end
       end
-      repeat ($urandom_range(6)) @(posedge fab_clk);
+      repeat (random_below(7)) @(posedge fab_clk);
     end
     background_running--;
   endtask
@@ -1723,6 +1761,9 @@ module csc_tb;
   // back to a stopped, empty block with the scenario's curves and configuration, after any resets
   task automatic recover(input bit pix, input bit fab, input string what);
     sink_mode = SINK_READY;
+    if (fab) begin
+      repeat (3) @(posedge fab_clk);
+    end
     if (pix) begin
       wait_pixel_released(what);
       read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, {what, ": CTRL"});
@@ -1732,7 +1773,6 @@ module csc_tb;
       stop_and_drain(what);
     end
     if (fab) begin
-      repeat (3) @(posedge fab_clk);
       read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'hFFF, {what, ": INK_LIMIT"});
       wait_status(ST_CONFIG_PENDING, 1'b0, 2000, what);
       applied_limit = INK_LIMIT_RESET;
@@ -1770,6 +1810,7 @@ module csc_tb;
     logic response;
     logic [29:0] written;
     bit took;
+    bit aborted;
     int outcome_counts [3][4];
     int iteration;
 
@@ -1793,8 +1834,8 @@ module csc_tb;
       if (next_beat + 64 > scenario_beats) next_beat = 0;
       start_run(what);
       sink_mode = SINK_RANDOM;
-      sink_ready_percent = 40 + $urandom_range(60);
-      source_gap_percent = $urandom_range(30);
+      sink_ready_percent = 40 + random_below(61);
+      source_gap_percent = random_below(31);
       enqueue_scenario(next_beat, 64);
       next_beat += 64;
       background_stop = 1'b0;
@@ -1802,7 +1843,7 @@ module csc_tb;
         background_bus();
         background_tap();
       join_none
-      #(20.0 + $urandom_range(1500) + $urandom_range(999) / 1000.0);
+      #(20.0 + random_below(1501) + random_below(1000) / 1000.0);
       assert_resets(pix, fab, tap);
       if (pix) begin
         input_closed_check = 1'b1;
@@ -1848,18 +1889,22 @@ module csc_tb;
     for (int kind = 0; kind < loader_reset_kinds; kind++) begin
       bit pix;
       bit fab;
+      string kind_name;
       pix = kind != 1;
       fab = kind != 0;
+      kind_name = kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both";
       for (real offset = 0.0; offset < duration_ns + 15.0; offset += sweep_step_ns) begin
         string what;
         bit early;
         iteration++;
-        what = $sformatf("loader write with %s reset %0.1f ns after its address phase",
-                         kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both", offset);
+        what = $sformatf("loader write with %s reset %0.1f ns after its address phase", kind_name, offset);
         written = table_shadow[word] ^ (30'h1F7_C5A3 * 30'(iteration));
         write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
         fork
-          u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(written), 1'b0, data, response);
+          begin
+            u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(written), 1'b0, data, response);
+            aborted = u_ahb.aborted;
+          end
           begin
             wait_address_phase(REG_NODE_DATA);
             #(offset);
@@ -1869,25 +1914,25 @@ module csc_tb;
           end
         join
         early = pix && offset < 2.0 * pix_period_ns;
-        if (pix) begin
-          wait_pixel_released(what);
-        end
         if (fab) begin
           wait_fabric_released(what);
         end
+        if (pix) begin
+          wait_pixel_released(what);
+        end
         probe_either(probe, written, what, took);
-        if (!u_ahb.aborted && response === 1'b0 && !took) begin
+        if (!aborted && response === 1'b0 && !took) begin
           fail($sformatf("%s: OKAY but the node was not written", what));
         end
-        if ((u_ahb.aborted || response === 1'b1) && took && early) begin
+        if ((aborted || response === 1'b1) && took && early) begin
           fail($sformatf("%s: ERROR, and the node was written after the reset", what));
         end
-        outcome_counts[kind][u_ahb.aborted ? 2 : response === 1'b1 ? 1 : 0] += 1;
+        outcome_counts[kind][aborted ? 2 : response === 1'b1 ? 1 : 0] += 1;
         outcome_counts[kind][3] += took;
       end
       $display("loader writes under %s resets: %0d OKAY, %0d ERROR, %0d ended by the reset, %0d written",
-               kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both", outcome_counts[kind][0], outcome_counts[kind][1],
-               outcome_counts[kind][2], outcome_counts[kind][3]);
+               kind_name, outcome_counts[kind][0], outcome_counts[kind][1], outcome_counts[kind][2],
+               outcome_counts[kind][3]);
     end
 
     // Resets at each moment of a configuration copy: afterwards the pixel side holds what the register file holds.
@@ -1897,7 +1942,7 @@ module csc_tb;
         string what;
         logic [11:0] limit;
         logic [41:0] output_before;
-        what = $sformatf("configuration copy with %s reset %0.1f ns after the write", kind == 0 ? "pixel" : "fabric",
+        what = $sformatf("configuration copy with %s reset %0.1f ns after the write", kind == 0 ? "pixel " : "fabric",
                          offset);
         limit = applied_limit == 12'h190 ? 12'h2BC : 12'h190;
         write_ok(REG_INK_LIMIT, 32'(limit), what);
@@ -1951,6 +1996,19 @@ module csc_tb;
     mbist_start();
     wait_status(ST_MBIST_ACTIVE, 1'b1, 1000, "MBIST owns the macros");
     write_error(REG_CTRL, 32'h3, "RUN while the MBIST runs");
+
+    // trst_n alone while the MBIST runs: the run goes on, and its status reaches the TAP again
+    mbist_status(status);
+    check_mbist_status(status, 4'b0010, "status while the MBIST runs");
+    #13.0;
+    trst_n = 1'b0;
+    #(RESET_MIN_NS);
+    trst_n = 1'b1;
+    tap_leave_reset();
+    expect_status(ST_MBIST_ACTIVE, 1'b1, "MBIST after trst_n");
+    u_tap.idle(8);
+    mbist_status(status);
+    check_mbist_status(status, 4'b0010, "status after trst_n while the MBIST runs");
     mbist_wait_done(30000, status, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
     check_mbist_status(status, 4'b1001, "status after the MBIST");
@@ -2024,8 +2082,7 @@ module csc_tb;
     if (tap_tdo_en !== 1'b0) fail("tap_tdo_en still high after trst_n fell");
     #(RESET_MIN_NS);
     trst_n = 1'b1;
-    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
-    tap_instruction = TAP_IDCODE;
+    tap_leave_reset();
     tap_idcode_check("IDCODE after trst_n in mid-shift");
     read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h4, "STATUS after trst_n alone");
 
@@ -2038,8 +2095,7 @@ module csc_tb;
     trst_n = 1'b0;
     #(RESET_MIN_NS);
     trst_n = 1'b1;
-    u_tap.step(1'b0, 1'b0, tdo, tdo_en);
-    tap_instruction = TAP_IDCODE;
+    tap_leave_reset();
     tap_idcode_check("IDCODE after trst_n with tck stopped");
 
     // TAP use during a pixel reset: IDCODE and BYPASS work, and an MBIST start is refused after the release.
@@ -2223,7 +2279,7 @@ module csc_tb;
   // main
   // Each run is its own process, which keeps every compiled function to one run's size.
 
-  real watchdog_ns = 2.0e6;
+  real watchdog_ns = 1.5e6;
   bit  bench_started = 1'b0;
   bit  test_known = 1'b0;
 
@@ -2240,7 +2296,7 @@ module csc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     fork
       begin
         #(watchdog_ns);

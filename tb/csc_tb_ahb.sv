@@ -19,6 +19,7 @@ module csc_tb_ahb (
   localparam logic [2:0] WORD = 3'b010;
   localparam int STALL_LIMIT = 2000;
   localparam int COMMAND_WAIT_LIMIT = 20;
+  localparam real DRIVE_NS = 1.0;
 
   typedef enum int {REQUEST_NONE, REQUEST_SINGLE, REQUEST_POLL, REQUEST_STREAM, REQUEST_IDLE} request_t;
   typedef enum int {EXPECT_ANY, EXPECT_OKAY, EXPECT_ERROR} expect_t;
@@ -103,7 +104,8 @@ module csc_tb_ahb (
     end
   end
 
-  // Every transfer is driven by this one process, which keeps the code that the tests expand small.
+  // Every transfer is driven by this one process, which keeps the code that the tests expand small. Outputs
+  // change 1 ns after the rising edge and inputs are taken at the edge, so no simulator ordering decides a cycle.
   initial begin
     forever begin
       wait (request != REQUEST_NONE);
@@ -131,11 +133,12 @@ module csc_tb_ahb (
       ahb_size = request_size;
     end else begin
       @(posedge fab_clk);
-      ahb_sel <= 1'b1;
-      ahb_addr <= request_address;
-      ahb_trans <= NONSEQ;
-      ahb_write <= request_write;
-      ahb_size <= request_size;
+      #(DRIVE_NS);
+      ahb_sel = 1'b1;
+      ahb_addr = request_address;
+      ahb_trans = NONSEQ;
+      ahb_write = request_write;
+      ahb_size = request_size;
     end
     aborted = 1'b0;
     result_data = 'x;
@@ -146,8 +149,9 @@ module csc_tb_ahb (
     forever begin
       @(posedge fab_clk);
       if (!fab_rst_n) begin
-        ahb_sel <= 1'b0;
-        ahb_trans <= IDLE;
+        #(DRIVE_NS);
+        ahb_sel = 1'b0;
+        ahb_trans = IDLE;
         aborted = 1'b1;
         return;
       end
@@ -157,9 +161,10 @@ module csc_tb_ahb (
         fail($sformatf("address phase at 0x%03h held for %0d cycles", request_address, stall));
       end
     end
-    ahb_sel <= 1'b0;
-    ahb_trans <= IDLE;
-    ahb_wdata <= request_write ? request_data : 32'h0;
+    #(DRIVE_NS);
+    ahb_sel = 1'b0;
+    ahb_trans = IDLE;
+    ahb_wdata = request_write ? request_data : 32'h0;
 
     // data phase
     stall = 0;
@@ -231,11 +236,12 @@ module csc_tb_ahb (
 
     stream_responses.delete();
     @(posedge fab_clk);
-    ahb_sel <= 1'b1;
-    ahb_addr <= request_address;
-    ahb_trans <= NONSEQ;
-    ahb_write <= 1'b1;
-    ahb_size <= WORD;
+    #(DRIVE_NS);
+    ahb_sel = 1'b1;
+    ahb_addr = request_address;
+    ahb_trans = NONSEQ;
+    ahb_write = 1'b1;
+    ahb_size = WORD;
     issued = 1;
     address_pending = 1'b1;
     data_pending = 1'b0;
@@ -258,15 +264,16 @@ module csc_tb_ahb (
         transfers++;
       end
       data_pending = address_pending;
+      #(DRIVE_NS);
       if (address_pending) begin
-        ahb_wdata <= stream_data[issued-1];
+        ahb_wdata = stream_data[issued-1];
       end
       if (issued < stream_data.size()) begin
         issued++;
       end else begin
         address_pending = 1'b0;
-        ahb_sel <= 1'b0;
-        ahb_trans <= IDLE;
+        ahb_sel = 1'b0;
+        ahb_trans = IDLE;
       end
     end
   endtask
@@ -274,13 +281,15 @@ module csc_tb_ahb (
   // IDLE or BUSY with the slave selected: a zero-wait OKAY
   task automatic serve_idle();
     @(posedge fab_clk);
-    ahb_sel <= 1'b1;
-    ahb_trans <= request_trans;
-    ahb_addr <= 12'h000;
-    ahb_write <= 1'b1;
+    #(DRIVE_NS);
+    ahb_sel = 1'b1;
+    ahb_trans = request_trans;
+    ahb_addr = 12'h000;
+    ahb_write = 1'b1;
     do @(posedge fab_clk); while (!ahb_ready);
-    ahb_sel <= 1'b0;
-    ahb_trans <= IDLE;
+    #(DRIVE_NS);
+    ahb_sel = 1'b0;
+    ahb_trans = IDLE;
     @(posedge fab_clk);
     if (!(ahb_readyout && !ahb_resp)) begin
       fail($sformatf("HTRANS %b did not get a zero-wait OKAY", request_trans));

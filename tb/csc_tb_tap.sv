@@ -14,6 +14,7 @@ module csc_tb_tap (
   // The checker starts once the bench has released trst_n for the first time.
   logic check_enable = 1'b0;
   int   tdo_changes = 0;
+  bit   reset_in_request = 1'b0;
 
   // the request being served
   request_t    request = REQUEST_NONE;
@@ -48,10 +49,16 @@ module csc_tb_tap (
     end
   end
 
+  // A scan cut by trst_n is not judged.
+  always @(negedge trst_n) begin
+    reset_in_request = 1'b1;
+  end
+
   // Every TCK cycle is driven by this one process, which keeps the code that the tests expand small.
   initial begin
     forever begin
       wait (request != REQUEST_NONE);
+      reset_in_request = !trst_n;
       case (request)
         REQUEST_STEP: serve_step(request_tms, request_tdi);
         REQUEST_SHIFT: serve_shift();
@@ -76,7 +83,7 @@ module csc_tb_tap (
   task automatic serve_idle();
     repeat (request_length) begin
       serve_step(1'b0, 1'b0);
-      if (result_tdo_en !== 1'b0) begin
+      if (result_tdo_en !== 1'b0 && !reset_in_request) begin
         fail("tap_tdo_en high outside a shift state");
       end
     end
@@ -102,13 +109,13 @@ module csc_tb_tap (
     serve_step(1'b0, 1'b0);
     for (int i = 0; i < request_length; i++) begin
       serve_step(i == request_length - 1, request_value[i]);
-      if (result_tdo_en !== 1'b1 && trst_n) begin
+      if (result_tdo_en !== 1'b1 && !reset_in_request) begin
         fail($sformatf("tap_tdo_en low in shift bit %0d", i));
       end
       result_captured[i] = result_tdo;
     end
     serve_step(1'b1, 1'b0);
-    if (result_tdo_en !== 1'b0) begin
+    if (result_tdo_en !== 1'b0 && !reset_in_request) begin
       fail("tap_tdo_en high in Update");
     end
     serve_step(1'b0, 1'b0);
