@@ -116,7 +116,10 @@ module csc_pix_control
   logic fetch_done;
   logic loader_accept;
 
-  assign command_pending = fab_alive_seen && (command_request_seen != command_answer) && (fetch_step == 2'b00);
+  logic [2:0] loader_settle;
+
+  assign command_pending = fab_alive_seen && (command_request_seen != command_answer) && (fetch_step == 2'b00) &&
+                           (loader_settle == 3'b000);
   assign is_ctrl = command_address == WORD_CTRL;
   assign is_node = command_address == WORD_NODE_DATA;
   assign is_curve = command_address == WORD_CURVE_DATA;
@@ -130,19 +133,24 @@ module csc_pix_control
   assign fetch_done = fetch_step[1];
   assign loader_accept = execute && (is_node || is_curve) && !command_refused;
 
-  // answer toggle; an ink word fetch waits two cycles for ink_word to follow ink_select
+  // Answer toggle. An ink word fetch waits two cycles for ink_word to follow ink_select. A loader write is answered
+  // only a cycle after the SRAMs have taken it (our pulse register, the lane's input register, the macro's edge),
+  // so that a pixel reset before then ends the transfer with ERROR and never leaves an OKAY for a lost write.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       command_answer <= 1'b0;
       fetch_step <= 2'b00;
+      loader_settle <= 3'b000;
     end else if (!fab_alive_seen) begin
       command_answer <= 1'b0;
       fetch_step <= 2'b00;
+      loader_settle <= 3'b000;
     end else begin
-      if (execute || fetch_done) begin
+      if ((execute && !loader_accept) || fetch_done || loader_settle[2]) begin
         command_answer <= !command_answer;
       end
       fetch_step <= {fetch_step[0], command_pending && is_ink_data};
+      loader_settle <= {loader_settle[1:0], loader_accept};
     end
   end
 
