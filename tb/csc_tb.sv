@@ -180,7 +180,7 @@ module csc_tb;
   // Sweep bounds are variables rather than constants, so that Verilator does not unroll the long loop bodies.
   int    reset_rounds = 7;
   int    loader_reset_kinds = 3;
-  int    copy_reset_kinds = 2;
+  int    copy_reset_kinds = 3;
   int    first_cycle_tries = 4;
   int    caught_write_tries = 4;
   int    instruction_codes = 16;
@@ -660,6 +660,7 @@ module csc_tb;
       load_table(t, skip_first - NODES_PER_TABLE * t, skip_second - NODES_PER_TABLE * t);
     end
     node_write_ns = ($realtime - start_ns) / TABLE_WORDS;
+    $display("tables loaded in %0.0f ns, %0.1f ns a node", $realtime - start_ns, node_write_ns);
   endtask
 
   task automatic load_tables();
@@ -1938,26 +1939,37 @@ module csc_tb;
     // Resets at each moment of a configuration copy: afterwards the pixel side holds what the register file holds.
     probe = find_probe(1300);
     for (int kind = 0; kind < copy_reset_kinds; kind++) begin
+      bit pix;
+      bit fab;
+      string kind_name;
+      pix = kind != 1;
+      fab = kind != 0;
+      kind_name = kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both";
       for (real offset = 0.0; offset < copy_sweep_ns; offset += sweep_step_ns) begin
         string what;
         logic [11:0] limit;
-        logic [41:0] output_before;
-        what = $sformatf("configuration copy with %s reset %0.1f ns after the write", kind == 0 ? "pixel " : "fabric",
-                         offset);
+        logic [11:0] wrong_limit;
+        logic [41:0] wrong_output;
+        what = $sformatf("configuration copy with %s reset %0.1f ns after the write", kind_name, offset);
         limit = applied_limit == 12'h190 ? 12'h2BC : 12'h190;
+
+        // The probe must tell the right outcome from the wrong one: the old limit kept after a pixel reset, or
+        // the written limit kept after a fabric reset.
+        wrong_limit = fab ? limit : applied_limit;
         write_ok(REG_INK_LIMIT, 32'(limit), what);
         #(offset);
-        assert_resets(kind == 0, kind == 1, 1'b0);
+        assert_resets(pix, fab, 1'b0);
         #(RESET_MIN_NS);
-        release_resets(kind == 0, kind == 1, 1'b0);
-        output_before = probe_output(probe);
-        if (kind == 0) begin
-          wait_pixel_released(what);
-        end else begin
+        release_resets(pix, fab, 1'b0);
+        if (fab) begin
           wait_fabric_released(what);
         end
+        if (pix) begin
+          wait_pixel_released(what);
+        end
         read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'(register_limit), what);
-        if (kind == 0 && probe_output(probe) === output_before) begin
+        wrong_output = node_pixel_output(probe.tag, probe.r, probe.g, probe.b, wrong_limit, applied_tag_map);
+        if (probe_output(probe) === wrong_output) begin
           fail($sformatf("%s: the probe cannot tell the two ink limits apart", what));
         end
         probes.delete();
