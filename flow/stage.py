@@ -2,10 +2,10 @@
 """Run one stage of the ORFS flow for a level when the content of its inputs has changed.
 
 A stage's inputs are the values of the ORFS variables that the flow's variable table assigns to that
-stage, the files those values name, the project's own variables (CSC_*), the shared helpers in
-flow/common (after synthesis), the tool versions and the stamp of the stage before it. Their hash is stamped into the
-build folder when the stage passes, so that a later run repeats the stage only when one of them has
-changed, whatever the files' dates.
+stage, every variable that the level's configuration sets, the files those values name, the shared
+helpers in flow/common (after synthesis), the tool versions and the stamp of the stage before it.
+Their hash is stamped into the build folder when the stage passes, so that a later run repeats the
+stage only when one of them has changed, whatever the files' dates.
 """
 
 import argparse
@@ -26,6 +26,9 @@ WORK_HOME = ROOT / "build" / "flow"
 NUM_CORES = "8"
 
 LEVELS = {"lane": "csc_lane", "top": "csc_top"}
+
+# Liberty views of a hardened level, one session each
+ABSTRACT_CORNERS = ("slow", "fast", "typ")
 
 # stage: (stage before it, ORFS stages whose variables count, ORFS targets, checks run afterwards)
 STAGES = {
@@ -72,10 +75,10 @@ def stage_variables(orfs_stages):
     return names
 
 
-def project_variables(level):
+def config_variables(level):
     names = set()
     for path in [FLOW_DIR / LEVELS[level] / "config.mk", FLOW_DIR / "sizes.mk"]:
-        names.update(re.findall(r"^export\s+(CSC_\w+)", path.read_text(), re.M))
+        names.update(re.findall(r"^export\s+(\w+)", path.read_text(), re.M))
     return sorted(names)
 
 
@@ -84,7 +87,7 @@ def variable_values(level, names):
                             capture_output=True, text=True, check=True)
     values = {}
     for line in result.stdout.splitlines():
-        name, _, value = line.partition(": ")
+        name, _, value = line.partition(":")
         if name in names:
             values[name] = value.strip()
     missing = set(names) - set(values)
@@ -104,7 +107,7 @@ def file_digest(path):
 def input_hash(level, stage):
     before, orfs_stages, _, checks = STAGES[stage]
     digest = hashlib.sha256()
-    names = sorted(set(stage_variables(orfs_stages)) | set(project_variables(level)))
+    names = sorted(set(stage_variables(orfs_stages)) | set(config_variables(level)))
     values = variable_values(level, names)
     for name in names:
         digest.update(f"{name}={values[name]}\n".encode())
@@ -115,7 +118,7 @@ def input_hash(level, stage):
     if before:
         for path in sorted((FLOW_DIR / "common").glob("*")):
             digest.update(f"{path.name}:{file_digest(path)}\n".encode())
-    digest.update(repr((STAGES[stage], TARGETS.get((level, stage)))).encode())
+    digest.update(repr((STAGES[stage], TARGETS.get((level, stage)), ABSTRACT_CORNERS)).encode())
     for tool in (["openroad", "-version"], ["yosys", "-V"]):
         digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
     upstream = [(level, before)] if before else []
@@ -141,7 +144,7 @@ def run_stage(level, stage):
     env = dict(os.environ, TMPDIR="/tmp", QT_QPA_PLATFORM="offscreen")
     if stage == "abstract":
         # One session a corner: with both loaded, the fast view takes the slow clock-to-output.
-        for corner in ("slow", "fast"):
+        for corner in ABSTRACT_CORNERS:
             code = run(orfs_command(level, ["run"], [f"CORNERS={corner}",
                                                      f"RUN_SCRIPT={FLOW_DIR / 'common/abstract.tcl'}",
                                                      f"RUN_LOG_NAME_STEM=abstract_{corner}"]), env)

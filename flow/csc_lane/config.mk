@@ -32,6 +32,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(CSC_SRAM_DIR)/lib/$(CSC_SRAM)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# typical views, for the lane's typical Liberty view that sign-off reads at the top
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CSC_SRAM_DIR)/lib/$(CSC_SRAM)_typ_1p20V_25C.lib
+
 # synthesis
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
