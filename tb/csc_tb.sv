@@ -801,20 +801,26 @@ module csc_tb;
     end
   endtask
 
-  // Polls DONE with one-bit scans of MBIST_STATUS, then returns the whole word and the cycles from the update.
+  // Polls DONE with one-bit scans of MBIST_STATUS, then returns the whole word and the cycles from the update to
+  // the capture that showed DONE.
   task automatic mbist_wait_done(input int limit_cycles, output logic [19:0] status, output longint cycles);
     logic tdo;
     logic tdo_en;
     longint capture_cycle;
     tap_select(TAP_MBIST_STATUS);
     forever begin
+      logic done;
       u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+      u_tap.step(1'b0, 1'b0, tdo, tdo_en);
       u_tap.step(1'b0, 1'b0, tdo, tdo_en);
       capture_cycle = pix_cycle;
-      u_tap.step(1'b1, 1'b0, tdo, tdo_en);
+      u_tap.step(1'b1, 1'b0, done, tdo_en);
+      if (tdo_en !== 1'b1) begin
+        fail("tap_tdo_en low while DONE is shifted out");
+      end
       u_tap.step(1'b1, 1'b0, tdo, tdo_en);
       u_tap.step(1'b0, 1'b0, tdo, tdo_en);
-      if (tdo === 1'b1) begin
+      if (done === 1'b1) begin
         break;
       end
       if (pix_cycle - mbist_update_cycle > limit_cycles) begin
