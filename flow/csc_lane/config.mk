@@ -6,6 +6,7 @@ export CSC_FLOW_DIR := $(abspath $(CSC_LANE_DIR)/..)
 include $(CSC_FLOW_DIR)/sizes.mk
 
 export PLATFORM = ihp-sg13g2
+export PDK_ROOT ?= /opt/pdk
 export DESIGN_NAME = csc_lane
 export DESIGN_NICKNAME = csc_lane
 
