@@ -180,11 +180,12 @@ module csc_tb;
   // Sweep bounds are variables rather than constants, so that Verilator does not unroll the long loop bodies.
   int    reset_rounds = 7;
   int    loader_reset_kinds = 3;
+  int    loader_phases = 4;
   int    copy_reset_kinds = 3;
   int    first_cycle_tries = 4;
   int    caught_write_tries = 4;
   int    instruction_codes = 16;
-  real   sweep_step_ns = 4.3;
+  real   sweep_step_ns = 2.1;
   real   copy_sweep_ns = 90.0;
   real   race_first_ns = -30.0;
   real   race_last_ns = 80.0;
@@ -282,7 +283,50 @@ module csc_tb;
     scenario_beats = pixels / 4;
     scenario_limit = scenario_config[0][11:0];
     scenario_tag_map = scenario_config[1][7:0];
+    mark_used_nodes();
   endtask
+
+  // Nodes that the scenario's pixels reach, by the specification's lattice and tetrahedron rules. Only these are
+  // loaded, which keeps the table load, the bulk of most runs, short. A node that a lookup reaches without
+  // having been loaded makes the pixel differ from the model, so a wrong rule here cannot hide a fault.
+  bit node_used [0:TABLE_WORDS-1];
+
+  function automatic void mark_used_nodes();
+    int steps [3] = '{81, 9, 1};
+    foreach (node_used[i]) node_used[i] = 1'b0;
+    for (int i = 0; i < 4 * scenario_beats; i++) begin
+      logic [31:0] pixel;
+      logic [1:0] tag;
+      int value [3];
+      int order [3];
+      int node;
+      int base;
+      pixel = scenario_pixels[i][31:0];
+      tag = pixel[31:30];
+      value = '{int'(pixel[29:20]), int'(pixel[19:10]), int'(pixel[9:0])};
+      if (scenario_tag_map[2*tag+1] && value[0] == value[1] && value[1] == value[2]) continue;
+      base = NODES_PER_TABLE * scenario_tag_map[2*tag];
+      node = 81 * (value[0] >> 7) + 9 * (value[1] >> 7) + (value[2] >> 7);
+      order = '{0, 1, 2};
+
+      // axes by falling fraction, equal fractions kept in the order R, G, B
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int j = 0; j < 2; j++) begin
+          if ((value[order[j]] & 127) < (value[order[j+1]] & 127)) begin
+            int kept;
+            kept = order[j];
+            order[j] = order[j+1];
+            order[j+1] = kept;
+          end
+        end
+      end
+      node_used[base + node] = 1'b1;
+      for (int v = 0; v < 3; v++) begin
+        node += steps[order[v]];
+        node_used[base + node] = 1'b1;
+      end
+    end
+  endfunction
 
   function automatic logic [127:0] scenario_beat(input int beat);
     logic [127:0] data;
@@ -369,6 +413,7 @@ module csc_tb;
   source_t      source_data [$];
   flight_t      in_flight [$];
   int           alternative_matches = 0;
+  bit           alternative_log [$];
   int           source_gap_percent = 0;
   bit           source_flush = 1'b0;
   sink_mode_t   sink_mode = SINK_READY;
@@ -377,6 +422,7 @@ module csc_tb;
   bit           input_closed_check = 1'b0;
   bit           reset_checks = 1'b0;
   longint       pix_cycle = 0;
+  real          pix_edge_ns = 0.0;
   longint       accepted_beats = 0;
   longint       delivered_beats = 0;
   longint       first_accept_cycle = -1;
@@ -404,6 +450,7 @@ module csc_tb;
     logic [127:0] next_data;
     logic next_ready;
     pix_cycle = pix_cycle + 1;
+    pix_edge_ns = $realtime;
 
     // input handshake
     if (input_closed_check && rgb_ready) begin
@@ -435,6 +482,9 @@ module csc_tb;
         fail($sformatf("output beat with no beat in flight (%s)", pixel_text(cmyk_data[41:0])));
       end
       beat = in_flight.pop_front();
+      if (beat.has_alternative) begin
+        alternative_log.push_back(cmyk_data === beat.alternative);
+      end
       if (beat.has_alternative && cmyk_data === beat.alternative) begin
         alternative_matches++;
       end else begin
@@ -622,7 +672,9 @@ module csc_tb;
   // table, curve and configuration loading
 
   real node_write_ns = 0.0;
+  int  node_index_after_load = 0;
 
+  // runs of used nodes, each with one NODE_INDEX write
   task automatic load_table(input int table_select, input int skip_first, input int skip_second);
     logic [31:0] data [$];
     logic responses [$];
@@ -630,14 +682,19 @@ module csc_tb;
     start = 0;
     while (start < NODES_PER_TABLE) begin
       int stop;
+      while (start < NODES_PER_TABLE && !node_used[NODES_PER_TABLE * table_select + start]) begin
+        start++;
+      end
       stop = start;
-      while (stop < NODES_PER_TABLE && stop != skip_first && stop != skip_second) begin
+      while (stop < NODES_PER_TABLE && node_used[NODES_PER_TABLE * table_select + stop] && stop != skip_first
+             && stop != skip_second) begin
         data.push_back(32'(scenario_nodes[NODES_PER_TABLE * table_select + stop][29:0]));
         stop++;
       end
       if (stop > start) begin
         write_ok(REG_NODE_INDEX, 32'((table_select << 10) | start), "NODE_INDEX");
         u_ahb.write_stream(REG_NODE_DATA, data, responses);
+        node_index_after_load = (table_select << 10) | stop;
         foreach (responses[i]) begin
           if (responses[i]) begin
             fail($sformatf("NODE_DATA write of table %0d node %0d ended with ERROR", table_select, start + i));
@@ -652,15 +709,29 @@ module csc_tb;
     end
   endtask
 
-  // Both tables, leaving out up to two nodes given as table word indices (729 t + n), or -1.
+  // The used nodes of both tables, leaving out up to two nodes given as table words (729 t + n), or -1.
   task automatic load_tables_except(input int skip_first, input int skip_second);
     real start_ns;
+    int count;
     start_ns = $realtime;
+    count = 0;
+    foreach (node_used[i]) count += node_used[i];
     for (int t = 0; t < 2; t++) begin
       load_table(t, skip_first - NODES_PER_TABLE * t, skip_second - NODES_PER_TABLE * t);
     end
-    node_write_ns = ($realtime - start_ns) / TABLE_WORDS;
-    $display("tables loaded in %0.0f ns, %0.1f ns a node", $realtime - start_ns, node_write_ns);
+    node_write_ns = ($realtime - start_ns) / count;
+    $display("%0d nodes of %s loaded in %0.0f ns, %0.1f ns a node", count, scenario_name, $realtime - start_ns,
+             node_write_ns);
+  endtask
+
+  // a node that a probe reads, loaded with the scenario's word while the block is stopped and empty
+  task automatic prepare_node(input int word);
+    node_used[word] = 1'b1;
+    if (table_shadow[word] !== scenario_nodes[word][29:0]) begin
+      write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+      write_ok(REG_NODE_DATA, 32'(scenario_nodes[word][29:0]), "probe node");
+      table_shadow[word] = scenario_nodes[word][29:0];
+    end
   endtask
 
   task automatic load_tables();
@@ -701,9 +772,26 @@ module csc_tb;
     wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "configuration applied after loading");
   endtask
 
+  // the used nodes and curves of a new scenario that differ from what the block holds
+  task automatic load_changes();
+    bit curves_differ;
+    for (int i = 0; i < TABLE_WORDS; i++) begin
+      if (node_used[i] && table_shadow[i] !== scenario_nodes[i][29:0]) begin
+        prepare_node(i);
+      end
+    end
+    curves_differ = 1'b0;
+    for (int i = 0; i < 2 * CURVE_ENTRIES; i++) begin
+      if (curve_shadow[i / CURVE_ENTRIES][i % CURVE_ENTRIES] !== scenario_curves[i][9:0]) curves_differ = 1'b1;
+    end
+    if (curves_differ) begin
+      load_curves();
+    end
+  endtask
+
   function automatic bit tables_match_scenario();
     for (int i = 0; i < TABLE_WORDS; i++) begin
-      if (table_shadow[i] !== scenario_nodes[i][29:0]) return 1'b0;
+      if (node_used[i] && table_shadow[i] !== scenario_nodes[i][29:0]) return 1'b0;
     end
     for (int i = 0; i < 2 * CURVE_ENTRIES; i++) begin
       if (curve_shadow[i / CURVE_ENTRIES][i % CURVE_ENTRIES] !== scenario_curves[i][9:0]) return 1'b0;
@@ -989,10 +1077,7 @@ module csc_tb;
     stop_and_drain("stop after ink_low");
 
     read_scenario("ink_high");
-    if (!tables_match_scenario()) begin
-      load_tables();
-      load_curves();
-    end
+    load_changes();
     write_config(scenario_limit, scenario_tag_map);
     wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "high ink limit applied");
     start_run("RUN with the high ink limit");
@@ -1241,12 +1326,13 @@ module csc_tb;
     load_scenario();
     applied_limit = scenario_limit;
     applied_tag_map = scenario_tag_map;
-    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(1024 + NODES_PER_TABLE), "NODE_INDEX after loading table 1");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'(node_index_after_load), "NODE_INDEX after the table load");
     read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'(256 + CURVE_ENTRIES), "CURVE_INDEX after loading curve 1");
 
     // the probe node and curve entry that refused writes aim at
     probe = '{tag: 2'd0, r: 3, g: 4, b: 5};
     word = probe_word(probe, applied_tag_map);
+    prepare_node(word);
     entry = probe_curve_entry(probe);
     if (!probe_sees_node(probe, ~table_shadow[word]) || !probe_sees_curve(probe, 0, entry, ~curve_shadow[0][entry])) begin
       fail("the probe pixel would not show a changed node or curve entry");
@@ -1320,9 +1406,10 @@ module csc_tb;
 
     // The new configuration converts the next page, and the probe shows the refused writes changed nothing.
     read_scenario("ink_low");
-    if (!tables_match_scenario() || scenario_limit != 12'h12C || scenario_tag_map != 8'h34) begin
-      fail("ink_low does not share the tables and curves of ink_high with limit 300");
+    if (scenario_limit != 12'h12C || scenario_tag_map != 8'h34) begin
+      fail("ink_low does not hold the configuration written while running (limit 300, tag map 0x34)");
     end
+    load_changes();
     applied_limit = scenario_limit;
     applied_tag_map = scenario_tag_map;
     start_run("RUN with the applied configuration");
@@ -1444,7 +1531,7 @@ module csc_tb;
     longint start;
     longint counts [4];
 
-    read_scenario("lattice_edges");
+    read_scenario("ink_high");
     load_scenario();
     applied_limit = scenario_limit;
     applied_tag_map = scenario_tag_map;
@@ -1452,6 +1539,8 @@ module csc_tb;
     probe_first = '{tag: 2'd1, r: 5, g: 1, b: 6};
     word_caught = probe_word(probe_caught, applied_tag_map);
     word_first = probe_word(probe_first, applied_tag_map);
+    prepare_node(word_caught);
+    prepare_node(word_first);
     if (!probe_sees_node(probe_caught, ~table_shadow[word_caught])
         || !probe_sees_node(probe_first, ~table_shadow[word_first])) begin
       fail("a probe pixel would not show its node changed");
@@ -1530,13 +1619,14 @@ module csc_tb;
     probes.push_back(probe_caught);
     probes.push_back(probe_first);
     probes.push_back(find_probe(1100));
+    prepare_node(probe_word(probes[2], applied_tag_map));
     run_probes(probes, "probes after the pixel resets, curves cleared");
 
     // conversion of the page after the reload
     load_curves();
     restore_config("configuration of the page after the reload");
     start_run("RUN after the reload");
-    convert(128, scenario_beats - 128, "lattice_edges after the reload");
+    convert(128, scenario_beats - 128, "the page after the reload");
     report_latency();
     stop_and_drain("stop after the reload");
   endtask
@@ -1554,7 +1644,7 @@ module csc_tb;
     bit took;
     int written_count;
 
-    read_scenario("lattice_edges");
+    read_scenario("ink_high");
     load_scenario();
     applied_limit = scenario_limit;
     applied_tag_map = scenario_tag_map;
@@ -1590,6 +1680,9 @@ module csc_tb;
     applied_limit = INK_LIMIT_RESET;
     applied_tag_map = TAG_MAP_RESET;
     probe = '{tag: 2'd1, r: 4, g: 6, b: 1};
+    prepare_node(probe_word(probe, scenario_tag_map));
+    prepare_node(probe_word(probe, TAG_MAP_RESET));
+    prepare_node(probe_word('{tag: 2'd3, r: 0, g: 7, b: 2}, TAG_MAP_RESET));
     if (probe_word(probe, scenario_tag_map) == probe_word(probe, TAG_MAP_RESET)
         || table_shadow[probe_word(probe, scenario_tag_map)] == table_shadow[probe_word(probe, TAG_MAP_RESET)]) begin
       fail("the tag map probe cannot tell the two maps apart");
@@ -1631,6 +1724,7 @@ module csc_tb;
     // A node write caught by the fabric reset is written or dropped, and the next commands are answered normally.
     probe = '{tag: 2'd0, r: 6, g: 2, b: 3};
     word = probe_word(probe, TAG_MAP_RESET);
+    prepare_node(word);
     written_count = 0;
     for (int delay = 0; delay < caught_write_tries; delay++) begin
       written = table_shadow[word] ^ (30'h2A5_4A95 << delay);
@@ -1681,7 +1775,7 @@ module csc_tb;
     // the rest of the page
     restore_config("scenario configuration for the rest of the page");
     start_run("RUN for the rest of the page");
-    convert(192, scenario_beats - 192, "lattice_edges after the fabric resets");
+    convert(192, scenario_beats - 192, "the page after the fabric resets");
     report_latency();
     stop_and_drain("stop after the fabric resets");
   endtask
@@ -1788,13 +1882,14 @@ module csc_tb;
     restore_config(what);
   endtask
 
-  // a node of the image table whose C, M and Y sum to at least the given figure, so an ink limit below it shows
+  // a node of the scenario's image table whose C, M and Y sum to at least the given figure, so an ink limit
+  // below it shows
   function automatic probe_t find_probe(input int sum);
     for (int r = 0; r < 8; r++) begin
       for (int g = 0; g < 8; g++) begin
         for (int b = 0; b < 8; b++) begin
           logic [29:0] node;
-          node = table_shadow[81 * r + 9 * g + b];
+          node = scenario_nodes[81 * r + 9 * g + b][29:0];
           if (int'(node[29:20]) + int'(node[19:10]) + int'(node[9:0]) >= sum) begin
             return '{tag: 2'd0, r: r, g: g, b: b};
           end
@@ -1804,6 +1899,87 @@ module csc_tb;
     fail($sformatf("no node of the image table sums to %0d", sum));
     return '{tag: 2'd0, r: 0, g: 0, b: 0};
   endfunction
+
+  // Waits for a fab_clk edge that the next pix_clk edge follows by lag_ns to lag_ns + 1.4 ns, then 1 ns more.
+  // At 8.695 ns the two clocks slip by 1.305 ns a fab_clk cycle, so every phase comes round within seven cycles;
+  // at another pix_clk period the search gives up after 16 cycles.
+  task automatic align_to_phase(input real lag_ns);
+    real lag;
+    for (int tries = 0; tries < 16; tries++) begin
+      @(posedge fab_clk);
+      lag = pix_edge_ns + pix_period_ns - $realtime;
+      if (lag >= lag_ns && lag < lag_ns + 1.4) break;
+    end
+    #1.0;
+  endtask
+
+  // one write of the loader sweep, judged when its node is read back
+  typedef struct {
+    int          slot;
+    int          kind;
+    string       what;
+    logic [29:0] written;
+    logic        response;
+    bit          aborted;
+    bit          early;
+  } sweep_t;
+
+  localparam int SWEEP_NODES = 8;
+  probe_t sweep_nodes [SWEEP_NODES] = '{'{2'd0, 1, 5, 3}, '{2'd0, 2, 6, 1}, '{2'd0, 3, 1, 4}, '{2'd0, 4, 2, 6},
+                              '{2'd0, 5, 7, 0}, '{2'd0, 6, 0, 5}, '{2'd0, 7, 3, 2}, '{2'd0, 0, 4, 7}};
+  int          sweep_words [SWEEP_NODES];
+  sweep_t      sweep_batch [$];
+
+  // Reads back the nodes of the batch in one conversion, each beat allowed the old or the written word.
+  task automatic check_sweep_batch(inout int counts [3][4]);
+    logic [127:0] data;
+    logic [167:0] expected;
+    logic [167:0] alternative;
+    logic [29:0] kept;
+    int word;
+    bit took;
+    if (sweep_batch.size() == 0) return;
+    alternative_log.delete();
+    foreach (sweep_batch[i]) begin
+      probe_t probe;
+      probe = sweep_nodes[sweep_batch[i].slot];
+      word = sweep_words[sweep_batch[i].slot];
+      if (!probe_sees_node(probe, sweep_batch[i].written)) begin
+        fail($sformatf("%s: the probe cannot tell the two node words apart", sweep_batch[i].what));
+      end
+      kept = table_shadow[word];
+      for (int p = 0; p < 4; p++) begin
+        data[32*p +: 32] = node_pixel_input(probe.tag, probe.r, probe.g, probe.b);
+        expected[42*p +: 42] = probe_output(probe);
+      end
+      table_shadow[word] = sweep_batch[i].written;
+      for (int p = 0; p < 4; p++) begin
+        alternative[42*p +: 42] = probe_output(probe);
+      end
+      table_shadow[word] = kept;
+      enqueue_beat_either(data, expected, alternative);
+    end
+    start_run("read-back of the loader sweep");
+    wait_source_taken(400, "read-back of the loader sweep");
+    wait_delivered(400, "read-back of the loader sweep");
+    stop_and_drain("read-back of the loader sweep");
+    if (alternative_log.size() != sweep_batch.size()) fail("read-back of the loader sweep lost a beat");
+    foreach (sweep_batch[i]) begin
+      took = alternative_log[i];
+      if (took) begin
+        table_shadow[sweep_words[sweep_batch[i].slot]] = sweep_batch[i].written;
+      end
+      if (!sweep_batch[i].aborted && sweep_batch[i].response === 1'b0 && !took) begin
+        fail($sformatf("%s: OKAY but the node was not written", sweep_batch[i].what));
+      end
+      if ((sweep_batch[i].aborted || sweep_batch[i].response === 1'b1) && took && sweep_batch[i].early) begin
+        fail($sformatf("%s: ERROR, and the node was written after the reset", sweep_batch[i].what));
+      end
+      counts[sweep_batch[i].kind][sweep_batch[i].aborted ? 2 : sweep_batch[i].response === 1'b1 ? 1 : 0] += 1;
+      counts[sweep_batch[i].kind][3] += took;
+    end
+    sweep_batch.delete();
+  endtask
 
   task automatic test_reset_min();
     bit combos [7][3] = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{1, 1, 0}, '{1, 1, 1}, '{0, 1, 1}, '{1, 0, 1}};
@@ -1815,13 +1991,10 @@ module csc_tb;
     real start_ns;
     logic [31:0] data;
     logic response;
-    logic [29:0] written;
-    bit took;
-    bit aborted;
     int outcome_counts [3][4];
     int iteration;
 
-    read_scenario("lattice_edges");
+    read_scenario("ink_high");
     load_scenario();
     applied_limit = scenario_limit;
     applied_tag_map = scenario_tag_map;
@@ -1873,77 +2046,96 @@ module csc_tb;
       stop_and_drain(what);
     end
 
-    // a node probe that reads table 0 under the scenario's map and the reset map
-    probe = '{tag: 2'd0, r: 1, g: 5, b: 3};
-    word = probe_word(probe, applied_tag_map);
-    if (probe_word(probe, TAG_MAP_RESET) != word) fail("the loader probe reads another table after a reset");
-    write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
-    fork
-      write_ok(REG_NODE_DATA, 32'(table_shadow[word]), "node write for timing");
-      begin
-        wait_address_phase(REG_NODE_DATA);
-        start_ns = $realtime;
+    // Probe nodes of the image table, which every tag map used here gives tag 0. Each write of the sweep goes to
+    // the next one, and a batch of them is read back by one short conversion.
+    foreach (sweep_nodes[i]) begin
+      sweep_words[i] = probe_word(sweep_nodes[i], TAG_MAP_RESET);
+      if (probe_word(sweep_nodes[i], applied_tag_map) != sweep_words[i]) begin
+        fail("a loader probe reads another table under the scenario's tag map");
       end
-    join
-    duration_ns = $realtime - start_ns;
-    $display("a node write takes %0.1f ns from its address phase", duration_ns);
+      prepare_node(sweep_words[i]);
+    end
 
-    // Resets at each moment of a loader write. OKAY must mean written; ERROR means not written, except that a
-    // pixel reset may meet a write already taken, which the specification leaves free. A reset that falls
-    // before the command can have crossed (two pixel cycles after its address phase) must leave the node alone.
+    // Resets at each moment of a loader write, the write started at chosen phases of pix_clk against fab_clk, so
+    // that the sweep meets every cycle of the crossing at several alignments. OKAY must mean written; ERROR means
+    // not written, except that a pixel reset may meet a write already taken, which the specification leaves
+    // free. A reset that falls before the command can have crossed (two pixel cycles after its address phase)
+    // must leave the node alone.
     foreach (outcome_counts[i, j]) outcome_counts[i][j] = 0;
     iteration = 0;
-    for (int kind = 0; kind < loader_reset_kinds; kind++) begin
-      bit pix;
-      bit fab;
-      string kind_name;
-      pix = kind != 1;
-      fab = kind != 0;
-      kind_name = kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both";
-      for (real offset = 0.0; offset < duration_ns + 15.0; offset += sweep_step_ns) begin
-        string what;
-        bit early;
-        iteration++;
-        what = $sformatf("loader write with %s reset %0.1f ns after its address phase", kind_name, offset);
-        written = table_shadow[word] ^ (30'h1F7_C5A3 * 30'(iteration));
-        write_ok(REG_NODE_INDEX, node_index_value(word), "NODE_INDEX");
-        fork
-          begin
-            u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(written), 1'b0, data, response);
-            aborted = u_ahb.aborted;
+    for (int phase = 0; phase < loader_phases; phase++) begin
+      real lag_ns;
+      lag_ns = 0.5 + phase * pix_period_ns / loader_phases;
+      check_sweep_batch(outcome_counts);
+      write_ok(REG_NODE_INDEX, node_index_value(sweep_words[0]), "NODE_INDEX");
+      align_to_phase(lag_ns);
+      fork
+        u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(table_shadow[sweep_words[0]]), 1'b1, data, response);
+        begin
+          wait_address_phase(REG_NODE_DATA);
+          start_ns = $realtime;
+        end
+      join
+      duration_ns = $realtime - start_ns;
+      if (response !== 1'b0) fail("node write for timing ended with ERROR");
+      $display("a node write takes %0.1f ns from its address phase, pix_clk %0.1f ns behind fab_clk", duration_ns,
+               lag_ns);
+
+      for (int kind = 0; kind < loader_reset_kinds; kind++) begin
+        bit pix;
+        bit fab;
+        string kind_name;
+        pix = kind != 1;
+        fab = kind != 0;
+        kind_name = kind == 0 ? "pixel" : kind == 1 ? "fabric" : "both";
+        for (real offset = 0.0; offset < duration_ns + 15.0; offset += sweep_step_ns) begin
+          sweep_t entry;
+          entry.slot = iteration % SWEEP_NODES;
+          entry.what = $sformatf("loader write with %s reset %0.1f ns after its address phase, pix_clk %0.1f ns behind",
+                                 kind_name, offset, lag_ns);
+          entry.written = table_shadow[sweep_words[entry.slot]] ^ (30'h3FF_FFFF >> (iteration % 7));
+          entry.kind = kind;
+          iteration++;
+          write_ok(REG_NODE_INDEX, node_index_value(sweep_words[entry.slot]), "NODE_INDEX");
+          align_to_phase(lag_ns);
+          fork
+            begin
+              u_ahb.transfer(1'b1, REG_NODE_DATA, WORD, 32'(entry.written), 1'b1, data, response);
+              entry.aborted = u_ahb.aborted;
+              entry.response = response;
+            end
+            begin
+              wait_address_phase(REG_NODE_DATA);
+              #(offset);
+              assert_resets(pix, fab, 1'b0);
+              #(RESET_MIN_NS);
+              release_resets(pix, fab, 1'b0);
+            end
+          join
+          entry.early = pix && offset < 2.0 * pix_period_ns;
+          if (fab) begin
+            wait_fabric_released(entry.what);
           end
-          begin
-            wait_address_phase(REG_NODE_DATA);
-            #(offset);
-            assert_resets(pix, fab, 1'b0);
-            #(RESET_MIN_NS);
-            release_resets(pix, fab, 1'b0);
+          if (pix) begin
+            wait_pixel_released(entry.what);
           end
-        join
-        early = pix && offset < 2.0 * pix_period_ns;
-        if (fab) begin
-          wait_fabric_released(what);
+          sweep_batch.push_back(entry);
+          if (sweep_batch.size() == SWEEP_NODES) begin
+            check_sweep_batch(outcome_counts);
+          end
         end
-        if (pix) begin
-          wait_pixel_released(what);
-        end
-        probe_either(probe, written, what, took);
-        if (!aborted && response === 1'b0 && !took) begin
-          fail($sformatf("%s: OKAY but the node was not written", what));
-        end
-        if ((aborted || response === 1'b1) && took && early) begin
-          fail($sformatf("%s: ERROR, and the node was written after the reset", what));
-        end
-        outcome_counts[kind][aborted ? 2 : response === 1'b1 ? 1 : 0] += 1;
-        outcome_counts[kind][3] += took;
       end
+    end
+    check_sweep_batch(outcome_counts);
+    for (int kind = 0; kind < loader_reset_kinds; kind++) begin
       $display("loader writes under %s resets: %0d OKAY, %0d ERROR, %0d ended by the reset, %0d written",
-               kind_name, outcome_counts[kind][0], outcome_counts[kind][1], outcome_counts[kind][2],
-               outcome_counts[kind][3]);
+               kind == 0 ? "pixel " : kind == 1 ? "fabric" : "both  ", outcome_counts[kind][0],
+               outcome_counts[kind][1], outcome_counts[kind][2], outcome_counts[kind][3]);
     end
 
     // Resets at each moment of a configuration copy: afterwards the pixel side holds what the register file holds.
     probe = find_probe(1300);
+    prepare_node(probe_word(probe, applied_tag_map));
     for (int kind = 0; kind < copy_reset_kinds; kind++) begin
       bit pix;
       bit fab;
@@ -2043,7 +2235,7 @@ module csc_tb;
     load_scenario();
     latency_check = 1'b1;
     start_run("RUN after the MBIST and a reload");
-    convert(0, 64, "lattice_edges after the MBIST");
+    convert(0, scenario_beats, "lattice_edges after the MBIST");
     report_latency();
     stop_and_drain("stop after the MBIST");
   endtask
@@ -2187,7 +2379,7 @@ module csc_tb;
     int mbist_wins;
     longint cycles;
 
-    read_scenario("lattice_edges");
+    read_scenario("ink_high");
     load_scenario();
     applied_limit = scenario_limit;
     applied_tag_map = scenario_tag_map;
