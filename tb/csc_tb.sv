@@ -25,7 +25,7 @@ module csc_tb;
 
   typedef enum int {SINK_READY, SINK_RANDOM, SINK_HOLD} sink_mode_t;
 
-  // A beat may carry a second allowed result, where the specification leaves an outcome free.
+  // A beat may carry a second allowed result, where either of two outcomes is correct.
   typedef struct {
     logic [127:0] data;
     logic [167:0] expected;
@@ -272,7 +272,8 @@ module csc_tb;
     for (int i = 0; i <= curve_words; i++) begin
       if (scenario_curves[i][10] != (i >= curve_words)) short_file = "curves";
     end
-    if (scenario_config[0][12] || scenario_config[1][12] || !scenario_config[2][12] || scenario_config[1][11:8] != 0) begin
+    if (scenario_config[0][12] || scenario_config[1][12] || !scenario_config[2][12]
+        || scenario_config[1][11:8] != 0) begin
       short_file = "config";
     end
     if (short_file != "") begin
@@ -286,7 +287,7 @@ module csc_tb;
     mark_used_nodes();
   endtask
 
-  // Nodes that the scenario's pixels reach, by the specification's lattice and tetrahedron rules. Only these are
+  // Nodes that the scenario's pixels reach, by the lattice and tetrahedron rules. Only these are
   // loaded, which keeps the table load, the bulk of most runs, short. A node that a lookup reaches without
   // having been loaded makes the pixel differ from the model, so a wrong rule here cannot hide a fault.
   bit node_used [0:TABLE_WORDS-1];
@@ -363,9 +364,9 @@ module csc_tb;
             + 512) >> 10;
   endfunction
 
-  // Output of a pixel that sits on a lattice node (all fractions zero), from the specification's arithmetic:
-  // the weights are then 128, 0, 0 and 0, so C, M and Y are the node's own values. Probes of this kind check
-  // single nodes and the applied configuration where no scenario of the model fits.
+  // Output of a pixel that sits on a lattice node (all fractions zero). The weights are then 128, 0, 0 and 0, so
+  // C, M and Y are the node's own values. Probes of this kind check single nodes and the applied configuration
+  // where no scenario of the model fits.
   function automatic logic [41:0] node_pixel_output(input logic [1:0] tag, input int r, input int g, input int b,
                                                     input logic [11:0] limit, input logic [7:0] tag_map);
     int table_select;
@@ -554,7 +555,7 @@ module csc_tb;
     cmyk_ready = next_ready;
   end
 
-  // The reset drops every beat inside, by the specification, and both streams close at once.
+  // A pixel reset loses every beat inside, and both streams close at once.
   always @(negedge pix_rst_n) begin
     in_flight.delete();
     held_valid = 1'b0;
@@ -943,7 +944,7 @@ module csc_tb;
     fab_rst_n = 1'b1;
     u_tap.check_enable = 1'b1;
 
-    // A transfer in the first two cycles after the release would be refused, by the specification.
+    // A transfer in the first two cycles after the release would end with ERROR.
     repeat (3) @(posedge fab_clk);
     wait_status(ST_PIX_RESET, 1'b0, 1000, "pixel domain out of reset");
     wait_status(ST_CONFIG_PENDING, 1'b0, 1000, "first configuration copy");
@@ -1334,7 +1335,8 @@ module csc_tb;
     word = probe_word(probe, applied_tag_map);
     prepare_node(word);
     entry = probe_curve_entry(probe);
-    if (!probe_sees_node(probe, ~table_shadow[word]) || !probe_sees_curve(probe, 0, entry, ~curve_shadow[0][entry])) begin
+    if (!probe_sees_node(probe, ~table_shadow[word])
+        || !probe_sees_curve(probe, 0, entry, ~curve_shadow[0][entry])) begin
       fail("the probe pixel would not show a changed node or curve entry");
     end
     probes.push_back(probe);
@@ -2058,9 +2060,9 @@ module csc_tb;
 
     // Resets at each moment of a loader write, the write started at chosen phases of pix_clk against fab_clk, so
     // that the sweep meets every cycle of the crossing at several alignments. OKAY must mean written; ERROR means
-    // not written, except that a pixel reset may meet a write already taken, which the specification leaves
-    // free. A reset that falls before the command can have crossed (two pixel cycles after its address phase)
-    // must leave the node alone.
+    // not written, except that a pixel reset may meet a write already taken, where either is allowed. A reset
+    // that falls before the command can have crossed (two pixel cycles after its address phase) must leave the
+    // node alone.
     foreach (outcome_counts[i, j]) outcome_counts[i][j] = 0;
     iteration = 0;
     for (int phase = 0; phase < loader_phases; phase++) begin
