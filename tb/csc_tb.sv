@@ -182,7 +182,7 @@ module csc_tb;
   int    loader_reset_kinds = 3;
   int    loader_phases = 4;
   int    copy_reset_kinds = 3;
-  int    first_cycle_tries = 4;
+  int    first_cycle_tries = 5;
   int    caught_write_tries = 4;
   int    instruction_codes = 16;
   real   sweep_step_ns = 2.1;
@@ -1694,8 +1694,9 @@ module csc_tb;
     run_probes(probes, "probes with the reset configuration");
     restore_config("scenario configuration applied again");
 
-    // A transfer in each of the first cycles after the release: the two cycles in which the reset synchronizer
-    // still holds the slave end with ERROR, later ones are taken normally.
+    // A transfer in each of the first cycles after the release: an address phase at one of the first three
+    // fab_clk edges (two in the reset synchronizer, one more until the reset-active level rises) ends with ERROR,
+    // and later ones are taken normally.
     for (int cycle = 1; cycle <= first_cycle_tries; cycle++) begin
       fab_rst_n = 1'b0;
       #(100.0 + 1.3 * cycle);
@@ -1706,13 +1707,13 @@ module csc_tb;
         #1.0;
       end
       u_ahb.transfer(1'b1, REG_INK_LIMIT, WORD, 32'h100 + cycle, 1'b1, data, response);
-      if (cycle <= 2 && response !== 1'b1) begin
+      if (cycle <= 3 && response !== 1'b1) begin
         fail($sformatf("write in cycle %0d after the fabric reset ended with OKAY", cycle));
       end
-      if (cycle > 2 && response !== 1'b0) begin
+      if (cycle > 3 && response !== 1'b0) begin
         fail($sformatf("write in cycle %0d after the fabric reset ended with ERROR", cycle));
       end
-      read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, cycle <= 2 ? 32'hFFF : 32'h100 + cycle,
+      read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, cycle <= 3 ? 32'hFFF : 32'h100 + cycle,
                   $sformatf("INK_LIMIT after a write in cycle %0d after the fabric reset", cycle));
     end
     fab_rst_n = 1'b0;
