@@ -1,6 +1,6 @@
 # Top scan chains
 # Chain c runs from scan_in[c] through one twelfth of the top's scan flops, into chain c mod 3 of lane
-# c div 3, and back out to a last flop near scan_out[c]. The top's flops are cut into twelve equal
+# c div 3, and back out to the top flop nearest scan_out[c]. The other flops are cut into twelve equal
 # segments in placement order, south to north, so that each segment lies near the lane it feeds.
 # A lockup latch, clocked by the tree that launches into it, stands wherever a chain passes from one
 # clock tree to another: between pix_clk and fab_clk flops and from the top into a lane. The lanes'
@@ -55,7 +55,7 @@ proc csc_q_net {flop} {
   return [$output getNet]
 }
 
-# Top scan flops by location, in bands of equal count from south to north
+# Top scan flops by location
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -63,31 +63,35 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst {*}[$inst getLocation] [csc_clock_root $clock_net] [$clock_net getName]]
   }
 }
+
+# Each chain's last flop is the top flop nearest its scan_out pin, never a synchronizer stage.
+set last_flops {}
+for {set c 0} {$c < $chain_count} {incr c} {
+  set pin_box [[$block findBTerm "scan_out\[$c\]"] getBBox]
+  set best -1
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    lassign [lindex $flops $i] flop x y
+    if {[string match *sync* [$flop getName]]} {
+      continue
+    }
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  lappend last_flops [lindex $flops $best 0]
+  set flops [lreplace $flops $best $best]
+}
+
+# The rest in bands of equal count from south to north
 set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
 
 for {set c 0} {$c < $chain_count} {incr c} {
   set segment [lrange $flops [expr {$c * $total / $chain_count}] [expr {($c + 1) * $total / $chain_count - 1}]]
-
-  # The last flop is the segment's flop nearest scan_out[c], never a synchronizer stage.
+  set last [lindex $last_flops $c]
   set out_bterm [$block findBTerm "scan_out\[$c\]"]
-  set pin_x [[$out_bterm getBBox] xMin]
-  set pin_y [[$out_bterm getBBox] yMin]
-  set last_index -1
-  set best_distance 0
-  for {set i 0} {$i < [llength $segment]} {incr i} {
-    lassign [lindex $segment $i] flop x y
-    if {[string match *sync* [$flop getName]]} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$last_index < 0 || $distance < $best_distance} {
-      set last_index $i
-      set best_distance $distance
-    }
-  }
-  set last [lindex $segment $last_index 0]
-  set segment [lreplace $segment $last_index $last_index]
 
   # Flops of one clock tree stay together, each group in a serpentine through the band.
   set ordered {}
