@@ -10,7 +10,7 @@ LANE_RESULTS = build/flow/results/ihp-sg13g2/csc_lane/base
 TOP_RESULTS = build/flow/results/ihp-sg13g2/csc_top/base
 CHECK_OUT = build/ci
 
-.PHONY: help test ci model bench mutants xprop early early-lane early-top floorplan-check
+.PHONY: help test ci model bench mutants xprop early early-lane early-top floorplan-check floorplan-check-top
 
 help:
 	@echo "make test       the CI checks (what .ci/run calls)"
@@ -64,3 +64,7 @@ floorplan-check: lane-gpl
 	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_lane.odb; then \
 	  echo "floorplan check passed a damaged lane"; exit 1; \
 	else echo "floorplan check failed the damaged lane, as it must"; fi
+
+floorplan-check-top: top-gpl
+	openroad -python -exit scripts/check_floorplan.py csc_top $(TOP_RESULTS)/3_3_place_gp.odb \
+	  --lane $(LANE_RESULTS)/3_3_place_gp.odb

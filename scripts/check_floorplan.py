@@ -13,6 +13,7 @@ LANE_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 MACRO_GAP_UM = 10.0
 CHANNEL_MAX_UM = 40.0
+SITE_WIDTH_UM = 0.48
 LANE_TOP_LAYER = "TopMetal1"
 TOP_TOP_LAYER = "TopMetal2"
 LANE_ORIENTATIONS = {"u_lane0": "R0", "u_lane1": "MX", "u_lane2": "R0", "u_lane3": "MX"}
@@ -78,6 +79,7 @@ def pin_layers(bterm):
 
 
 def check_sides(block, die, groups):
+    before = len(failures)
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -91,6 +93,8 @@ def check_sides(block, die, groups):
             continue
         if wanted[0] not in sides:
             fail(f"pin {name} is on {sides or 'no edge'}, expected {wanted[0]}")
+    if len(failures) == before:
+        passed("pins on their sides: " + ", ".join(f"{side} {'/'.join(prefixes)}" for side, prefixes in groups.items()))
 
 
 def check_layers(block, top_layer):
@@ -114,6 +118,88 @@ def cell_area(block, inst):
     return microns(block, master.getWidth()) * microns(block, master.getHeight())
 
 
+CHAIN_TOLERANCE = 0.05
+LOCKUP = "sg13g2_dllrq_1"
+SCAN_FLOP = "sg13g2_sdf"
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if not drivers:
+            return None
+        source = drivers[0].getInst()
+        inputs = [source.findITerm(name) for name in ("CLK", "A")]
+        inputs = [it for it in inputs if it is not None]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def trace_chain(block, index):
+    """Elements from scan_in[index] to scan_out[index]: (kind, instance, pin) in chain order."""
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port else None
+    elements = []
+    for _ in range(100000):
+        if net is None:
+            return elements, "chain broken"
+        if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+            return elements, None
+        sinks = []
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            pin = iterm.getMTerm().getName()
+            if master.getName().startswith(SCAN_FLOP) and pin == "SCD":
+                sinks.append(("flop", iterm.getInst(), "Q"))
+            elif master.getName() == LOCKUP and pin == "D":
+                sinks.append(("latch", iterm.getInst(), "Q"))
+            elif master.isBlock() and pin.startswith("scan_in"):
+                sinks.append(("block", iterm.getInst(), pin.replace("scan_in", "scan_out")))
+        if len(sinks) != 1:
+            return elements, f"{len(sinks)} scan loads on net {net.getName()}"
+        kind, inst, out_pin = sinks[0]
+        elements.append((kind, inst, out_pin))
+        out = inst.findITerm(out_pin)
+        net = out.getNet() if out else None
+    return elements, "chain does not end"
+
+
+def check_lengths(lengths, what):
+    if not lengths:
+        fail(f"no {what}")
+        return
+    mean = sum(lengths) / len(lengths)
+    spread = max(abs(length - mean) / mean for length in lengths)
+    text = f"{what} {min(lengths)} to {max(lengths)} flops, mean {mean:.1f}, widest {100 * spread:.2f}% from it"
+    if spread > CHAIN_TOLERANCE:
+        fail(text)
+    else:
+        passed(text)
+
+
+def check_lane_chains(block):
+    lengths = []
+    for index in range(3):
+        elements, error = trace_chain(block, index)
+        if error:
+            fail(f"lane chain {index}: {error}")
+            continue
+        if not elements or elements[-1][0] != "latch":
+            fail(f"lane chain {index} does not end in a lockup latch")
+        lengths.append(sum(1 for kind, _, _ in elements if kind == "flop"))
+    check_lengths(lengths, "lane chains")
+    return lengths
+
+
 def check_lane(block, config):
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
@@ -130,9 +216,10 @@ def check_lane(block, config):
     if len(macros) != 4:
         fail(f"{len(macros)} SRAMs in the lane, expected 4")
     halo = float(config.get("CSC_MACRO_HALO", "0"))
+    before = len(failures)
     macro_area = 0.0
     for index, inst in enumerate(macros):
-        x0, y0, x1, y1 = box_um(block, inst.getBBox().getBox())
+        x0, y0, x1, y1 = box_um(block, inst.getBBox())
         orient = inst.getOrient()
         if orient != "R0":
             fail(f"{inst.getName()} orientation {orient}, expected R0 (pins facing the logic)")
@@ -143,13 +230,13 @@ def check_lane(block, config):
         if not inst.isFixed():
             fail(f"{inst.getName()} is not fixed")
         if index:
-            previous = box_um(block, macros[index - 1].getBBox().getBox())
+            previous = box_um(block, macros[index - 1].getBBox())
             gap = x0 - previous[2]
             if abs(gap - MACRO_GAP_UM) > 0.5:
                 fail(f"gap {gap:.2f} um between {macros[index - 1].getName()} and {inst.getName()}, expected {MACRO_GAP_UM}")
         macro_area += (x1 - x0 + 2 * halo) * (y1 - y0 + halo)
-    if len(macros) == 4:
-        passed("four SRAMs in a row, R0, flush north")
+    if len(failures) == before:
+        passed("four SRAMs in a row, R0, flush north, fixed, 10 um apart")
 
     # standard-cell utilization below the macro row
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
@@ -181,20 +268,27 @@ def check_lane(block, config):
     else:
         passed(f"lane routing up to {LANE_TOP_LAYER}")
     check_layers(block, LANE_TOP_LAYER)
+    check_lane_chains(block)
 
 
-def check_top(block, config):
+def check_top(block, config, lane_lengths):
     die = box_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    notch = (die[0] + 0.6 * width, die[1] + 0.65 * height, die[2], die[3])
-    print(f"     die {width:.1f} x {height:.1f} um, notch from ({notch[0]:.1f}, {notch[1]:.1f})")
+    lower_leg = (float(config["CSC_SOUTH_MARGIN"]) + 4 * float(config["CSC_LANE_HEIGHT"])
+                 + 3 * float(config["CSC_CHANNEL"]) + float(config["CSC_NORTH_MARGIN"]))
+    notch = (die[0] + SITE_WIDTH_UM * int(0.6 * width / SITE_WIDTH_UM), die[1] + lower_leg, die[2], die[3])
+    print(f"     die {width:.2f} x {height:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
+    if abs(lower_leg / height - 0.65) > 0.005 or abs((die[2] - notch[0]) / width - 0.4) > 0.005:
+        fail(f"notch {die[2] - notch[0]:.1f} x {die[3] - notch[1]:.1f} um is not 0.4 W x 0.35 H")
+    else:
+        passed("notch is 0.4 W x 0.35 H")
 
     # nothing placed in the notch
     intruders = []
     for inst in block.getInsts():
         if not inst.isPlaced():
             continue
-        x0, y0, x1, y1 = box_um(block, inst.getBBox().getBox())
+        x0, y0, x1, y1 = box_um(block, inst.getBBox())
         if x1 > notch[0] + 0.01 and y1 > notch[1] + 0.01:
             intruders.append(inst.getName())
     if intruders:
@@ -210,7 +304,7 @@ def check_top(block, config):
     boxes = []
     for name, wanted in LANE_ORIENTATIONS.items():
         inst = lanes[name]
-        box = box_um(block, inst.getBBox().getBox())
+        box = box_um(block, inst.getBBox())
         boxes.append(box)
         if inst.getOrient() != wanted:
             fail(f"{name} orientation {inst.getOrient()}, expected {wanted}")
@@ -218,6 +312,8 @@ def check_top(block, config):
             fail(f"{name} reaches into the notch")
         if box[0] < die[0] or box[2] > die[2] or box[1] < die[1]:
             fail(f"{name} outside the die")
+    if not failures:
+        passed("lanes stacked R0, MX, R0, MX inside the lower leg")
     for lower, upper, name in zip(boxes, boxes[1:], list(LANE_ORIENTATIONS)[1:]):
         channel = upper[1] - lower[3]
         if channel < 0:
@@ -233,12 +329,62 @@ def check_top(block, config):
     else:
         passed(f"top routing up to {TOP_TOP_LAYER}")
     check_layers(block, TOP_TOP_LAYER)
+    check_top_chains(block, lane_lengths)
+
+
+def check_top_chains(block, lane_lengths):
+    totals = []
+    bad_crossings = 0
+    die = box_um(block, block.getDieArea())
+    for index in range(12):
+        elements, error = trace_chain(block, index)
+        if error:
+            fail(f"top chain {index}: {error}")
+            continue
+        lanes = [(inst.getName(), pin) for kind, inst, pin in elements if kind == "block"]
+        wanted = (f"u_lane{index // 3}", f"scan_out[{index % 3}]")
+        if lanes != [wanted]:
+            fail(f"top chain {index} passes through {lanes}, expected {wanted}")
+        previous_root = None
+        for position, (kind, inst, _) in enumerate(elements):
+            if kind == "block":
+                if position == 0 or elements[position - 1][0] != "latch":
+                    fail(f"top chain {index} enters {inst.getName()} without a lockup latch")
+                previous_root = None
+                continue
+            if kind != "flop":
+                continue
+            root = clock_root(inst.findITerm("CLK"))
+            if previous_root and root != previous_root and elements[position - 1][0] != "latch":
+                bad_crossings += 1
+            previous_root = root
+        if elements and elements[-1][0] != "flop":
+            fail(f"top chain {index} does not end on a flip-flop")
+        elif elements:
+            last = elements[-1][1]
+            port = block.findBTerm(f"scan_out[{index}]")
+            _, px, py = pin_side(block, port, die)
+            x0, y0, x1, y1 = box_um(block, last.getBBox())
+            distance = abs((x0 + x1) / 2 - px) + abs((y0 + y1) / 2 - py)
+            if distance > 300.0:
+                fail(f"top chain {index} ends {distance:.0f} um from scan_out[{index}]")
+        own = sum(1 for kind, _, _ in elements if kind == "flop")
+        totals.append(own + (lane_lengths[index % 3] if lane_lengths else 0))
+    if bad_crossings:
+        fail(f"{bad_crossings} links between clock trees without a lockup latch")
+    else:
+        passed("a lockup latch at every change of clock tree and before every lane")
+    if lane_lengths:
+        check_lengths(totals, "top chains with their lane chains")
+    else:
+        fail("no lane database given, so whole chain lengths are unknown")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=("csc_lane", "csc_top"))
     parser.add_argument("database")
+    parser.add_argument("--lane", help="the placed lane, for the lengths of the chains inside it")
     args = parser.parse_args()
 
     if not Path(args.database).is_file():
@@ -251,7 +397,13 @@ def main():
     if args.level == "csc_lane":
         check_lane(block, config)
     else:
-        check_top(block, config)
+        lane_lengths = None
+        if args.lane:
+            lane_db = odb.dbDatabase.create()
+            odb.read_db(lane_db, args.lane)
+            lane_lengths = [len([kind for kind, _, _ in trace_chain(lane_db.getChip().getBlock(), index)[0]
+                                 if kind == "flop"]) for index in range(3)]
+        check_top(block, config, lane_lengths)
 
     print(f"floorplan check {args.level}: {len(failures)} failures")
     return 1 if failures else 0
