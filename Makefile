@@ -10,7 +10,7 @@ LANE_RESULTS = build/flow/results/ihp-sg13g2/csc_lane/base
 TOP_RESULTS = build/flow/results/ihp-sg13g2/csc_top/base
 CHECK_OUT = build/ci
 
-.PHONY: help test ci model bench mutants xprop early early-lane early-top floorplan-check floorplan-check-top
+.PHONY: help test ci model bench coverage mutants xprop early early-lane early-top floorplan-check floorplan-check-top
 
 help:
 	@echo "make test       the CI checks (what .ci/run calls)"
@@ -23,7 +23,7 @@ help:
 
 test: ci
 
-ci: model xprop bench mutants ci-lane-gpl early floorplan-check
+ci: model xprop bench coverage mutants ci-lane-gpl early floorplan-check floorplan-check-top
 
 include flow/flow.mk
 
@@ -42,6 +42,9 @@ bench:
 	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_OUT)/bench-top
 	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --only lock,design --out $(CHECK_OUT)/bench-lane
 
+coverage:
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(CHECK_OUT)/coverage-top
+
 mutants:
 	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(CHECK_OUT)/mutants-top
 	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --only mutants --out $(CHECK_OUT)/mutants-lane
@@ -52,8 +55,8 @@ early: early-lane early-top
 early-lane: lane-gpl
 	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(CHECK_OUT)/early-lane
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out $(CHECK_OUT)/early-top
+early-top: top-gpl
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_3_place_gp.odb --out $(CHECK_OUT)/early-top
 
 # floorplan and test targets, and the same check seen to fail on a damaged copy
 floorplan-check: lane-gpl
