@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner for setup and at the fast corner for
+hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `2026-12-25-trial-synthesis <2026-12-25-trial-synthesis.rst>`_
+     - csc_lane
+     - synthesis, 12 curve sizes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,857 logic cells at 24 entries
+   * - `2026-12-25-place <2026-12-25-place/record.rst>`_
+     - csc_lane
+     - detailed placement
+     - +0.098 (GR -0.73)
+     - 0 (GR -21.2)
+     - -0.196, ideal clocks
+     - 0
+     - not routed
+     - 1,720.32 x 521.64 um, 54.1%
+   * - `2026-12-25-place <2026-12-25-place/record.rst>`_
+     - csc_top
+     - detailed placement
+     - -0.317 (GR -3.99)
+     - -0.317 (GR -33.3)
+     - -0.598, ideal clocks
+     - 386
+     - not routed
+     - 2,040.96 x 3,496.50 um, 6.7%
