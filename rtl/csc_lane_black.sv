@@ -1,8 +1,9 @@
 // Black generation and undercolor removal curves (ranks 9 and 10)
 //
-// The minimum m of C, M and Y is placed on the curves at position m (N - 1), whose upper bits pick the
-// segment and whose low 10 bits are the fraction within it. Rank 9 registers both ends of the segment for
-// both curves, and rank 10 interpolates them linearly with rounding. C, M and Y travel alongside.
+// The minimum m of C, M and Y is placed on the curves at position m (N - 1), whose upper bits give the
+// segment i and whose low 10 bits are the fraction within it. Rank 9 reads entries i and i + 1 of both curves
+// and registers them with the fraction, and rank 10 interpolates them linearly with rounding. C, M and Y
+// travel alongside.
 module csc_lane_black
   import csc_pkg::*;
 (
@@ -45,14 +46,52 @@ module csc_lane_black
     end
   end
 
-  // curve position
+  // curve position, for the fraction
   logic [POSITION_BITS-1:0] position;
-  logic [INDEX_BITS-1:0]    segment;
 
   assign position = {{INDEX_BITS{1'b0}}, minimum} * POSITION_BITS'(SEGMENTS);
-  assign segment = position[POSITION_BITS-1:10];
 
-  // segment ends of both curves
+  // The segment is found by comparing m with the segment starts ceil(1024 k / (N - 1)) rather than from the
+  // product, which would put the multiplier ahead of the entry select in one cycle. reached[k] is high for
+  // k up to i, and the comparisons agree with the product's upper bits for every m.
+  function automatic logic [10:0] segment_start(input int k);
+    return 11'((1024 * k + SEGMENTS - 1) / SEGMENTS);
+  endfunction
+
+  logic [CURVE_ENTRIES:0] reached;
+
+  for (genvar k = 0; k <= CURVE_ENTRIES; k++) begin : g_reached
+    assign reached[k] = {1'b0, minimum} >= segment_start(k);
+  end
+
+  // Of entries i and i + 1 one is even and one is odd. Odd entry 2q + 1 is read for i = 2q or 2q + 1 and
+  // even entry 2q for i = 2q - 1 or 2q, and an odd i puts the odd entry at the low end.
+  localparam int EVEN_ENTRIES = (CURVE_ENTRIES + 1) / 2;
+  localparam int ODD_ENTRIES = CURVE_ENTRIES / 2;
+
+  logic [EVEN_ENTRIES-1:0] even_select;
+  logic [ODD_ENTRIES-1:0]  odd_select;
+  logic [ODD_ENTRIES-1:0]  odd_segment;
+  logic                    segment_odd;
+
+  assign even_select[0] = !reached[1];
+
+  for (genvar q = 1; q < EVEN_ENTRIES; q++) begin : g_even
+    assign even_select[q] = reached[2*q-1] && !reached[2*q+1];
+  end
+
+  for (genvar q = 0; q < ODD_ENTRIES; q++) begin : g_odd
+    assign odd_select[q] = reached[2*q] && !reached[2*q+2];
+    assign odd_segment[q] = reached[2*q+1] && !reached[2*q+2];
+  end
+
+  assign segment_odd = |odd_segment;
+
+  // entry ends of both curves
+  logic [9:0] black_even;
+  logic [9:0] black_odd;
+  logic [9:0] undercolor_even;
+  logic [9:0] undercolor_odd;
   logic [9:0] black_low;
   logic [9:0] black_high;
   logic [9:0] undercolor_low;
@@ -66,12 +105,18 @@ module csc_lane_black
     .select(curve_select),
     .entry(curve_index),
     .data(curve_data),
-    .segment(segment),
-    .black_low(black_low),
-    .black_high(black_high),
-    .undercolor_low(undercolor_low),
-    .undercolor_high(undercolor_high)
+    .even_select(even_select),
+    .odd_select(odd_select),
+    .black_even(black_even),
+    .black_odd(black_odd),
+    .undercolor_even(undercolor_even),
+    .undercolor_odd(undercolor_odd)
   );
+
+  assign black_low = segment_odd ? black_odd : black_even;
+  assign black_high = segment_odd ? black_even : black_odd;
+  assign undercolor_low = segment_odd ? undercolor_odd : undercolor_even;
+  assign undercolor_high = segment_odd ? undercolor_even : undercolor_odd;
 
   // rank 9
   logic        select_clock;

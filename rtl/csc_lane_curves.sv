@@ -1,28 +1,29 @@
 // Curve registers for black generation and undercolor removal
 //
 // Each curve holds CURVE_ENTRIES entries of 10 bits in flip-flops, written one entry at a time by the loader
-// and cleared by the pixel reset. Both curves are read at the same segment, giving the entries at its low and
-// high end, through multiplexers whose depth grows with the logarithm of the entry count.
+// and cleared by the pixel reset. A segment's two ends are one even and one odd entry, so each curve is read
+// as its even and its odd entry, each picked by one-hot select lines over half the entries. A select line
+// drives only the 20 gates of its own entry in both curves.
 module csc_lane_curves
   import csc_pkg::*;
 #(
-  parameter int INDEX_BITS = $clog2(CURVE_ENTRIES - 1)
+  parameter int EVEN_ENTRIES = (CURVE_ENTRIES + 1) / 2,
+  parameter int ODD_ENTRIES = CURVE_ENTRIES / 2
 ) (
-  input  logic                  clock,
-  input  logic                  reset_n,
-  input  logic                  scan_mode,
-  input  logic                  write,
-  input  logic                  select,
-  input  logic [6:0]            entry,
-  input  logic [9:0]            data,
-  input  logic [INDEX_BITS-1:0] segment,
-  output logic [9:0]            black_low,
-  output logic [9:0]            black_high,
-  output logic [9:0]            undercolor_low,
-  output logic [9:0]            undercolor_high
+  input  logic                    clock,
+  input  logic                    reset_n,
+  input  logic                    scan_mode,
+  input  logic                    write,
+  input  logic                    select,
+  input  logic [6:0]              entry,
+  input  logic [9:0]              data,
+  input  logic [EVEN_ENTRIES-1:0] even_select,
+  input  logic [ODD_ENTRIES-1:0]  odd_select,
+  output logic [9:0]              black_even,
+  output logic [9:0]              black_odd,
+  output logic [9:0]              undercolor_even,
+  output logic [9:0]              undercolor_odd
 );
-
-  localparam int SEGMENTS = CURVE_ENTRIES - 1;
 
   logic [9:0] black [CURVE_ENTRIES];
   logic [9:0] undercolor [CURVE_ENTRIES];
@@ -68,22 +69,23 @@ module csc_lane_curves
     assign undercolor[e] = undercolor_q;
   end
 
-  // segment ends, as arrays indexed by the segment
-  logic [9:0] black_start [SEGMENTS];
-  logic [9:0] black_end [SEGMENTS];
-  logic [9:0] undercolor_start [SEGMENTS];
-  logic [9:0] undercolor_end [SEGMENTS];
-
-  for (genvar e = 0; e < SEGMENTS; e++) begin : g_segment
-    assign black_start[e] = black[e];
-    assign black_end[e] = black[e+1];
-    assign undercolor_start[e] = undercolor[e];
-    assign undercolor_end[e] = undercolor[e+1];
+  // even and odd entries, one select line high in each group
+  always_comb begin
+    black_even = '0;
+    undercolor_even = '0;
+    for (int q = 0; q < EVEN_ENTRIES; q++) begin
+      black_even = black_even | (black[2*q] & {10{even_select[q]}});
+      undercolor_even = undercolor_even | (undercolor[2*q] & {10{even_select[q]}});
+    end
   end
 
-  assign black_low = black_start[segment];
-  assign black_high = black_end[segment];
-  assign undercolor_low = undercolor_start[segment];
-  assign undercolor_high = undercolor_end[segment];
+  always_comb begin
+    black_odd = '0;
+    undercolor_odd = '0;
+    for (int q = 0; q < ODD_ENTRIES; q++) begin
+      black_odd = black_odd | (black[2*q+1] & {10{odd_select[q]}});
+      undercolor_odd = undercolor_odd | (undercolor[2*q+1] & {10{odd_select[q]}});
+    end
+  end
 
 endmodule
