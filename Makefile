@@ -23,7 +23,10 @@ help:
 
 test: ci
 
-ci: model xprop bench coverage mutants ci-lane-gpl early floorplan-check floorplan-check-top
+CI_CHECKS = model xprop bench coverage mutants ci-lane-gpl early floorplan-check floorplan-check-top
+
+ci: $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 include flow/flow.mk
 
