@@ -1,0 +1,85 @@
+# Lenhamor-CSC
+
+Lenhamor-CSC is the color conversion and black generation block of an industrial printer raster controller, in
+IHP SG13G2 at 115 MHz. It takes four composited 10-bit RGB pixels a cycle with their object tags, looks each one up
+in a 9x9x9 color table held in SRAM, interpolates CMY over one of six tetrahedra, generates black and removes
+undercolor with two programmable curves, limits total ink, and hands CMYK to the halftoner. Four identical lanes do
+the conversion, each a hardened partition with four 512x32 SRAMs, under an L-shaped top that holds the I/O stages,
+the table loader, the ink counters, the AHB-Lite register file, the MBIST controller and the TAP.
+
+![Top floorplan](runs/2026-12-25-place/top_floorplan.png)
+
+The top's floorplan at commit ab8210b: four lanes stacked in the lower leg (1 and 3 mirrored), the control island
+in the upper leg, the notch of the print-engine interface at the northeast blocked on every layer, TopMetal2 straps
+across the die and three supply taps per rail on the west and south edges.
+
+## Targets and results
+
+Status: **not signed off.** The trial netlist is placed at both levels. Clock trees, routing, GDS and the whole
+sign-off run have not been done yet, so every layout and timing target below that needs them is open.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.098 ns, top -0.317 ns after placement with ideal clocks (global-route estimate: -0.73 and -3.99 ns); not routed | runs/2026-12-25-place, ab8210b |
+| Hold at slow and fast | slack >= 0 with 50 ps | not repaired before the clock tree (fast: lane -0.196, top -0.598 ns, ideal clocks) | runs/2026-12-25-place, ab8210b |
+| Clocks, uncertainty, port budgets, four modes | as the locked limits | `signoff --early`: sdc, constrained and exceptions pass in func, shift, capture and mbist at both levels on the placed databases; slack in each mode not yet judged | CI, 53be358 |
+| Lane utilization | 52% | 51.9% at the floorplan, 54.0% after global placement | runs/2026-12-25-place, floorplan check |
+| Channels between lanes | at most 40 um | 30.24 um | floorplan check, ab8210b |
+| Routing layers | lane to TopMetal1, top to TopMetal2 | set in the flow and held by the floorplan check; not routed | floorplan check |
+| Scan chains | 12, placement ordered, within 5% of the mean, lockup latches at tree changes | 12 chains of 783 to 785 flops (0.2% from the mean), lockup latches at every tree change and lane entry | floorplan check on the placed top, ab8210b |
+| Static IR drop, current density | 2% at 1.25 times full-rate power (0.4% lane, 1.2% top); under 70% of the EM limit | not run | |
+| MBIST | March C- on 16 macros through the TAP, within 30,000 cycles, on the final netlist | 5,203 cycles in the RTL bench; not yet on a netlist | bench `mbist`, 08799af |
+| Latency | at most 20 cycles | 17 in every run without backpressure | bench, 08799af |
+| Line rate | 1,024 pixels in 256 cycles | 256 cycles | bench `workload`, 08799af |
+| Cells | lane 18,000, top 12,000, block 84,000 (estimates) | lane 17,857 logic cells at CURVE_ENTRIES = 24, top 6,367 of its own, block 77,795 | runs/2026-12-25-trial-synthesis, flow synthesis |
+| Function | bench, coverage, mutants | 12 of 12 runs pass; lines 98.8%, branches 94.3%; mutants pass at both levels with 7 and 8 survivors under study | CI, 53be358 |
+
+## What is closed and what is open
+
+Closed: the specification and interface documents, the bit-exact model and its vectors, the full-size RTL of
+both levels, the top-level testbench with its twelve runs, the constraints of both levels in all four modes, and the
+flow of both levels through detailed placement with the project's floorplan, pin, macro, power grid and scan hooks.
+CI runs the model tests, the four-state reset check, the bench, coverage and mutants, the lane and the top through
+global placement, `signoff --early` on both, and the floorplan check (which is seen to fail on a damaged lane).
+
+Open: clock trees, routing, GDS and the lanes' routed views; every `signoff run` check that needs a layout (timing
+with parasitics in every mode, electrical, placement, routing, antennas, power, IR drop, DRC, LVS, equivalence,
+crossings, gate-level simulation); the scan shift and MBIST simulations on the final netlist; flat timing across the
+hierarchy; current density and TopMetal2 spacing on the final layout; the surviving mutants. The design is not
+signed off, and no RTL freeze has been declared.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs the reference model's tests, the four-state reset check, `signoff run --only lock,design,bench` and the
+mutants at the top, the lane's flow through global placement with its checks, `signoff run --early` on both levels,
+and the floorplan check (with its counter-test on a damaged lane). Other targets: `make lane-place`, `make top-place`
+(flow through detailed placement), `make help`.
+
+Tools the project needs, all on the machine image: the `signoff` command (the project's sign-off; its checks are
+not part of this repository), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
+Icarus Verilog 13, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs the
+Debian and Python packages it needs and stops with a message if a machine tool is missing.
+
+`build/` holds every build product. It may be a link to a folder elsewhere (e.g. under /var/cache); nothing in it is
+committed. Each flow stage is rerun only when the content of its inputs changes (flow/stage.py).
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| doc/specification.rst | the block's specification: arithmetic, pipeline, clocking, resets, modes, floorplan, power grid, test |
+| doc/interface.rst | ports, registers, TAP instructions and the outcome wherever requests meet |
+| doc/design_review.rst | review findings of the plan, their fixes and the tests or runs that cover them |
+| rtl/ | SystemVerilog RTL, one module per file; SRAM, clock gate and synchronizers behind wrappers |
+| model/ | bit-exact Python reference model, its tests and the vector generator |
+| tests/cases/ | vectors generated by model/gen_cases.py |
+| tb/ | self-checking top-level testbench (twelve runs) |
+| constraints/ | SDC by level and mode (func, shift, capture, mbist) |
+| flow/ | ORFS configurations and the project's floorplan, pin, macro, power grid and scan hooks |
+| signoff/ | sign-off configurations and the specification's locked limits; signoff/pending lists open items |
+| scripts/ | the project's own checks (floorplan targets, four-state reset check) |
+| runs/ | run table and records with layout pictures and report excerpts |
