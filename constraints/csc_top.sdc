@@ -1,13 +1,17 @@
 # csc_top constraints for the mode in SIGNOFF_MODE (func when unset)
+# The flow reads mode flow: functional clocks with the scan controls left free, so that
+# repair sees the shift paths too.
 
 if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set timing_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(CSC_SDC_MODE)]} {
+    set timing_mode $::env(CSC_SDC_MODE)
 } else {
     set timing_mode func
 }
-if {$timing_mode ni {func shift capture mbist}} {
+if {$timing_mode ni {func shift capture mbist flow}} {
     error "csc_top.sdc: unknown mode '$timing_mode'"
 }
 

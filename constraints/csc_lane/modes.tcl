@@ -4,11 +4,14 @@
 set scan_mode_value [expr {$timing_mode in {shift capture}}]
 set scan_enable_value [expr {$timing_mode eq "shift"}]
 
-# The tester holds scan_mode for the whole test, and it sets the clock gates' test enable.
-set_case_analysis $scan_mode_value [get_ports scan_mode]
+# In mode flow both stay free, so that hold repair covers the shift paths and the test enables.
+if {$timing_mode ne "flow"} {
+    # The tester holds scan_mode for the whole test, and it sets the clock gates' test enable.
+    set_case_analysis $scan_mode_value [get_ports scan_mode]
 
-# scan_en is held by the tester, high in shift and low in every other mode.
-set_case_analysis $scan_enable_value [get_ports scan_en]
+    # scan_en is held by the tester, high in shift and low in every other mode.
+    set_case_analysis $scan_enable_value [get_ports scan_en]
+}
 
 # SRAM BIST enable
 set sram_bist_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"] -filter "name == A_BIST_EN"]

@@ -1,7 +1,11 @@
 # Lane ports
 
 # Drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views for the level above go without the driving cell, which write_timing_model would
+# count into every arc.
+if {![info exists ::env(CSC_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budget

@@ -4,11 +4,14 @@
 set scan_mode_value [expr {$timing_mode in {shift capture}}]
 set scan_enable_value [expr {$timing_mode eq "shift"}]
 
-# The tester holds scan_mode for the whole test. It holds the reset synchronizers released and sets the clock gates' test enable.
-set_case_analysis $scan_mode_value [get_ports scan_mode]
+# In mode flow both stay free, so that hold repair covers the shift paths and the test enables.
+if {$timing_mode ne "flow"} {
+    # The tester holds scan_mode for the whole test. It holds the reset synchronizers released and sets the clock gates' test enable.
+    set_case_analysis $scan_mode_value [get_ports scan_mode]
 
-# scan_en is held by the tester, high in shift and low in every other mode.
-set_case_analysis $scan_enable_value [get_ports scan_en]
+    # scan_en is held by the tester, high in shift and low in every other mode.
+    set_case_analysis $scan_enable_value [get_ports scan_en]
+}
 
 # SRAM BIST enable
 # The macros are seen here only when the lanes are read flat. Timed with hardened lanes, the top
