@@ -5,9 +5,13 @@
 FLOW_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_STAGE = $(FLOW_PYTHON) $(FLOW_MK_DIR)/stage.py
+FLOW_ROOT := $(abspath $(FLOW_MK_DIR)/..)
+VIEWS_DIR ?= $(FLOW_ROOT)/build/views
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final
+.PHONY: lane-timing lane-views lane-handoff
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final
+.PHONY: top-timing top-views top-handoff views
 .PHONY: ci-lane-gpl
 
 # lane partition
@@ -23,14 +27,36 @@ lane-gpl: lane-floorplan
 lane-place: lane-gpl
 	$(FLOW_STAGE) lane place
 
-lane-abstract: lane-place
-	$(FLOW_STAGE) lane abstract
+lane-cts: lane-place
+	$(FLOW_STAGE) lane cts
 
-# top, on the lane's abstract from its placed database
+lane-grt: lane-cts
+	$(FLOW_STAGE) lane grt
+
+lane-route: lane-grt
+	$(FLOW_STAGE) lane route
+
+# fill, final report and GDS
+lane-final: lane-route
+	$(FLOW_STAGE) lane final
+
+# every mode at the slow and fast corners, on the extracted routed lane
+lane-timing: lane-final
+	$(FLOW_STAGE) lane timing
+
+# abstract and one Liberty view a corner for the top, with the arcs of every mode
+lane-views: lane-final
+	$(FLOW_STAGE) lane views
+
+# Liberty views by mode and corner
+lane-handoff: lane-views
+	$(FLOW_STAGE) lane handoff
+
+# top, on the routed lane's views
 top-synth:
 	$(FLOW_STAGE) top synth
 
-top-floorplan: top-synth lane-abstract
+top-floorplan: top-synth lane-views
 	$(FLOW_STAGE) top floorplan
 
 top-gpl: top-floorplan
@@ -38,6 +64,43 @@ top-gpl: top-floorplan
 
 top-place: top-gpl
 	$(FLOW_STAGE) top place
+
+top-cts: top-place
+	$(FLOW_STAGE) top cts
+
+top-grt: top-cts
+	$(FLOW_STAGE) top grt
+
+top-route: top-grt
+	$(FLOW_STAGE) top route
+
+top-final: top-route
+	$(FLOW_STAGE) top final
+
+top-timing: top-final
+	$(FLOW_STAGE) top timing
+
+top-views: top-final
+	$(FLOW_STAGE) top views
+
+top-handoff: top-views
+	$(FLOW_STAGE) top handoff
+
+# Hand-off views of both levels: GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner and SDC
+LANE_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/csc_lane/base
+TOP_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/csc_top/base
+views: lane-handoff top-handoff
+	mkdir -p $(VIEWS_DIR)/csc_lane $(VIEWS_DIR)/csc_top
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/csc_lane.lef $(LANE_RESULTS)/csc_lane_*.lib \
+	  $(LANE_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_lane/
+	cp $(LANE_RESULTS)/6_final.v $(VIEWS_DIR)/csc_lane/csc_lane.v
+	cp $(FLOW_ROOT)/constraints/csc_lane.sdc $(VIEWS_DIR)/csc_lane/
+	cp -r $(FLOW_ROOT)/constraints/csc_lane $(VIEWS_DIR)/csc_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/csc_top.lef $(TOP_RESULTS)/csc_top_*.lib \
+	  $(TOP_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_top/
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/csc_top/csc_top.v
+	cp $(FLOW_ROOT)/constraints/csc_top.sdc $(VIEWS_DIR)/csc_top/
+	cp -r $(FLOW_ROOT)/constraints/csc_top $(VIEWS_DIR)/csc_top/
 
 # CI: the lane through global placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply

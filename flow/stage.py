@@ -27,8 +27,13 @@ NUM_CORES = "8"
 
 LEVELS = {"lane": "csc_lane", "top": "csc_top"}
 
-# Liberty views of a hardened level, one session each
-ABSTRACT_CORNERS = ("slow", "fast", "typ")
+# Corners of the extracted views and timing runs, with the capacitance scale of each: the kit's
+# extraction rules are nominal only, so the slow and fast corners take the spread of its other sets.
+CORNER_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+# Modes of the constraints; flow leaves the scan controls free, so its views hold the arcs of all four
+# modes, which is what the level above reads.
+MODES = ("func", "shift", "capture", "mbist")
 
 # stage: (stage before it, ORFS stages whose variables count, ORFS targets, checks run afterwards)
 STAGES = {
@@ -40,16 +45,25 @@ STAGES = {
     "place": ("gpl", ["place"],
               ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
               ["common/place_review.tcl"]),
-    "abstract": ("place", ["generate_abstract"], [], []),
+    "cts": ("place", ["cts"], ["do-4_1_cts", "do-4_cts"], []),
+    "grt": ("cts", ["grt"], ["do-5_1_grt"], []),
+    "route": ("grt", ["route"], ["do-5_2_route"], []),
+    "final": ("route", ["route", "final"],
+              ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-6_1_fill", "do-6_1_fill.sdc",
+               "do-6_final.sdc", "do-6_report", "do-gds"],
+              ["common/gds_pins.py"]),
+    "timing": ("final", ["final"], [], []),
+    "views": ("final", ["generate_abstract"], [], []),
+    "handoff": ("views", ["generate_abstract"], [], []),
 }
 
-# The top's netlist is read into OpenROAD only once the lane's abstract exists, so its floorplan stage
-# starts there and rests on the lane's abstract stamp too.
+# The top's netlist is read into OpenROAD only once the lane's views exist, so its floorplan stage
+# starts there and rests on the lane's views stamp too.
 TARGETS = {
     ("top", "synth"): ["do-yosys-canonicalize", "do-yosys"],
     ("top", "floorplan"): ["do-1_synth", "do-floorplan"],
 }
-CROSS_LEVEL = {("top", "floorplan"): ("lane", "abstract")}
+CROSS_LEVEL = {("top", "floorplan"): ("lane", "views")}
 
 
 def stamp_path(level, stage):
@@ -115,10 +129,15 @@ def input_hash(level, stage):
         for token in values[name].split():
             if os.path.isfile(token) and not Path(token).resolve().is_relative_to(WORK_HOME.resolve()):
                 digest.update(f"{token}:{file_digest(token)}\n".encode())
+                # An SDC's parts stand in the folder of the same name beside it.
+                parts = Path(token).with_suffix("")
+                if token.endswith(".sdc") and parts.is_dir():
+                    for part in sorted(parts.glob("*")):
+                        digest.update(f"{part}:{file_digest(part)}\n".encode())
     if before:
         for path in sorted((FLOW_DIR / "common").glob("*")):
             digest.update(f"{path.name}:{file_digest(path)}\n".encode())
-    digest.update(repr((STAGES[stage], TARGETS.get((level, stage)), ABSTRACT_CORNERS)).encode())
+    digest.update(repr((STAGES[stage], TARGETS.get((level, stage)), CORNER_SCALES, MODES)).encode())
     for tool in (["openroad", "-version"], ["yosys", "-V"]):
         digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
     upstream = [(level, before)] if before else []
@@ -138,26 +157,60 @@ def run(command, env=None):
     return subprocess.run(command, env=env).returncode
 
 
+def run_script(level, script, stem, env, extra=()):
+    return run(orfs_command(level, ["run"], [f"RUN_SCRIPT={FLOW_DIR / script}",
+                                            f"RUN_LOG_NAME_STEM={stem}", *extra]), env)
+
+
+def results_dir(level):
+    return WORK_HOME / "results" / "ihp-sg13g2" / LEVELS[level] / "base"
+
+
+def corner_spefs(level):
+    """SPEF of each corner from the final report's nominal extraction."""
+    nominal = (results_dir(level) / "6_final.spef").read_text()
+    if "*C_UNIT 1 PF" not in nominal:
+        raise SystemExit("stage: 6_final.spef has no '*C_UNIT 1 PF' line to scale")
+    for corner, scale in CORNER_SCALES.items():
+        path = results_dir(level) / f"6_final_{corner}.spef"
+        path.write_text(nominal.replace("*C_UNIT 1 PF", f"*C_UNIT {scale} PF", 1))
+    return 0
+
+
 def run_stage(level, stage):
     _, _, targets, checks = STAGES[stage]
     targets = TARGETS.get((level, stage), targets)
     env = dict(os.environ, TMPDIR="/tmp", QT_QPA_PLATFORM="offscreen")
-    if stage == "abstract":
-        # One session a corner: with both loaded, the fast view takes the slow clock-to-output.
-        for corner in ABSTRACT_CORNERS:
-            code = run(orfs_command(level, ["run"], [f"CORNERS={corner}",
-                                                     f"RUN_SCRIPT={FLOW_DIR / 'common/abstract.tcl'}",
-                                                     f"RUN_LOG_NAME_STEM=abstract_{corner}"]), env)
-            if code:
-                return code
+    if stage == "timing":
+        # Each mode and corner in a session of its own, on the routed database and its extraction
+        for mode in MODES:
+            for corner in ("slow", "fast"):
+                code = run_script(level, "common/route_timing.tcl", f"timing_{mode}_{corner}",
+                                  dict(env, CSC_VIEW_MODE=mode), [f"CORNERS={corner}"])
+                if code:
+                    return code
+        return 0
+    if stage in ("views", "handoff"):
+        # One session a view: with several corners loaded, the fast view takes the slow corner's
+        # clock-to-output.
+        modes = ["flow"] if stage == "views" else MODES
+        for mode in modes:
+            for corner in CORNER_SCALES:
+                code = run_script(level, "common/views.tcl", f"views_{mode}_{corner}",
+                                  dict(env, CSC_VIEW_MODE=mode, CSC_TIMING_VIEW="1"), [f"CORNERS={corner}"])
+                if code:
+                    return code
         return 0
     code = run(orfs_command(level, targets), env)
+    if not code and stage == "final":
+        code = corner_spefs(level)
     for check in checks:
         if code:
             break
-        name = Path(check).stem
-        code = run(orfs_command(level, ["run"], [f"RUN_SCRIPT={FLOW_DIR / check}",
-                                                 f"RUN_LOG_NAME_STEM={name}"]), env)
+        if check.endswith(".py"):
+            code = run([sys.executable, str(FLOW_DIR / check), str(results_dir(level) / "6_final.gds")], env)
+            continue
+        code = run_script(level, check, Path(check).stem, env)
     return code
 
 

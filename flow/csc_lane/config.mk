@@ -11,11 +11,15 @@ export DESIGN_NAME = csc_lane
 export DESIGN_NICKNAME = csc_lane
 
 # sources
+# CSC_RTL_DIR can name a snapshot of the RTL, so that a run is not fed files half edited.
+CSC_RTL_DIR ?= $(CSC_ROOT)/rtl
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(CSC_ROOT)/rtl/csc_pkg.sv \
-  $(sort $(wildcard $(CSC_ROOT)/rtl/csc_lane*.sv)) \
-  $(sort $(wildcard $(addprefix $(CSC_ROOT)/rtl/,csc_sram_512x32.sv csc_clock_gate.sv csc_sync.sv csc_lockup*.sv)))
+export VERILOG_FILES ?= $(CSC_RTL_DIR)/csc_pkg.sv \
+  $(sort $(wildcard $(CSC_RTL_DIR)/csc_lane*.sv)) \
+  $(sort $(wildcard $(addprefix $(CSC_RTL_DIR)/,csc_sram_512x32.sv csc_clock_gate.sv csc_sync.sv csc_lockup*.sv)))
 export SDC_FILE ?= $(CSC_ROOT)/constraints/csc_lane.sdc
+export CSC_SDC = $(CSC_ROOT)/constraints/csc_lane.sdc
+export CSC_SDC_MODE = flow
 
 # SRAM views, read from the kit at run time
 CSC_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -68,3 +72,19 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_LANE_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
+
+# clock tree: the kit's fanout limit of 8 holds on clocks too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(CSC_LANE_DIR)/sram_clock_detach.tcl
+export CSC_CLOCK_HOOKUP = $(CSC_LANE_DIR)/sram_clock_attach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
+
+# global and detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(CSC_FLOW_DIR)/common/grt_report.tcl
+
+# fill: plain fill cells, since the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -14,13 +14,17 @@ export DESIGN_NICKNAME = csc_top
 # The SRAM's Liberty is read in synthesis only so that the lane's sources, which the front end parses
 # in full, name a known cell.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(sort $(wildcard $(CSC_ROOT)/rtl/*.sv))
+# CSC_RTL_DIR can name a snapshot of the RTL, so that a run is not fed files half edited.
+CSC_RTL_DIR ?= $(CSC_ROOT)/rtl
+export VERILOG_FILES ?= $(sort $(wildcard $(CSC_RTL_DIR)/*.sv))
 export SYNTH_BLACKBOXES = csc_lane
 export SDC_FILE ?= $(CSC_ROOT)/constraints/csc_top.sdc
+export CSC_SDC = $(CSC_ROOT)/constraints/csc_top.sdc
+export CSC_SDC_MODE = flow
 CSC_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_LIBS = $(CSC_SRAM_LIB)
 
-# lane abstract from the lane's own placed run, one Liberty view a corner
+# lane abstract from the lane's own routed run, one Liberty view a corner
 CSC_LANE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/csc_lane/base
 export ADDITIONAL_LEFS = $(CSC_LANE_RESULTS)/csc_lane.lef
 
@@ -31,6 +35,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(CSC_LANE_RESULTS)/csc_lane_fast.lib
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CSC_SRAM_LIB)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CSC_LANE_RESULTS)/csc_lane_typ.lib
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
@@ -58,9 +64,11 @@ export TAPCELL_TCL = $(CSC_TOP_DIR)/rows.tcl
 export PDN_TCL = $(CSC_TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(CSC_TOP_DIR)/pdn_finish.tcl
 
-# routing layers: the top alone reaches TopMetal2
+# routing layers
+# Signals stop at TopMetal1, so that none runs beside the wide TopMetal2 straps (TM2.bR); the lanes
+# block every layer up to TopMetal1, so the top's signals keep to the columns and channels.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+export MAX_ROUTING_LAYER = TopMetal1
 
 # placement, with the scan chains stitched after global placement and setup repaired after resizing
 export PLACE_DENSITY = 0.55
@@ -69,3 +77,19 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_TOP_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
+
+# clock tree: the kit's fanout limit of 8 holds on clocks too, and the lanes' clock pins are sinks
+# with the insertion delay of their views
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(CSC_TOP_DIR)/lane_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(CSC_FLOW_DIR)/common/grt_report.tcl
+
+# fill: plain fill cells, since the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -30,3 +30,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Control island: $members cells"
+
+# Columns of the lower leg
+# The input stage and tag decode are held in the west column and the output stage and ink counters in
+# the east column. Left free, the placer drew the ink counters toward the control island into the
+# west end of the channel between lanes 2 and 3, whose few tracks then overflowed.
+set core [$block getCoreArea]
+set lower_leg [expr {round($::env(CSC_LOWER_LEG) * $dbu)}]
+set west_edge [expr {round($::env(CSC_WEST_COLUMN) * $dbu)}]
+set east_edge [expr {[$die xMax] - round($::env(CSC_EAST_COLUMN) * $dbu)}]
+foreach {name x_min x_max patterns} [list \
+    west_column [$core xMin] $west_edge {u_input_stage/* u_tag_decode/*} \
+    east_column $east_edge [$core xMax] {u_output_stage/* u_ink_counters/*}] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min [$core yMin] $x_max $lower_leg
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::report "[string map {_ " "} $name]: $members cells"
+}

@@ -1,0 +1,25 @@
+# Timing view of the routed level for one mode and one corner, and its abstract
+# Views for the level above come from the constraints without a driving cell (CSC_TIMING_VIEW), which
+# write_timing_model would count into every arc. Each view has a library name of its own, so that
+# several can be read into one session at the top.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set corner $::env(CORNERS)
+read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+
+set mode $::env(CSC_VIEW_MODE)
+set ::env(CSC_SDC_MODE) $mode
+set ::clock_tree_built 1
+source $::env(CSC_SDC)
+
+# Mode flow gives the level above its views, named by corner alone.
+set name $::env(DESIGN_NAME)_$corner
+if {$mode ne "flow"} {
+  set name $::env(DESIGN_NAME)_${mode}_$corner
+}
+write_timing_model -scene $corner -library_name $name $::env(RESULTS_DIR)/$name.lib
+
+if {$mode eq "flow" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
