@@ -3,11 +3,12 @@ include = "signoff/csc_lane.limits.toml"
 design = "designs/csc_lane.json"
 
 [vars]
+stage = "6_final"                 # -D stage=3_place judges a placed database while working
 results = "build/flow/results/ihp-sg13g2/csc_lane/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
+odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
 [[macro]]

@@ -4,12 +4,13 @@ design = "designs/csc_top.json"
 patience = 4
 
 [vars]
+stage = "6_final"                 # -D stage=3_place judges a placed database while working
 results = "build/flow/results/ihp-sg13g2/csc_top/base"
 lane = "build/flow/results/ihp-sg13g2/csc_lane/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
+odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
 [[macro]]
@@ -48,3 +49,51 @@ reason = "scan chains are stitched by the project's script after global placemen
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "fab_rst_n", "trst_n"]
+to = ["u_pix_reset_sync.stage", "u_fab_reset_sync.stage", "u_control.u_tap.u_reset_sync.stage"]
+reason = "each reset port is asserted asynchronously and released through the two-stage reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_control.u_regfile.early_transfer"]
+reason = "the flop that records an address phase while the slave is still held is cleared by the raw fabric reset; the slave reads it only after its synchronized release, two fab_clk cycles later"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_pix_control.pix_alive", "u_control.u_regfile.fab_alive", "u_control.u_tap.tap_alive"]
+reason = "each domain's reset-active level is synchronized into the other domains and clears their side of its handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_regfile.command_request", "u_control.u_pix_control.command_answer", "u_control.u_regfile.config_request", "u_control.u_pix_control.config_answer", "u_control.u_tap.start_toggle", "u_control.u_mbist.status_request", "u_control.u_tap.status_answer"]
+reason = "request and answer toggles of the command, configuration, MBIST start and MBIST status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_pix_control.run", "u_control.u_pix_control.status_tables_valid", "u_control.u_mbist.busy", "u_input_stage.pipe_empty"]
+reason = "status levels of the pixel side, read by the register file's STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regfile.command_address", "u_control.u_regfile.command_data", "u_control.u_regfile.command_index"]
+reason = "the command word is held from the request toggle until its answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_pix_control.answer_error", "u_control.u_pix_control.answer_data"]
+reason = "the answer is held from the answer toggle until the next command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regfile.config_ink_limit", "u_control.u_regfile.config_tag_map"]
+reason = "the configuration copy is held from its request toggle until its answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_mbist.status_word"]
+reason = "the MBIST status word is held from its request toggle until the TAP's answer"
