@@ -1,8 +1,8 @@
 // Ink-usage counters (east column)
 // Every beat that leaves the output port adds its four C, M, Y and K values to four 48-bit saturating counters. The
-// add is split into a low half and a high half one cycle apart, with the carry registered between them, and the
-// snapshot and clear pulses travel down the same stages so that a pulse in cycle j cuts the count between the
-// beats of cycles j-1 and j. The snapshot word chosen by ink_select is driven from a register.
+// add is split into four 12-bit quarters one cycle apart, with the carry registered between them, and the snapshot
+// and clear pulses travel down the same stages so that a pulse in cycle j cuts the count between the beats of
+// cycles j-1 and j. The snapshot word chosen by ink_select is driven from a register.
 module csc_ink_counters
   import csc_pkg::*;
 (
@@ -21,55 +21,43 @@ module csc_ink_counters
 );
 
   localparam int COLORANTS = 4;
-  localparam int HALF_BITS = 24;
+  localparam int QUARTERS = 4;
+  localparam int QUARTER_BITS = 12;
   localparam int SUM_BITS = COLOR_BITS + 2;
 
-  logic                                fire;
-  logic [COLORANTS-1:0][SUM_BITS-1:0]  beat_sum;
-  logic                                fire_q;
-  logic                                snapshot_q;
-  logic                                clear_q;
-  logic [COLORANTS-1:0][SUM_BITS-1:0]  beat_sum_q;
-  logic                                snapshot_d;
-  logic                                clear_d;
-  logic                                low_enable;
-  logic                                low_clock;
-  logic [COLORANTS-1:0][HALF_BITS-1:0] low;
-  logic [COLORANTS-1:0][HALF_BITS-1:0] low_next;
-  logic [COLORANTS-1:0]                carry;
-  logic [COLORANTS-1:0]                carry_next;
-  logic                                high_enable;
-  logic                                high_clock;
-  logic [COLORANTS-1:0][HALF_BITS-1:0] high;
-  logic [COLORANTS-1:0][HALF_BITS-1:0] high_next;
-  logic [COLORANTS-1:0]                saturated;
-  logic [COLORANTS-1:0]                saturated_next;
-  logic                                snap_low_clock;
-  logic                                snap_high_clock;
-  logic [COLORANTS-1:0][HALF_BITS-1:0] snap_low;
-  logic [COLORANTS-1:0][HALF_BITS-1:0] snap_high;
-  logic [COLORANTS-1:0]                snap_saturated;
-  logic [HALF_BITS-1:0]                selected_low;
-  logic [HALF_BITS-1:0]                selected_high;
-  logic                                selected_saturated;
-  logic [31:0]                         count_word;
-  logic [31:0]                         saturated_word;
-  logic [31:0]                         word;
+  logic                                    fire;
+  logic [COLORANTS-1:0][SUM_BITS-1:0]      beat_sum;
+  logic                                    fire_q;
+  logic [COLORANTS-1:0][SUM_BITS-1:0]      beat_sum_q;
+  logic [QUARTERS-1:0]                     snapshot_stage;
+  logic [QUARTERS-1:0]                     clear_stage;
+  logic [QUARTERS-1:0]                     quarter_enable;
+  logic [QUARTERS-1:0]                     quarter_clock;
+  logic [QUARTERS-1:0]                     snap_clock;
+  logic [QUARTERS-2:0][COLORANTS-1:0]      carry;
+  logic [QUARTERS-2:0][COLORANTS-1:0]      carry_next;
+  logic [COLORANTS-1:0]                    saturated;
+  logic [COLORANTS-1:0]                    saturated_next;
+  logic [COLORANTS-1:0]                    snap_saturated;
+  logic [QUARTERS-1:0][QUARTER_BITS-1:0]   selected;
+  logic                                    selected_saturated;
+  logic [31:0]                             count_word;
+  logic [31:0]                             saturated_word;
+  logic [31:0]                             word;
 
-  // per-colorant arithmetic, colorant c at bits 39-10c of each pixel
-  for (genvar c = 0; c < COLORANTS; c++) begin : g_colorant
+  // quarter k of colorant c
+  logic [QUARTERS-1:0][COLORANTS-1:0][QUARTER_BITS-1:0] count;
+  logic [QUARTERS-1:0][COLORANTS-1:0][QUARTER_BITS-1:0] count_next;
+  logic [QUARTERS-1:0][COLORANTS-1:0][QUARTER_BITS-1:0] snap;
+
+  // beat sums, colorant c at bits 39-10c of each pixel
+  for (genvar c = 0; c < COLORANTS; c++) begin : g_beat
     localparam int OFFSET = 30 - COLOR_BITS * c;
 
     assign beat_sum[c] = SUM_BITS'(cmyk_data[OFFSET +: COLOR_BITS])
                        + SUM_BITS'(cmyk_data[PIXEL_OUT_BITS + OFFSET +: COLOR_BITS])
                        + SUM_BITS'(cmyk_data[2 * PIXEL_OUT_BITS + OFFSET +: COLOR_BITS])
                        + SUM_BITS'(cmyk_data[3 * PIXEL_OUT_BITS + OFFSET +: COLOR_BITS]);
-
-    assign {carry_next[c], low_next[c]} = {1'b0, clear_q ? HALF_BITS'(0) : low[c]} + (HALF_BITS + 1)'(beat_sum_q[c]);
-
-    // A carry out of the high half means the count passed 2^48 - 1, so a sticky flag forces all ones from then on.
-    assign high_next[c] = (clear_d ? HALF_BITS'(0) : high[c]) + HALF_BITS'(carry[c]);
-    assign saturated_next[c] = ~clear_d & (saturated[c] | (carry[c] & (&high[c])));
   end
 
   // beat stage
@@ -78,112 +66,128 @@ module csc_ink_counters
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fire_q <= 1'b0;
-      snapshot_q <= 1'b0;
-      clear_q <= 1'b0;
       beat_sum_q <= '0;
     end else begin
       fire_q <= fire;
-      snapshot_q <= ink_snapshot;
-      clear_q <= ink_clear;
       beat_sum_q <= fire ? beat_sum : '0;
     end
   end
 
-  // low halves
-  assign low_enable = fire_q | clear_q;
-
-  csc_clock_gate u_low_gate (
-    .clock(clock),
-    .enable(low_enable),
-    .test_enable(scan_mode),
-    .gated_clock(low_clock)
-  );
-
-  always_ff @(posedge low_clock or negedge reset_n) begin
+  // snapshot and clear pulses, stage k in step with quarter k
+  always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      low <= '0;
+      snapshot_stage <= '0;
+      clear_stage <= '0;
     end else begin
-      low <= low_next;
+      snapshot_stage <= {snapshot_stage[QUARTERS-2:0], ink_snapshot};
+      clear_stage <= {clear_stage[QUARTERS-2:0], ink_clear};
     end
+  end
+
+  // Each quarter takes its clear after the add, so the clear pulse and the carry chain run side by side. A beat sum
+  // fits in 12 bits, so a cleared quarter 0 sends no carry, and the carry into a higher quarter is zero in that
+  // quarter's own clear cycle.
+  for (genvar c = 0; c < COLORANTS; c++) begin : g_colorant
+    logic [QUARTER_BITS-1:0] low_sum;
+    logic                    low_carry;
+
+    assign {low_carry, low_sum} = {1'b0, count[0][c]} + (QUARTER_BITS + 1)'(beat_sum_q[c]);
+    assign count_next[0][c] = clear_stage[0] ? QUARTER_BITS'(beat_sum_q[c]) : low_sum;
+    assign carry_next[0][c] = !clear_stage[0] && low_carry;
+
+    for (genvar k = 1; k < QUARTERS; k++) begin : g_quarter
+      logic [QUARTER_BITS-1:0] quarter_sum;
+      logic                    quarter_carry;
+
+      assign {quarter_carry, quarter_sum} = {1'b0, count[k][c]} + (QUARTER_BITS + 1)'(carry[k-1][c]);
+      assign count_next[k][c] = clear_stage[k] ? '0 : quarter_sum;
+
+      // A carry out of the top quarter means the count passed 2^48 - 1, so a sticky flag forces all ones from then on.
+      if (k < QUARTERS - 1) begin : g_carry
+        assign carry_next[k][c] = !clear_stage[k] && quarter_carry;
+      end else begin : g_saturate
+        assign saturated_next[c] = !clear_stage[k] && (saturated[c] || quarter_carry);
+      end
+    end
+  end
+
+  // quarter registers, each stage behind its own clock gate
+  assign quarter_enable[0] = fire_q | clear_stage[0];
+
+  for (genvar k = 1; k < QUARTERS; k++) begin : g_enable
+    assign quarter_enable[k] = (|carry[k-1]) | clear_stage[k];
+  end
+
+  for (genvar k = 0; k < QUARTERS; k++) begin : g_count
+    logic [COLORANTS-1:0][QUARTER_BITS-1:0] count_q;
+
+    csc_clock_gate u_gate (
+      .clock(clock),
+      .enable(quarter_enable[k]),
+      .test_enable(scan_mode),
+      .gated_clock(quarter_clock[k])
+    );
+
+    always_ff @(posedge quarter_clock[k] or negedge reset_n) begin
+      if (!reset_n) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_next[k];
+      end
+    end
+
+    assign count[k] = count_q;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       carry <= '0;
-      snapshot_d <= 1'b0;
-      clear_d <= 1'b0;
-    end else begin
-      carry <= carry_next;
-      snapshot_d <= snapshot_q;
-      clear_d <= clear_q;
-    end
-  end
-
-  // high halves
-  assign high_enable = (|carry) | clear_d;
-
-  csc_clock_gate u_high_gate (
-    .clock(clock),
-    .enable(high_enable),
-    .test_enable(scan_mode),
-    .gated_clock(high_clock)
-  );
-
-  always_ff @(posedge high_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      high <= '0;
-    end else begin
-      high <= high_next;
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
       saturated <= '0;
     end else begin
+      carry <= carry_next;
       saturated <= saturated_next;
     end
   end
 
-  // snapshot, low half one cycle ahead of the high half
-  csc_clock_gate u_snap_low_gate (
-    .clock(clock),
-    .enable(snapshot_q),
-    .test_enable(scan_mode),
-    .gated_clock(snap_low_clock)
-  );
+  // snapshot, quarter k copied k cycles after quarter 0, the saturation flag with the top quarter
+  for (genvar k = 0; k < QUARTERS; k++) begin : g_snap
+    logic [COLORANTS-1:0][QUARTER_BITS-1:0] snap_q;
 
-  always_ff @(posedge snap_low_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      snap_low <= '0;
-    end else begin
-      snap_low <= low;
+    csc_clock_gate u_gate (
+      .clock(clock),
+      .enable(snapshot_stage[k]),
+      .test_enable(scan_mode),
+      .gated_clock(snap_clock[k])
+    );
+
+    always_ff @(posedge snap_clock[k] or negedge reset_n) begin
+      if (!reset_n) begin
+        snap_q <= '0;
+      end else begin
+        snap_q <= count[k];
+      end
     end
+
+    assign snap[k] = snap_q;
   end
 
-  csc_clock_gate u_snap_high_gate (
-    .clock(clock),
-    .enable(snapshot_d),
-    .test_enable(scan_mode),
-    .gated_clock(snap_high_clock)
-  );
-
-  always_ff @(posedge snap_high_clock or negedge reset_n) begin
+  always_ff @(posedge snap_clock[QUARTERS-1] or negedge reset_n) begin
     if (!reset_n) begin
-      snap_high <= '0;
       snap_saturated <= '0;
     end else begin
-      snap_high <= high;
       snap_saturated <= saturated;
     end
   end
 
   // word select: colorant in bits 2:1, bit 0 picks the high 16 bits
-  assign selected_low = snap_low[ink_select[2:1]];
-  assign selected_high = snap_high[ink_select[2:1]];
+  for (genvar k = 0; k < QUARTERS; k++) begin : g_select
+    assign selected[k] = snap[k][ink_select[2:1]];
+  end
+
   assign selected_saturated = snap_saturated[ink_select[2:1]];
 
-  assign count_word = ink_select[0] ? {16'h0000, selected_high[HALF_BITS-1:8]} : {selected_high[7:0], selected_low};
+  assign count_word = ink_select[0] ? {16'h0000, selected[3], selected[2][11:8]}
+                                  : {selected[2][7:0], selected[1], selected[0]};
   assign saturated_word = ink_select[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
   assign word = selected_saturated ? saturated_word : count_word;
 
