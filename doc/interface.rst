@@ -296,7 +296,7 @@ The table counts the data-phase cycles with ``ahb_readyout`` low before the last
      - 7 to 9
      - OKAY, or ERROR after one more cycle
    * - ``INK_DATA`` answered by the pixel side
-     - 9 to 10
+     - 10 to 11
      - OKAY
 
 The stall figures of the last two rows were measured in RTL simulation of the control side with ``pix_clk`` at

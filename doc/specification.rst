@@ -349,11 +349,12 @@ beat, so no beat is lost or counted twice, and both together do both. The add is
 one cycle apart, with the carry registered between them, and the snapshot takes each quarter in step with it.
 
 Software reads the snapshot as one selected 32-bit word at a time, fetched from the pixel side, so only 32 bits and
-their handshake leave the east column. The selected word is driven from a register, ``ink_word``, which follows
-``ink_select`` one cycle later and shows a new snapshot from cycle j + 6. An ``INK_DATA`` fetch sets ``ink_select``
-in the cycle after it executes and samples ``ink_word`` two cycles after it executes. The answer to the
-``INK_CTRL`` command and the next command each cross three synchronizer stages, so a fetch that follows the
-command's OKAY samples ``ink_word`` well after cycle j + 6. A counter that has saturated reads as all ones
+their handshake leave the east column. The counters register ``ink_select`` where it arrives from the control
+island, and the selected word is driven from a register, ``ink_word``, which follows ``ink_select`` two cycles later
+and shows a new snapshot from cycle j + 6. An ``INK_DATA`` fetch sets ``ink_select`` in the cycle after it executes
+and samples ``ink_word`` three cycles after it executes. The answer to the ``INK_CTRL`` command and the next command
+each cross three synchronizer stages, so a fetch that follows the command's OKAY samples ``ink_word`` well after
+cycle j + 6. A counter that has saturated reads as all ones
 (0xFFFF_FFFF for bits 31:0 and 0x0000_FFFF for bits 47:32).
 
 Clocks and crossings

@@ -41,6 +41,7 @@ module csc_ink_counters
   logic [COLORANTS-1:0]                    snap_saturated;
   logic [QUARTERS-1:0][QUARTER_BITS-1:0]   selected;
   logic                                    selected_saturated;
+  logic [2:0]                              select_q;
   logic [31:0]                             count_word;
   logic [31:0]                             saturated_word;
   logic [31:0]                             word;
@@ -179,16 +180,26 @@ module csc_ink_counters
     end
   end
 
-  // word select: colorant in bits 2:1, bit 0 picks the high 16 bits
-  for (genvar k = 0; k < QUARTERS; k++) begin : g_select
-    assign selected[k] = snap[k][ink_select[2:1]];
+  // The select is registered here, at the far end of its run from the control island, so that the run and the
+  // word multiplexer fall in different cycles.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      select_q <= '0;
+    end else begin
+      select_q <= ink_select;
+    end
   end
 
-  assign selected_saturated = snap_saturated[ink_select[2:1]];
+  // word select: colorant in bits 2:1, bit 0 picks the high 16 bits
+  for (genvar k = 0; k < QUARTERS; k++) begin : g_select
+    assign selected[k] = snap[k][select_q[2:1]];
+  end
 
-  assign count_word = ink_select[0] ? {16'h0000, selected[3], selected[2][11:8]}
+  assign selected_saturated = snap_saturated[select_q[2:1]];
+
+  assign count_word = select_q[0] ? {16'h0000, selected[3], selected[2][11:8]}
                                   : {selected[2][7:0], selected[1], selected[0]};
-  assign saturated_word = ink_select[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+  assign saturated_word = select_q[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
   assign word = selected_saturated ? saturated_word : count_word;
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -59,7 +59,7 @@ module csc_pix_control
   logic        fab_alive_seen;
   logic        command_request_seen;
   logic        config_request_seen;
-  logic [1:0]  fetch_step;
+  logic [2:0]  fetch_step;
   logic [10:0] loader_index;
   logic [29:0] loader_data;
 
@@ -118,7 +118,7 @@ module csc_pix_control
 
   logic [2:0] loader_settle;
 
-  assign command_pending = fab_alive_seen && (command_request_seen != command_answer) && (fetch_step == 2'b00) &&
+  assign command_pending = fab_alive_seen && (command_request_seen != command_answer) && (fetch_step == 3'b000) &&
                            (loader_settle == 3'b000);
   assign is_ctrl = command_address == WORD_CTRL;
   assign is_node = command_address == WORD_NODE_DATA;
@@ -130,26 +130,26 @@ module csc_pix_control
   assign ctrl_refused = (command_data[0] && !command_data[1]) || ((command_data[0] || command_data[1]) && mbist_claims);
   assign command_refused = ((is_node || is_curve) && loader_refused) || (is_ctrl && ctrl_refused);
   assign execute = command_pending && !is_ink_data;
-  assign fetch_done = fetch_step[1];
+  assign fetch_done = fetch_step[2];
   assign loader_accept = execute && (is_node || is_curve) && !command_refused;
 
-  // Answer toggle. An ink word fetch waits two cycles for ink_word to follow ink_select. A loader write is answered
+  // Answer toggle. An ink word fetch waits three cycles for ink_word to follow ink_select. A loader write is answered
   // only a cycle after the SRAMs have taken it (our pulse register, the lane's input register, the macro's edge),
   // so that a pixel reset before then ends the transfer with ERROR and never leaves an OKAY for a lost write.
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       command_answer <= 1'b0;
-      fetch_step <= 2'b00;
+      fetch_step <= 3'b000;
       loader_settle <= 3'b000;
     end else if (!fab_alive_seen) begin
       command_answer <= 1'b0;
-      fetch_step <= 2'b00;
+      fetch_step <= 3'b000;
       loader_settle <= 3'b000;
     end else begin
       if ((execute && !loader_accept) || fetch_done || loader_settle[2]) begin
         command_answer <= !command_answer;
       end
-      fetch_step <= {fetch_step[0], command_pending && is_ink_data};
+      fetch_step <= {fetch_step[1:0], command_pending && is_ink_data};
       loader_settle <= {loader_settle[1:0], loader_accept};
     end
   end
