@@ -1,0 +1,90 @@
+// Scan shift of csc_top: twelve chains shifted at once on the 40 ns shift clock
+`timescale 1ns/10ps
+module csc_shift_tb;
+
+  localparam int PERIOD = 40;
+
+  // The test controls are variables, not constants, so that Verilator keeps the functional logic
+  // behind the scan multiplexers instead of folding it away.
+  logic         shift_clock = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = '0;
+  logic [11:0]  scan_out;
+  logic [11:0]  word;
+  string        pattern_file;
+  string        trace_file;
+  int           source;
+  int           trace;
+  int           cycle;
+
+  // Functional inputs stay idle and the TAP stays in reset with tck still. The resets are released at the
+  // ports, because the reset synchronizers' first stages and the bus's early-transfer flop take the raw
+  // resets and sit in the chains.
+  csc_top u_top (
+    .pix_clk(shift_clock),
+    .pix_rst_n(1'b1),
+    .fab_clk(shift_clock),
+    .fab_rst_n(1'b1),
+    .tck(1'b0),
+    .trst_n(1'b0),
+    .rgb_valid(1'b0),
+    .rgb_ready(),
+    .rgb_data(128'd0),
+    .cmyk_valid(),
+    .cmyk_ready(1'b0),
+    .cmyk_data(),
+    .ahb_sel(1'b0),
+    .ahb_addr(12'd0),
+    .ahb_trans(2'd0),
+    .ahb_write(1'b0),
+    .ahb_size(3'd0),
+    .ahb_wdata(32'd0),
+    .ahb_ready(1'b1),
+    .ahb_rdata(),
+    .ahb_readyout(),
+    .ahb_resp(),
+    .tap_tms(1'b1),
+    .tap_tdi(1'b0),
+    .tap_tdo(),
+    .tap_tdo_en(),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Each cycle drives scan_in in the low phase and samples scan_out just before the rising edge, the way
+  // the tester's half-period budgets place them.
+  initial begin
+    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("trace=%s", trace_file)) begin
+      $fatal(1, "usage: +pattern=FILE +trace=FILE");
+    end
+    source = $fopen(pattern_file, "r");
+    trace = $fopen(trace_file, "w");
+    if (source == 0 || trace == 0) begin
+      $fatal(1, "cannot open %s or %s", pattern_file, trace_file);
+    end
+
+    // shift mode from the start, before the first clock edge
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    cycle = 0;
+    while ($fscanf(source, "%h", word) == 1) begin
+      #(PERIOD / 8);
+      scan_in = word;
+      #(PERIOD / 4);
+      $fdisplay(trace, "%b", scan_out);
+      #(PERIOD / 8);
+      shift_clock = 1'b1;
+      #(PERIOD / 2);
+      shift_clock = 1'b0;
+      cycle++;
+    end
+    $fclose(source);
+    $fclose(trace);
+    $display("shifted %0d cycles", cycle);
+    $finish;
+  end
+
+endmodule
