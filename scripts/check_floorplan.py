@@ -120,6 +120,7 @@ def cell_area(block, inst):
 
 CHAIN_TOLERANCE = 0.05
 LOCKUP = "sg13g2_dllrq_1"
+LINK_BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")   # hold and repair buffers on scan links
 SCAN_FLOP = "sg13g2_sdf"
 
 
@@ -142,6 +143,38 @@ def clock_root(iterm):
     return None
 
 
+def scan_sinks(net, depth=0):
+    """Scan loads of a net, looking through buffers that repair put on a link."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        pin = iterm.getMTerm().getName()
+        if master.getName().startswith(SCAN_FLOP) and pin == "SCD":
+            found.append(("flop", iterm.getInst(), "Q"))
+        elif master.getName() == LOCKUP and pin == "D":
+            found.append(("latch", iterm.getInst(), "Q"))
+        elif master.isBlock() and pin.startswith("scan_in"):
+            found.append(("block", iterm.getInst(), pin.replace("scan_in", "scan_out")))
+        elif master.getName().startswith(LINK_BUFFERS) and pin == "A" and depth < 8:
+            output = iterm.getInst().findITerm("X")
+            if output is not None and output.getNet() is not None:
+                found.extend(scan_sinks(output.getNet(), depth + 1))
+    return found
+
+
+def reaches_port(net, name, depth=0):
+    if any(bterm.getName() == name for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and depth < 8 and iterm.getInst().getMaster().getName().startswith(LINK_BUFFERS):
+            output = iterm.getInst().findITerm("X")
+            if output is not None and output.getNet() is not None and reaches_port(output.getNet(), name, depth + 1):
+                return True
+    return False
+
+
 def trace_chain(block, index):
     """Elements from scan_in[index] to scan_out[index]: (kind, instance, pin) in chain order."""
     port = block.findBTerm(f"scan_in[{index}]")
@@ -150,20 +183,9 @@ def trace_chain(block, index):
     for _ in range(100000):
         if net is None:
             return elements, "chain broken"
-        if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+        if reaches_port(net, f"scan_out[{index}]"):
             return elements, None
-        sinks = []
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            master = iterm.getInst().getMaster()
-            pin = iterm.getMTerm().getName()
-            if master.getName().startswith(SCAN_FLOP) and pin == "SCD":
-                sinks.append(("flop", iterm.getInst(), "Q"))
-            elif master.getName() == LOCKUP and pin == "D":
-                sinks.append(("latch", iterm.getInst(), "Q"))
-            elif master.isBlock() and pin.startswith("scan_in"):
-                sinks.append(("block", iterm.getInst(), pin.replace("scan_in", "scan_out")))
+        sinks = scan_sinks(net)
         if len(sinks) != 1:
             return elements, f"{len(sinks)} scan loads on net {net.getName()}"
         kind, inst, out_pin = sinks[0]
@@ -324,10 +346,13 @@ def check_top(block, config, lane_lengths):
             passed(f"channel below {name} {channel:.1f} um")
 
     check_sides(block, die, {"west": TOP_WEST, "east": TOP_EAST, "south": TOP_SOUTH})
-    if config.get("MAX_ROUTING_LAYER") != TOP_TOP_LAYER:
-        fail(f"top MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, expected {TOP_TOP_LAYER}")
+    tech = block.getDataBase().getTech()
+    top_level = tech.findLayer(TOP_TOP_LAYER).getRoutingLevel()
+    signal_layer = tech.findLayer(config.get("MAX_ROUTING_LAYER", ""))
+    if signal_layer is None or signal_layer.getRoutingLevel() > top_level:
+        fail(f"top MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, above {TOP_TOP_LAYER}")
     else:
-        passed(f"top routing up to {TOP_TOP_LAYER}")
+        passed(f"top signal routing up to {signal_layer.getName()}, within {TOP_TOP_LAYER}")
     check_layers(block, TOP_TOP_LAYER)
     check_top_chains(block, lane_lengths)
 
@@ -409,4 +434,5 @@ def main():
     return 1 if failures else 0
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())
