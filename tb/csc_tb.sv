@@ -1238,6 +1238,80 @@ module csc_tb;
     return -1;
   endfunction
 
+  // Loader commands with the next address phase waiting on the bus through each stall. The index registers
+  // count on all the same, and the node and curve entry are written again with the words they hold.
+  task automatic pipelined_loader_writes(input int word, input int entry);
+    logic writes [$];
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic responses [$];
+    logic [31:0] read_data [$];
+    logic [31:0] node_index;
+    node_index = 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE));
+    writes = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
+    addresses = '{REG_NODE_INDEX, REG_NODE_DATA, REG_NODE_INDEX, REG_CURVE_INDEX, REG_CURVE_DATA, REG_CURVE_INDEX,
+                  REG_TAG_MAP};
+    values = '{node_index, 32'(table_shadow[word]), 32'h0, 32'(entry), 32'(curve_shadow[0][entry]), 32'h0, 32'h0};
+    u_ahb.pipeline(writes, addresses, values, responses, read_data);
+    foreach (responses[i]) begin
+      if (responses[i] !== 1'b0) begin
+        fail($sformatf("pipelined transfer %0d to 0x%03h ended with ERROR", i, addresses[i]));
+      end
+    end
+    if (read_data[2] !== node_index + 1) begin
+      fail($sformatf("NODE_INDEX read right behind a node write gives 0x%03h, expected 0x%03h", read_data[2],
+                     node_index + 1));
+    end
+    if (read_data[5] !== 32'(entry + 1)) begin
+      fail($sformatf("CURVE_INDEX read right behind a curve write gives 0x%03h, expected 0x%03h", read_data[5],
+                     entry + 1));
+    end
+    if (read_data[6] !== 32'(register_tag_map)) begin
+      fail($sformatf("TAG_MAP read behind the pipelined commands gives 0x%02h", read_data[6]));
+    end
+  endtask
+
+  // snapshot words fetched with the next INK_SELECT write waiting behind each fetch
+  task automatic pipelined_ink_fetches(input longint counts [4]);
+    logic writes [$];
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic responses [$];
+    logic [31:0] read_data [$];
+    bit seen;
+    seen = 1'b0;
+    for (int colorant = 0; colorant < 4; colorant++) begin
+      writes.push_back(1'b1);
+      addresses.push_back(REG_INK_SELECT);
+      values.push_back(32'(2 * colorant));
+      writes.push_back(1'b0);
+      addresses.push_back(REG_INK_DATA);
+      values.push_back(32'h0);
+      seen |= counts[colorant][31:0] != 0;
+    end
+    writes.push_back(1'b0);
+    addresses.push_back(REG_INK_SELECT);
+    values.push_back(32'h0);
+    if (!seen) begin
+      fail("every snapshot word is zero, so a pipelined fetch could not show a lost word");
+    end
+    u_ahb.pipeline(writes, addresses, values, responses, read_data);
+    foreach (responses[i]) begin
+      if (responses[i] !== 1'b0) begin
+        fail($sformatf("pipelined transfer %0d to 0x%03h ended with ERROR", i, addresses[i]));
+      end
+    end
+    for (int colorant = 0; colorant < 4; colorant++) begin
+      if (read_data[2 * colorant + 1] !== counts[colorant][31:0]) begin
+        fail($sformatf("pipelined fetch of colorant %0d gives 0x%08h, the snapshot holds 0x%08h", colorant,
+                       read_data[2 * colorant + 1], counts[colorant][31:0]));
+      end
+    end
+    if (read_data[8] !== 32'h6) begin
+      fail($sformatf("INK_SELECT reads 0x%h after the pipelined fetches", read_data[8]));
+    end
+  endtask
+
   // ------------------------------------------------------------------------------------------------------------
   // table load errors, configuration copies and ink counters
 
@@ -1288,10 +1362,13 @@ module csc_tb;
     read_expect(REG_TAG_MAP, 32'hFFFF_FFFF, 32'h96, "TAG_MAP reserved bits");
     write_ok(REG_NODE_INDEX, 32'hFFFF_FFFF, "NODE_INDEX with reserved bits");
     read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'h7FF, "NODE_INDEX reserved bits");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'h7FF, "NODE_INDEX read a second time");
     write_ok(REG_CURVE_INDEX, 32'hFFFF_FFFF, "CURVE_INDEX with reserved bits");
     read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'h17F, "CURVE_INDEX reserved bits");
+    read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'h17F, "CURVE_INDEX read a second time");
     write_ok(REG_INK_SELECT, 32'hFFFF_FFFF, "INK_SELECT with reserved bits");
     read_expect(REG_INK_SELECT, 32'hFFFF_FFFF, 32'h7, "INK_SELECT reserved bits");
+    read_expect(REG_INK_SELECT, 32'hFFFF_FFFF, 32'h7, "INK_SELECT read a second time");
     read_expect(REG_NODE_DATA, 32'hFFFF_FFFF, 32'h0, "NODE_DATA read");
     read_expect(REG_CURVE_DATA, 32'hFFFF_FFFF, 32'h0, "CURVE_DATA read");
     read_expect(REG_INK_CTRL, 32'hFFFF_FFFF, 32'h0, "INK_CTRL read");
@@ -1340,6 +1417,7 @@ module csc_tb;
       fail("the probe pixel would not show a changed node or curve entry");
     end
     probes.push_back(probe);
+    pipelined_loader_writes(word, entry);
 
     // counters from a known start
     ink_command(2'b11, "ink snapshot and clear while stopped");
@@ -1441,6 +1519,7 @@ module csc_tb;
     counts_since_base(counts);
     check_ink_snapshot(counts, "counters restarted by the clear");
     keep_history = 1'b0;
+    pipelined_ink_fetches(counts);
 
     // Writes accepted once stopped and empty: the index counts on, and the probe shows the new node.
     write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");

@@ -21,7 +21,8 @@ module csc_tb_ahb (
   localparam int COMMAND_WAIT_LIMIT = 20;
   localparam real DRIVE_NS = 1.0;
 
-  typedef enum int {REQUEST_NONE, REQUEST_SINGLE, REQUEST_POLL, REQUEST_STREAM, REQUEST_IDLE} request_t;
+  typedef enum int {REQUEST_NONE, REQUEST_SINGLE, REQUEST_POLL, REQUEST_STREAM, REQUEST_PIPELINE,
+                    REQUEST_IDLE} request_t;
   typedef enum int {EXPECT_ANY, EXPECT_OKAY, EXPECT_ERROR} expect_t;
 
   // bus state
@@ -51,6 +52,11 @@ module csc_tb_ahb (
   string       request_what;
   logic [31:0] stream_data [$];
   logic        stream_responses [$];
+  logic        pipeline_write [$];
+  logic [11:0] pipeline_address [$];
+  logic [31:0] pipeline_data [$];
+  logic        pipeline_responses [$];
+  logic [31:0] pipeline_read_data [$];
   logic [31:0] result_data;
   logic        result_response;
 
@@ -113,6 +119,7 @@ module csc_tb_ahb (
         REQUEST_SINGLE: serve_checked();
         REQUEST_POLL: serve_poll();
         REQUEST_STREAM: serve_stream();
+        REQUEST_PIPELINE: serve_pipeline();
         default: serve_idle();
       endcase
       request = REQUEST_NONE;
@@ -278,6 +285,64 @@ module csc_tb_ahb (
     end
   endtask
 
+  // transfers to any addresses, each address phase overlapping the data phase before it and held through its stalls
+  task automatic drive_pipeline_address(input int index);
+    ahb_sel = 1'b1;
+    ahb_addr = pipeline_address[index];
+    ahb_trans = NONSEQ;
+    ahb_write = pipeline_write[index];
+    ahb_size = WORD;
+  endtask
+
+  task automatic serve_pipeline();
+    int issued;
+    int stall;
+    bit address_pending;
+    bit data_pending;
+
+    pipeline_responses.delete();
+    pipeline_read_data.delete();
+    @(posedge fab_clk);
+    #(DRIVE_NS);
+    drive_pipeline_address(0);
+    issued = 1;
+    address_pending = 1'b1;
+    data_pending = 1'b0;
+    stall = 0;
+    while (address_pending || data_pending) begin
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        fail("fabric reset during pipelined transfers");
+      end
+      if (!ahb_ready) begin
+        stall++;
+        if (stall > STALL_LIMIT) begin
+          fail($sformatf("pipelined transfer %0d stalled for %0d cycles", issued - 1, stall));
+        end
+        continue;
+      end
+      stall = 0;
+      if (data_pending) begin
+        pipeline_responses.push_back(ahb_resp);
+        pipeline_read_data.push_back(ahb_rdata);
+        transfers++;
+      end
+      data_pending = address_pending;
+      #(DRIVE_NS);
+      if (address_pending) begin
+        ahb_wdata = pipeline_write[issued-1] ? pipeline_data[issued-1] : 32'h0;
+      end
+      if (issued < pipeline_address.size()) begin
+        drive_pipeline_address(issued);
+        issued++;
+      end else begin
+        address_pending = 1'b0;
+        ahb_sel = 1'b0;
+        ahb_trans = IDLE;
+      end
+    end
+  endtask
+
   // IDLE or BUSY with the slave selected: a zero-wait OKAY
   task automatic serve_idle();
     @(posedge fab_clk);
@@ -342,6 +407,22 @@ module csc_tb_ahb (
     request = REQUEST_STREAM;
     wait (request == REQUEST_NONE);
     responses = stream_responses;
+  endtask
+
+  task automatic pipeline(input logic write [$], input logic [11:0] address [$], input logic [31:0] data [$],
+                          output logic responses [$], output logic [31:0] read_data [$]);
+    responses.delete();
+    read_data.delete();
+    if (address.size() == 0 || write.size() != address.size() || data.size() != address.size()) begin
+      fail("pipelined transfers given with lists of different lengths");
+    end
+    pipeline_write = write;
+    pipeline_address = address;
+    pipeline_data = data;
+    request = REQUEST_PIPELINE;
+    wait (request == REQUEST_NONE);
+    responses = pipeline_responses;
+    read_data = pipeline_read_data;
   endtask
 
   task automatic idle_transfer(input logic [1:0] trans);
