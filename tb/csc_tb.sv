@@ -1643,6 +1643,8 @@ module csc_tb;
     read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h34, "STATUS during the pixel reset");
     read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL during the pixel reset");
     write_error(REG_CTRL, 32'h3, "RUN during the pixel reset");
+    write_error(REG_CTRL, 32'h2, "TABLES_VALID during the pixel reset");
+    write_ok(REG_CTRL, 32'h0, "CTRL write of zeros during the pixel reset");
     write_error(REG_NODE_DATA, 32'h0, "node write during the pixel reset");
     write_error(REG_CURVE_DATA, 32'h0, "curve write during the pixel reset");
     write_error(REG_INK_CTRL, 32'h1, "ink snapshot during the pixel reset");
