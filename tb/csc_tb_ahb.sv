@@ -103,6 +103,12 @@ module csc_tb_ahb (
     end
   end
 
+  // The masters share fab_rst_n, so the write data returns to zero as soon as it falls. A command that the pixel
+  // side takes after that must still carry its own word.
+  always @(negedge fab_rst_n) begin
+    ahb_wdata = 32'h0;
+  end
+
   // While fab_rst_n is low the slave shows a ready OKAY and takes nothing.
   always @(posedge fab_clk) begin
     if (check_enable && !fab_rst_n && !(ahb_readyout && !ahb_resp)) begin
