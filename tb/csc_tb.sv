@@ -1312,6 +1312,38 @@ module csc_tb;
     end
   endtask
 
+  // A page of black text, long enough to carry the K counter past 2^24 and into the high half of the count.
+  int black_page_beats = 4200;
+
+  task automatic black_page_count();
+    probe_t black_text;
+    int tag;
+    longint counts [4];
+    tag = -1;
+    for (int t = 3; t >= 0; t--) begin
+      if (applied_tag_map[2*t+1]) tag = t;
+    end
+    if (tag < 0) begin
+      fail("no tag of the applied tag map is black-only");
+    end
+    black_text = '{tag: 2'(tag), r: 0, g: 0, b: 0};
+    ink_command(2'b11, "snapshot and clear before the black page");
+    ink_base = delivered_sums;
+    start_run("RUN for the black page");
+    for (int i = 0; i < black_page_beats; i++) begin
+      enqueue_probe(black_text);
+    end
+    wait_source_taken(2 * black_page_beats + 2000, "black page");
+    wait_delivered(2000, "black page");
+    stop_and_drain("stop after the black page");
+    ink_command(2'b01, "snapshot after the black page");
+    counts_since_base(counts);
+    if (counts[3] <= 64'd1 << 24) begin
+      fail($sformatf("the black page sums K to %0d, not past 2^24", counts[3]));
+    end
+    check_ink_snapshot(counts, "counters after the black page");
+  endtask
+
   // ------------------------------------------------------------------------------------------------------------
   // table load errors, configuration copies and ink counters
 
@@ -1528,6 +1560,7 @@ module csc_tb;
                 "NODE_INDEX after an accepted write");
     table_shadow[word] = ~table_shadow[word];
     run_probes(probes, "probe of the rewritten node");
+    black_page_count();
   endtask
 
   // Runs a probe whose node may hold either the word the bench knows or another word, and finds out which.
