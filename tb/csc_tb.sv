@@ -7,6 +7,7 @@ module csc_tb;
   localparam int MAX_PIXELS = 4096;
   localparam int TABLE_WORDS = 2 * NODES_PER_TABLE;
   localparam int LATENCY = 17;
+  localparam real RESET_MIN_NS = 100.0;
   localparam logic [2:0] WORD = 3'b010;
 
   // STATUS bits
@@ -185,6 +186,7 @@ module csc_tb;
   int    first_cycle_tries = 5;
   int    caught_write_tries = 4;
   int    instruction_codes = 16;
+  int    lattice_cells = 8;
   real   sweep_step_ns = 2.1;
   real   copy_sweep_ns = 90.0;
   real   race_first_ns = -30.0;
@@ -1633,6 +1635,67 @@ module csc_tb;
     applied_tag_map = scenario_tag_map;
   endtask
 
+  // node reload for a probe after a reset
+  task automatic reload_node(input int word);
+    write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+    write_ok(REG_NODE_DATA, 32'(scenario_nodes[word][29:0]), "node reloaded for a probe");
+    table_shadow[word] = scenario_nodes[word][29:0];
+  endtask
+
+  // a node of tag 0's table whose output shows the given curve entry when it holds the given value
+  function automatic probe_t find_curve_probe(input int curve, input int entry, input logic [9:0] value);
+    for (int r = 0; r < lattice_cells; r++) begin
+      for (int g = 0; g < lattice_cells; g++) begin
+        for (int b = 0; b < lattice_cells; b++) begin
+          probe_t probe;
+          logic [29:0] kept;
+          int word;
+          bit found;
+          probe = '{tag: 2'd0, r: r, g: g, b: b};
+          word = probe_word(probe, applied_tag_map);
+          kept = table_shadow[word];
+          table_shadow[word] = scenario_nodes[word][29:0];
+          found = probe_curve_entry(probe) == entry && probe_sees_curve(probe, curve, entry, value);
+          table_shadow[word] = kept;
+          if (found) return probe;
+        end
+      end
+    end
+    fail($sformatf("no node of the table shows entry %0d of curve %0d", entry, curve));
+    return '{tag: 2'd0, r: 0, g: 0, b: 0};
+  endfunction
+
+  // curve entries written last before a pixel reset
+  int held_entry_rounds = 4;
+  int held_curves [4] = '{0, 1, 0, 1};
+  int held_entries [4] = '{7, 12, 16, 3};
+
+  // Writes one curve entry, resets the pixel domain with that write still on the loader's lines, and converts
+  // a probe that the entry would change. The stopped, empty block has the curves cleared when this starts.
+  task automatic held_curve_entry(input int curve, input int entry);
+    logic [9:0] value;
+    probe_t probe;
+    probe_t probes [$];
+    string what;
+    what = $sformatf("curve %0d after a pixel reset with entry %0d the loader's last write", curve, entry);
+    value = 10'h2A5 ^ 10'(entry);
+    probe = find_curve_probe(curve, entry, value);
+    write_ok(REG_CURVE_INDEX, 32'((curve << 8) | entry), "CURVE_INDEX of the entry written last");
+    write_ok(REG_CURVE_DATA, 32'(value), "curve entry written last");
+    curve_shadow[curve][entry] = value;
+    pix_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    pix_rst_n = 1'b1;
+    pixel_reset_effects();
+    wait_pixel_released(what);
+    reload_node(probe_word(probe, applied_tag_map));
+    if (!probe_sees_curve(probe, curve, entry, value)) begin
+      fail($sformatf("%s: the probe cannot show the entry", what));
+    end
+    probes.push_back(probe);
+    run_probes(probes, what);
+  endtask
+
   // pixel reset alone in mid-traffic
   task automatic test_reset_pix();
     logic [31:0] data;
@@ -1737,6 +1800,13 @@ module csc_tb;
     probes.push_back(find_probe(1100));
     prepare_node(probe_word(probes[2], applied_tag_map));
     run_probes(probes, "probes after the pixel resets, curves cleared");
+
+    // The loader keeps the last curve entry it wrote on its lines through a pixel reset, and the cleared entry
+    // must stay cleared. The tables are then loaded again, since a pixel reset may leave them damaged.
+    for (int i = 0; i < held_entry_rounds; i++) begin
+      held_curve_entry(held_curves[i], held_entries[i]);
+    end
+    load_tables();
 
     // conversion of the page after the reload
     load_curves();
@@ -1898,8 +1968,6 @@ module csc_tb;
   endtask
 
   // resets at their minimum length
-  localparam real RESET_MIN_NS = 100.0;
-
   bit     background_stop = 1'b0;
   int     background_running = 0;
   real    pix_reset_fall_ns = -1.0e9;
