@@ -2,7 +2,7 @@
 package csc_pkg;
 
   // curve table size, set from trial synthesis (17 to 65 accepted)
-  localparam int CURVE_ENTRIES = 24;
+  localparam int CURVE_ENTRIES = 31;
   localparam int CURVE_INDEX_BITS = 7;
 
   // pixel formats

@@ -82,3 +82,60 @@ N - 1 a power of two and a constant multiplier otherwise, and the multiplier's c
 Sizes above 33 were not synthesized. Each extra entry adds 20 curve flip-flops and their write enables, so
 every size above 33 lies further over the plan than 33 itself. The vectors in tests/cases were regenerated for 24
 entries.
+
+Second trial after the curve lookup was rebuilt
+-----------------------------------------------
+
+The placement run showed the curve lookup as the lane's worst path, and the lookup was rebuilt (commit 6ba7acc:
+the segment found by comparison with the segment starts, entries read as even and odd halves). This made the lane
+smaller at every size, so the sweep was repeated at commit efe366e in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CURVE_ENTRIES
+     - logic cells
+     - against 18,000
+   * - 24 (set before)
+     - 17,402
+     - -598
+   * - 26
+     - 17,523
+     - -477
+   * - 27
+     - 17,443
+     - -557
+   * - 28
+     - 17,777
+     - -223
+   * - 29
+     - 17,732
+     - -268
+   * - 30
+     - 17,927
+     - -73
+   * - 31
+     - 17,964
+     - -36
+   * - 32
+     - 18,172
+     - +172
+   * - 33
+     - 17,058
+     - -942
+   * - 34
+     - 18,453
+     - +453
+   * - 35
+     - 18,315
+     - +315
+   * - 36
+     - 18,316
+     - +316
+   * - 37
+     - 17,905
+     - -95
+
+Sizes 33 and 37 come out small because N - 1 is a power of two or near one, so the position multiply is cheap. We
+set ``CURVE_ENTRIES = 31``, 36 cells below the plan, and regenerated the vectors. The counts move by a few hundred
+cells between ABC runs of nearly the same logic, so 30, 31 and 37 are all within that spread of the plan.

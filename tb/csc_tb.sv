@@ -1643,6 +1643,31 @@ module csc_tb;
   endtask
 
   // a node of tag 0's table whose output shows the given curve entry when it holds the given value
+  function automatic bit curve_probe_exists(input int curve, input int entry, input logic [9:0] value,
+                                            output probe_t found_probe);
+    for (int r = 0; r < lattice_cells; r++) begin
+      for (int g = 0; g < lattice_cells; g++) begin
+        for (int b = 0; b < lattice_cells; b++) begin
+          probe_t probe;
+          logic [29:0] kept;
+          int word;
+          bit found;
+          probe = '{tag: 2'd0, r: r, g: g, b: b};
+          word = probe_word(probe, applied_tag_map);
+          kept = table_shadow[word];
+          table_shadow[word] = scenario_nodes[word][29:0];
+          found = probe_curve_entry(probe) == entry && probe_sees_curve(probe, curve, entry, value);
+          table_shadow[word] = kept;
+          if (found) begin
+            found_probe = probe;
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic probe_t find_curve_probe(input int curve, input int entry, input logic [9:0] value);
     for (int r = 0; r < lattice_cells; r++) begin
       for (int g = 0; g < lattice_cells; g++) begin
@@ -1677,6 +1702,13 @@ module csc_tb;
     probe_t probe;
     probe_t probes [$];
     string what;
+    // The wanted entry is scaled to the curve size, then moved up to the first entry that a node can show.
+    entry = entry * (CURVE_ENTRIES - 1) / 23;
+    for (int step = 0; step < CURVE_ENTRIES; step++) begin
+      value = 10'h2A5 ^ 10'(entry);
+      if (curve_probe_exists(curve, entry, value, probe)) break;
+      entry = (entry + 1) % CURVE_ENTRIES;
+    end
     what = $sformatf("curve %0d after a pixel reset with entry %0d the loader's last write", curve, entry);
     value = 10'h2A5 ^ 10'(entry);
     probe = find_curve_probe(curve, entry, value);
