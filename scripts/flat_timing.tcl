@@ -1,0 +1,217 @@
+# Flat timing of csc_top with its four lanes, one mode and one corner a session (run with sta)
+
+# Inputs
+set root [file normalize [file join [file dirname [info script]] ..]]
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set mode [setting SIGNOFF_MODE func]
+set corner_role [setting FLAT_CORNER slow]
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
+set unannotated_limit_pct [setting FLAT_UNANNOTATED_PCT 2.0]
+set clock_kind [setting FLAT_CLOCKS propagated]
+if {$clock_kind ni {propagated ideal}} { puts "FLAT ERROR clocks '$clock_kind' are neither propagated nor ideal"; exit 2 }
+
+switch -- $corner_role {
+    slow { set corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
+    fast { set corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
+    default { puts "FLAT ERROR corner '$corner_role' is neither slow nor fast"; exit 2 }
+}
+
+set top_netlist [setting FLAT_TOP_NETLIST $root/build/signoff/csc_top/layout/final.v]
+set lane_netlist [setting FLAT_LANE_NETLIST $root/build/signoff/csc_lane/layout/final.v]
+set top_spef [setting FLAT_TOP_SPEF $root/build/signoff/csc_top/parasitics/$corner.spef]
+set lane_spef [setting FLAT_LANE_SPEF $root/build/signoff/csc_lane/parasitics/$corner.spef]
+set sdc [setting FLAT_SDC $root/constraints/csc_top.sdc]
+set report_folder [setting FLAT_REPORTS $root/build/flat_timing/${mode}_$corner_role]
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib]
+
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+    puts "FLAT FAIL $message"
+}
+
+# Every input must exist before anything is read, so that a missing file is named as such.
+foreach file [list {*}$libraries $top_netlist $lane_netlist $top_spef $lane_spef $sdc] {
+    if {![file readable $file]} { fail "missing file $file" }
+}
+if {[llength $failures]} {
+    puts "FLAT RESULT FAIL mode $mode corner $corner_role"
+    exit 1
+}
+file mkdir $report_folder
+puts "FLAT INPUT mode $mode corner $corner clocks $clock_kind"
+foreach {label file} [list top_netlist $top_netlist lane_netlist $lane_netlist top_spef $top_spef lane_spef $lane_spef sdc $sdc] {
+    puts "FLAT INPUT $label $file"
+}
+
+# Libraries and netlists
+suppress_msg 1212
+foreach library $libraries { read_liberty $library }
+read_verilog $lane_netlist
+read_verilog $top_netlist
+# A module or cell that is not found leaves the design unlinked with only a warning, so the result is tested.
+if {[catch { link_design -no_black_boxes csc_top } message]} {
+    fail "link: $message"
+} elseif {![sta::network_is_linked]} {
+    fail "link: csc_top did not link, since a module or cell was not found (warning 199 above)"
+}
+if {[llength $failures]} {
+    puts "FLAT RESULT FAIL mode $mode corner $corner_role"
+    exit 1
+}
+
+# Each lane must be the lane's netlist, not a cell of some library.
+foreach instance $lane_instances {
+    set cell [get_cells -quiet $instance]
+    if {$cell eq ""} {
+        fail "no instance $instance in csc_top"
+    } elseif {![get_property $cell is_hierarchical]} {
+        fail "$instance is a leaf cell ([get_property $cell ref_name]), not the lane's netlist"
+    }
+}
+set leaf_cells [get_cells -hierarchical -quiet -filter "is_hierarchical == 0"]
+set unlinked [lsearch -all -inline -not [lmap cell $leaf_cells { expr {[get_property $cell liberty_cell] ne ""} }] 1]
+if {[llength $unlinked]} { fail "[llength $unlinked] leaf instances have no Liberty cell" }
+puts "FLAT INFO leaf_instances [llength $leaf_cells]"
+
+# Parasitics
+# A sign-off SPEF of a flat layout may use '|' as its divider and keep '/' inside names. The reader
+# matches those names to the netlist's escaped ones while the session's divider stays '/'.
+proc read_parasitics {} {
+    if {[catch {
+        read_spef $::top_spef
+        foreach instance $::lane_instances { read_spef -path $instance $::lane_spef }
+    } message]} {
+        fail "spef: $message"
+        puts "FLAT RESULT FAIL mode $::mode corner $::corner_role"
+        exit 1
+    }
+}
+read_parasitics
+
+# Constraints
+# The variables are set as sign-off sets them, and the clocks are the built trees.
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $corner_role] {
+    set ::$name $value
+    set ::env($name) $value
+}
+# Ideal clocks serve only a database placed before its tree, and the verdict says so.
+if {$clock_kind eq "propagated"} { set ::clock_tree_built 1 }
+cd $root
+source $sdc
+if {$clock_kind eq "propagated"} {
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
+    }
+}
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The SDC's loads reach a net's reduced model only when its parasitics are read again.
+read_parasitics
+
+# Annotation
+with_output_to_variable annotation_text { report_parasitic_annotation -report_unannotated }
+set annotation_file [open $report_folder/annotation.rpt w]
+puts $annotation_file $annotation_text
+close $annotation_file
+set unannotated 0
+set annotation_lines 0
+foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation_text] {
+    incr unannotated $count
+    incr annotation_lines
+}
+if {$annotation_lines != 2} { fail "report_parasitic_annotation gave no counts; see $report_folder/annotation.rpt" }
+
+# A driver with no net (the tree builder's dummy loads) has nothing to annotate and is not counted.
+set unloaded 0
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation_text] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} { incr unloaded }
+}
+set unannotated [expr {$unannotated - $unloaded}]
+set drivers [llength [get_pins -hierarchical -quiet * -filter "direction == output && is_hierarchical == 0"]]
+incr drivers [llength [get_ports -quiet -filter "direction == input"]]
+set drivers [expr {$drivers - $unloaded}]
+set unannotated_pct [expr {$drivers ? 100.0 * $unannotated / $drivers : 100.0}]
+puts [format "FLAT INFO unannotated_drivers %d of %d (%.2f%%), besides %d outputs with no net" $unannotated $drivers $unannotated_pct $unloaded]
+if {$unannotated_pct > $unannotated_limit_pct} {
+    fail [format "%.2f%% of drivers have no parasitics, more than %.1f%%" $unannotated_pct $unannotated_limit_pct]
+}
+
+# Whole block
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "FLAT SLACK mode %s corner %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
+    $mode $corner_role $setup_wns $setup_tns $hold_wns $hold_tns]
+if {$setup_wns < 0} { fail [format "setup slack %.3f ns" $setup_wns] }
+if {$hold_wns < 0} { fail [format "hold slack %.3f ns" $hold_wns] }
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} > $report_folder/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} > $report_folder/hold.rpt
+
+# Lane boundary
+# Groups of lane pins; a path is counted in every group that it passes through.
+proc lane_pins {pattern direction} {
+    set pins {}
+    foreach instance $::lane_instances {
+        lappend pins {*}[get_pins -quiet $instance/$pattern -filter "direction == $direction"]
+    }
+    return $pins
+}
+set lane_inputs {}
+foreach pin [lane_pins * input] {
+    if {![regexp {/(adv|pix_clk|scan_in\[\d+\]|scan_en|scan_mode)$} [get_full_name $pin]]} { lappend lane_inputs $pin }
+}
+set lane_outputs {}
+foreach pin [lane_pins * output] {
+    if {![regexp {/scan_out\[\d+\]$} [get_full_name $pin]]} { lappend lane_outputs $pin }
+}
+set boundary [dict create \
+    adv [lane_pins adv input] \
+    lane_inputs $lane_inputs \
+    lane_outputs $lane_outputs \
+    scan_into_lane [lane_pins scan_in* input] \
+    scan_out_of_lane [lane_pins scan_out* output]]
+
+dict for {group pins} $boundary {
+    if {![llength $pins]} {
+        fail "no lane pins in the group $group"
+        continue
+    }
+    set slacks {}
+    foreach {side label} {max setup min hold} {
+        # This OpenSTA crashed in report_checks after find_timing_paths on the same pins, so the report comes first.
+        report_checks -through $pins -path_delay $side -group_path_count 5 -format full_clock_expanded \
+            -fields {slew capacitance fanout} > $report_folder/${group}_$label.rpt
+        set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            lappend slacks $label none
+            continue
+        }
+        set worst [lindex $paths 0]
+        set slack [get_property $worst slack]
+        lappend slacks $label [format %.3f $slack]
+        set start [get_full_name [get_property $worst startpoint]]
+        set end [get_full_name [get_property $worst endpoint]]
+        puts [format "FLAT PATH mode %s corner %s %s %s slack %.3f from %s to %s" $mode $corner_role $group $label $slack $start $end]
+    }
+    puts "FLAT BOUNDARY mode $mode corner $corner_role $group pins [llength $pins] [join $slacks { }]"
+}
+
+# Verdict
+if {[llength $failures]} {
+    puts "FLAT RESULT FAIL mode $mode corner $corner_role clocks $clock_kind: [join $failures {; }]"
+    exit 1
+}
+puts "FLAT RESULT PASS mode $mode corner $corner_role clocks $clock_kind"
+exit 0
