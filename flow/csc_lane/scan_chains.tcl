@@ -8,6 +8,23 @@ set chain_count [llength [get_ports scan_in*]]
 set clock_net [[$block findBTerm pix_clk] getNet]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port buffers
+# The ports were buffered before the chains existed, so each scan port gets its buffer here, beside
+# its pin. Returns the buffer's output net.
+proc csc_port_buffer {name input_net output_net bterm} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 5000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -23,8 +40,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set chain [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
 
-  # Links from scan_in through every flop's Q
-  set link [[$block findBTerm "scan_in\[$c\]"] getNet]
+  # Links from scan_in's buffer through every flop's Q
+  set link [csc_port_buffer "scan_in_buffer_$c" [[$block findBTerm "scan_in\[$c\]"] getNet] \
+    [odb::dbNet_create $block "scan_in_buffered_$c"] [$block findBTerm "scan_in\[$c\]"]]
   foreach entry $chain {
     set flop [lindex $entry 0]
     [$flop findITerm SCD] connect $link
@@ -56,7 +74,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  [$latch findITerm Q] connect $out_net
+  set latch_net [odb::dbNet_create $block "scan_lockup_q_$c"]
+  [$latch findITerm Q] connect $latch_net
+  csc_port_buffer "scan_out_buffer_$c" $latch_net $out_net [$block findBTerm "scan_out\[$c\]"]
   utl::report "Scan chain $c: [llength $chain] flops, lockup latch at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
 }
 

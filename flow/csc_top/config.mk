@@ -83,6 +83,7 @@ export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(CSC_FLOW_DIR)/common/fence_release.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
 

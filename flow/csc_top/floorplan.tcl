@@ -31,30 +31,24 @@ foreach inst [$block getInsts] {
 }
 utl::report "Control island: $members cells"
 
-# Columns of the lower leg
-# The input stage and tag decode are held in the west column and the output stage and ink counters in
-# the east column. Left free, the placer drew the ink counters toward the control island into the
-# west end of the channel between lanes 2 and 3, whose few tracks then overflowed.
+# Channels and margins of the lower leg
+# Soft blockages keep global placement out of the channels and margins between the columns, so the
+# top's logic stays in the columns and the control island while tree and repair buffers may still
+# stand there. Left free, the placer drew the ink counters toward the control island into the west
+# end of the channel between lanes 2 and 3, whose few tracks then overflowed. Fences over the columns
+# failed instead: the placer counted 993,000 um2 of fixed area into each 357,000 um2 column and
+# diverged (GPL-0305).
 set core [$block getCoreArea]
-set lower_leg [expr {round($::env(CSC_LOWER_LEG) * $dbu)}]
 set west_edge [expr {round($::env(CSC_WEST_COLUMN) * $dbu)}]
 set east_edge [expr {[$die xMax] - round($::env(CSC_EAST_COLUMN) * $dbu)}]
-foreach {name x_min x_max patterns} [list \
-    west_column [$core xMin] $west_edge {u_input_stage/* u_tag_decode/*} \
-    east_column $east_edge [$core xMax] {u_output_stage/* u_ink_counters/*}] {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_min [$core yMin] $x_max $lower_leg
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
+set lane_height [expr {round($::env(CSC_LANE_HEIGHT) * $dbu)}]
+set channel [expr {round($::env(CSC_CHANNEL) * $dbu)}]
+set bottom [$core yMin]
+for {set lane 0} {$lane <= 4} {incr lane} {
+  set top [expr {$lane < 4 ? round($::env(CSC_SOUTH_MARGIN) * $dbu) + $lane * ($lane_height + $channel) : $notch_y}]
+  if {$top > $bottom} {
+    set blockage [odb::dbBlockage_create $block $west_edge $bottom $east_edge $top]
+    $blockage setSoft
   }
-  utl::report "[string map {_ " "} $name]: $members cells"
+  set bottom [expr {$top + $lane_height}]
 }

@@ -47,6 +47,23 @@ proc csc_clock_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Port buffers
+# The ports were buffered before the chains existed, so each scan port gets its buffer here, beside
+# its pin. Returns the buffer's output net.
+proc csc_port_buffer {name input_net output_net bterm} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 5000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
 proc csc_q_net {flop} {
   set output [$flop findITerm Q]
   if {[$output getNet] eq "NULL"} {
@@ -102,7 +119,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
     lappend ordered {*}[lsort -integer -decreasing -index 1 [lrange $group $half end]]
   }
 
-  set link [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set in_bterm [$block findBTerm "scan_in\[$c\]"]
+  set link [csc_port_buffer "scan_in_buffer_$c" [$in_bterm getNet] [odb::dbNet_create $block "scan_in_buffered_$c"] $in_bterm]
   set link_root ""
   set link_clock ""
   set latches 0
@@ -131,15 +149,38 @@ for {set c 0} {$c < $chain_count} {incr c} {
   # Out of the lane into the last flop, and from it to scan_out, whose tie cell goes
   set lane_out [$lane findITerm "scan_out\[[expr {$c % $lanes_per_chain}]\]"]
   [$last findITerm SCD] connect [$lane_out getNet]
+  # The port's tie cell goes, with the port buffer in front of it if one was inserted.
   set out_net [$out_bterm getNet]
   foreach iterm [$out_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
-      odb::dbInst_destroy [$iterm getInst]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[$driver findITerm A] ne "NULL"} {
+      set tie_net [[$driver findITerm A] getNet]
+      foreach tie [$tie_net getITerms] {
+        if {[$tie isOutputSignal]} {
+          odb::dbInst_destroy [$tie getInst]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie_net
+    } else {
+      odb::dbInst_destroy $driver
     }
   }
-  $out_bterm disconnect
-  odb::dbNet_destroy $out_net
-  $out_bterm connect [csc_q_net $last]
+  csc_port_buffer "scan_out_buffer_$c" [csc_q_net $last] $out_net $out_bterm
+
+  # The scan_in buffer of the synthesized netlist fed only the lane and now drives nothing.
+  foreach iterm [[$in_bterm getNet] getITerms] {
+    set old [$iterm getInst]
+    if {[$old getName] ne "scan_in_buffer_$c" && [$old findITerm X] ne "NULL" && [[$old findITerm X] getNet] ne "NULL"
+        && [llength [[[$old findITerm X] getNet] getITerms]] == 1} {
+      set old_net [[$old findITerm X] getNet]
+      odb::dbInst_destroy $old
+      odb::dbNet_destroy $old_net
+    }
+  }
   utl::report "Scan chain $c: [expr {[llength $ordered] + 1}] top flops, lane [expr {$c / $lanes_per_chain}] chain [expr {$c % $lanes_per_chain}], [expr {$latches + 1}] lockup latches"
 }
 
