@@ -1098,6 +1098,7 @@ module csc_tb;
     convert(0, scenario_beats, "ucr_floor");
     report_latency();
     stop_and_drain("stop after ucr_floor");
+    segment_boundaries("ucr_floor curves");
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -1699,19 +1700,26 @@ module csc_tb;
   // a probe that the entry would change. The stopped, empty block has the curves cleared when this starts.
   task automatic held_curve_entry(input int curve, input int entry);
     logic [9:0] value;
+    logic [29:0] custom;
     probe_t probe;
     probe_t probes [$];
     string what;
-    // The wanted entry is scaled to the curve size, then moved up to the first entry that a node can show.
-    entry = entry * (CURVE_ENTRIES - 1) / 23;
-    for (int step = 0; step < CURVE_ENTRIES; step++) begin
-      value = 10'h2A5 ^ 10'(entry);
-      if (curve_probe_exists(curve, entry, value, probe)) break;
-      entry = (entry + 1) % CURVE_ENTRIES;
-    end
+    bit from_scenario;
+    int minimum;
+    int word;
     what = $sformatf("curve %0d after a pixel reset with entry %0d the loader's last write", curve, entry);
     value = 10'h2A5 ^ 10'(entry);
-    probe = find_curve_probe(curve, entry, value);
+
+    // Where no node of the scenario's table has its minimum in this entry's segment (it depends on the curve
+    // size), node (0, 0, 0) of tag 0's table is written grey, with a minimum that lands on the entry.
+    from_scenario = curve_probe_exists(curve, entry, value, probe);
+    if (!from_scenario) begin
+      probe = '{tag: 2'd0, r: 0, g: 0, b: 0};
+      minimum = (entry * 1024 + CURVE_ENTRIES - 2) / (CURVE_ENTRIES - 1);
+      if (minimum > 1023) minimum = 1023;
+      custom = {10'(minimum), 10'(minimum), 10'(minimum)};
+    end
+
     write_ok(REG_CURVE_INDEX, 32'((curve << 8) | entry), "CURVE_INDEX of the entry written last");
     write_ok(REG_CURVE_DATA, 32'(value), "curve entry written last");
     curve_shadow[curve][entry] = value;
@@ -1720,12 +1728,50 @@ module csc_tb;
     pix_rst_n = 1'b1;
     pixel_reset_effects();
     wait_pixel_released(what);
-    reload_node(probe_word(probe, applied_tag_map));
+    word = probe_word(probe, applied_tag_map);
+    if (from_scenario) begin
+      reload_node(word);
+    end else begin
+      write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+      write_ok(REG_NODE_DATA, 32'(custom), "grey node written for a curve probe");
+      table_shadow[word] = custom;
+    end
     if (!probe_sees_curve(probe, curve, entry, value)) begin
       fail($sformatf("%s: the probe cannot show the entry", what));
     end
     probes.push_back(probe);
     run_probes(probes, what);
+  endtask
+
+  // Grey probes whose minimum lies on each curve segment's first value and the two values below it, where the
+  // entry index changes: node (0, 0, 0) of tag 0's table is written with each minimum in turn and converted.
+  task automatic segment_boundaries(input string what);
+    probe_t probe;
+    probe_t probes [$];
+    logic [29:0] kept;
+    int word;
+    int start;
+    int minimum;
+    applied_limit = scenario_limit;
+    applied_tag_map = scenario_tag_map;
+    probe = '{tag: 2'd0, r: 0, g: 0, b: 0};
+    word = probe_word(probe, applied_tag_map);
+    kept = table_shadow[word];
+    for (int segment = 1; segment < CURVE_ENTRIES - 1; segment++) begin
+      start = (segment * 1024 + CURVE_ENTRIES - 2) / (CURVE_ENTRIES - 1);
+      for (int below = 0; below < 3; below++) begin
+        minimum = start - below;
+        write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+        write_ok(REG_NODE_DATA, 32'({10'(minimum), 10'(minimum), 10'(minimum)}), "grey node at a segment boundary");
+        table_shadow[word] = {10'(minimum), 10'(minimum), 10'(minimum)};
+        probes.delete();
+        probes.push_back(probe);
+        run_probes(probes, $sformatf("%s, minimum %0d at the start of segment %0d", what, minimum, segment));
+      end
+    end
+    write_ok(REG_NODE_INDEX, 32'(((word / NODES_PER_TABLE) << 10) | (word % NODES_PER_TABLE)), "NODE_INDEX");
+    write_ok(REG_NODE_DATA, 32'(kept), "node restored after the boundary probes");
+    table_shadow[word] = kept;
   endtask
 
   // pixel reset alone in mid-traffic
