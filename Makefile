@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 export TMPDIR ?= /tmp
@@ -20,6 +21,8 @@ help:
 	@echo "make lane-place / top-place   physical flow through placement"
 	@echo "make early      signoff --early on every level"
 	@echo "make floorplan-check          floorplan and test targets on the placed lane"
+	@echo "make views     hand-off views of both levels into build/views"
+	@echo "make signoff   both levels to GDS, signoff run on each, then the project's own checks"
 
 test: ci
 
@@ -29,6 +32,7 @@ ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 include flow/flow.mk
+include scripts/scan/scan.mk
 
 # reference model and its vectors
 model:
@@ -74,3 +78,41 @@ floorplan-check: lane-gpl
 floorplan-check-top: top-gpl
 	openroad -python -exit scripts/check_floorplan.py csc_top $(TOP_RESULTS)/3_3_place_gp.odb \
 	  --lane $(LANE_RESULTS)/3_3_place_gp.odb
+
+# Sign-off: every level rebuilt to GDS and judged by the signoff command, then the project's own checks.
+# Each part runs even where an earlier one fails (make -k), and the target fails if any did.
+SIGNOFF_TOP = build/signoff/csc_top
+SIGNOFF_LANE = build/signoff/csc_lane
+OWN_CHECKS = scan-sim flat-timing tm2-spacing current-density xprop-netlist floorplan-final
+
+.PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
+
+signoff:
+	$(MAKE) -k signoff-lane signoff-top own-checks
+
+signoff-lane: lane-handoff
+	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-handoff signoff-lane
+	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES)
+
+own-checks: $(OWN_CHECKS)
+
+flat-timing: signoff-top
+	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE)
+	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE) --self-test
+
+tm2-spacing: top-final
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py --self-test
+
+current-density: signoff-top
+	openroad -python -exit scripts/check_current_density.py csc_lane --self-test
+	openroad -python -exit scripts/check_current_density.py csc_top --self-test
+
+xprop-netlist: signoff-top
+	scripts/xprop/run_xprop.sh --netlist $(SIGNOFF_TOP)/layout/final.v --netlist $(SIGNOFF_LANE)/layout/final.v
+
+floorplan-final: top-final
+	openroad -python -exit scripts/check_floorplan.py csc_top $(TOP_RESULTS)/6_final.odb \
+	  --lane $(LANE_RESULTS)/6_final.odb
