@@ -4,7 +4,8 @@ Lenhamor-CSC interface
 This document gives what is seen at the ports of ``csc_top``: the pixel streams, the AHB-Lite registers, the TAP
 and the test ports, and the outcome wherever two requests meet on one address or resource. The design behind it,
 with the arithmetic, the pipeline, the crossings and the budgets, is in the specification. Integration notes for
-the lane partition ``csc_lane`` close the document.
+the lane partition ``csc_lane`` close the document, and the views handed to the chip are described in the
+integration notes.
 
 Ports of csc_top
 ----------------
@@ -292,17 +293,29 @@ The table counts the data-phase cycles with ``ahb_readyout`` low before the last
    * - ``CTRL`` write of zeros while ``STATUS.PIX_RESET`` is 1
      - 1
      - OKAY
-   * - ``CTRL``, ``NODE_DATA``, ``CURVE_DATA``, ``INK_CTRL`` answered by the pixel side
+   * - ``CTRL`` or ``INK_CTRL`` answered by the pixel side
      - 7 to 9
      - OKAY, or ERROR after one more cycle
+   * - ``NODE_DATA`` or ``CURVE_DATA`` refused by the pixel side (running, pipeline not empty, MBIST)
+     - 7 to 9
+     - ERROR after one more cycle
+   * - ``NODE_DATA`` or ``CURVE_DATA`` performed by the pixel side
+     - 10 to 11
+     - OKAY
    * - ``INK_DATA`` answered by the pixel side
      - 10 to 11
      - OKAY
 
-The stall figures of the last two rows were measured in RTL simulation of the control side with ``pix_clk`` at
-8.695 ns and ``fab_clk`` at 10 ns. They depend on the phase of the two clocks, and a command never stalls for more
-than 20 cycles while ``pix_clk`` runs. A pixel reset during the stall ends the command with ERROR (section Where
-requests meet).
+A performed loader write is answered three pixel cycles later than the other commands, once the SRAMs and the curve
+registers have taken it (the specification, section Tables and curves), and an ``INK_DATA`` fetch waits the same
+three cycles for the selected word, while a refused loader write is answered as quickly as a ``CTRL`` write. The
+stall figures of the last four rows depend on the phase of the two clocks, all with ``pix_clk`` at 8.695 ns and
+``fab_clk`` at 10 ns. The figures for ``NODE_DATA``, ``CURVE_DATA`` and ``INK_DATA`` were measured by the
+testbench's runs at commit 07ce90e or later. Those for ``CTRL`` and ``INK_CTRL`` follow from the same path without
+the three cycles. The request's three pixel-side stages, the execution, the answer's three fabric-side stages and
+the registered ``ahb_readyout`` give 7 or 8 cycles in RTL simulation, and a synchronizer that resolves a cycle late
+gives 9. A command never stalls for more than 20 cycles while ``pix_clk`` runs, which the testbench checks. A pixel
+reset during the stall ends the command with ERROR (section Where requests meet).
 
 Register map
 ------------
@@ -574,7 +587,7 @@ CURVE_INDEX and CURVE_DATA
 
 A ``CURVE_DATA`` write is a loader command that sets the entry in all four lanes. It ends with ERROR if the entry
 is N or more, or under the same conditions as a node write. After an OKAY, ``CURVE_INDEX`` bits 6:0 increase by one
-and bit 8 stays. N is 24, so a curve loads with entries 0 to 23.
+and bit 8 stays. N is 31, so a curve loads with entries 0 to 30.
 
 INK_CTRL, INK_SELECT and INK_DATA
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,12 +702,16 @@ tables, so it clears TABLES_VALID at its end.
 Test ports
 ----------
 
-``scan_mode`` is 0 in functional use and during the MBIST, and 1 in scan shift and capture. While it is 1,
-``pix_rst_n`` and ``fab_rst_n`` have no effect and every clock gate passes the clock. ``trst_n`` resets the TAP in
-every mode. With ``scan_en`` = 1 the 12 chains shift at 25 MHz on
-``pix_clk`` and ``fab_clk`` driven with one waveform, and with ``scan_en`` = 0 each clock is pulsed at its own rate
-to capture. The TAP is outside the chains and works in every mode. The chain order and the lockup latches are given
-in the scan chain definition, which the scan script writes from the placed design.
+``scan_mode`` is 0 in functional use and during the MBIST, and 1 in scan shift and capture. While it is 1, the pixel
+and fabric reset synchronizers hold their outputs released and every clock gate passes the clock. The reset ports
+are not masked, since the synchronizers' own stages and the AHB-Lite early-transfer flip-flop take them raw and sit
+in the chains, so ``pix_rst_n`` and ``fab_rst_n`` must be held high through shift and capture. ``trst_n`` resets the
+TAP in every mode and reaches no register of the chains, but the TAP's outputs feed chained synchronizers, so
+``trst_n`` and ``tck`` are held steady as well (the project's shift simulation holds ``trst_n`` low with ``tck``
+stopped). With ``scan_en`` = 1 the 12 chains shift at 25 MHz on ``pix_clk`` and ``fab_clk`` driven with one
+waveform, and with ``scan_en`` = 0 each clock is pulsed at its own rate to capture. The TAP is outside the chains
+and works in every mode. The chain order and the lockup latches are given in the scan chain definition, which the
+scan script writes from the placed design.
 
 Resets at the ports
 -------------------
@@ -750,8 +767,10 @@ that either outcome listed may happen, and the design guarantees nothing more.
    * - table or curve write during a pixel reset
      - ERROR, nothing written
    * - table or curve write outstanding when a pixel reset begins
-     - ERROR. Whether the word reached the SRAM is unknown, and the reset clears TABLES_VALID, so the tables are
-       loaded again
+     - ERROR, or OKAY where the pixel side answered before the reset and the answer crossed first (free). The
+       pixel side answers only after the SRAMs have taken the write, so an OKAY means the word was written, and
+       after an ERROR it may or may not have been. The reset clears TABLES_VALID in either case, so the tables are
+       loaded again.
    * - table or curve write outstanding when a fabric reset begins
      - free: written or dropped. The transfer ends with the fabric reset.
    * - MBIST start while conversion runs or the pipeline is not empty
@@ -800,7 +819,8 @@ that either outcome listed may happen, and the design guarantees nothing more.
    * - pixel reset in mid-beat on either stream
      - the beat is not taken, ``rgb_ready`` and ``cmyk_valid`` fall at once
    * - pixel reset during a command's stall
-     - ERROR, unless the answer crossed first, then OKAY (free)
+     - ERROR, unless the answer crossed first, then OKAY (free). For a loader write an OKAY means the write was
+       performed.
    * - pixel reset during a configuration copy
      - the copy is dropped, and a full copy follows the release
    * - fabric reset during any transfer

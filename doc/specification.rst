@@ -119,16 +119,24 @@ Black generation and undercolor removal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane holds two curves in flip-flops, black generation (curve 0) and undercolor removal (curve 1), each of N =
-``CURVE_ENTRIES`` entries of 10 bits. N is 24, set in the package from the trial synthesis (section Cell budgets),
-and any N from 17 to 65 works with the same arithmetic. With m = min(C, M, Y), the curve position is p = m (N - 1).
-Its upper bits give the entry index i = p >> 10 and its low ten bits the fraction f = p & 1023. Because m is at most
-1023, p is below 1024 (N - 1), so i never exceeds N - 2 and entry i + 1 always exists. For either curve T the value
-is
+``CURVE_ENTRIES`` entries of 10 bits. N is 31, set in the package from the second trial synthesis (section Cell
+budgets), and any N from 17 to 65 works with the same arithmetic. With m = min(C, M, Y), the curve position is
+p = m (N - 1). Its upper bits give the entry index i = p >> 10 and its low ten bits the fraction f = p & 1023.
+Because m is at most 1023, p is below 1024 (N - 1), so i never exceeds N - 2 and entry i + 1 always exists. For
+either curve T the value is
 
    T(m) = (T[i] (1024 - f) + T[i+1] f + 512) >> 10.
 
 K is the black-generation value and U the undercolor-removal value. Undercolor removal gives C1 = max(C - U, 0),
 and M1 and Y1 alike. The floor at zero is needed because a programmed curve can exceed its own input.
+
+The lane does not take i from the product, since the multiply ahead of an N-way entry select did not fit in rank 9.
+Rank 9 forms the minimum and compares it with the segment starts ceil(1024k / (N - 1)), and i is the highest k whose
+start m reaches. m reaches start k exactly where m (N - 1) >= 1024k, so the comparisons give the same i as the
+product's upper bits for every m. Of entries i and i + 1 one is even and one is odd, so each curve is read as its
+even and its odd entry through one-hot selects over half the entries, and an odd i puts the odd entry at the low
+end. Rank 9 registers the two ends of both curves with the fraction, which a constant multiply forms beside the
+comparisons, and rank 10 interpolates.
 
 Neutral text
 ~~~~~~~~~~~~
@@ -153,7 +161,7 @@ A = max(L - K, 0), which selects exactly the same pixels.
 Worked examples
 ~~~~~~~~~~~~~~~
 
-The first example takes an image-table pixel through every step with N = 24. The table holds the plain inverse,
+The first example takes an image-table pixel through every step with N = 31. The table holds the plain inverse,
 node (r, g, b) = (1023 - min(128r, 1023), 1023 - min(128g, 1023), 1023 - min(128b, 1023)). The black-generation
 curve holds 16i and the undercolor-removal curve 12i at entry i, and the ink limit is 1000.
 
@@ -176,20 +184,22 @@ curve holds 16i and the undercolor-removal curve 12i at entry i, and the ink lim
    * - interpolated C, M, Y
      - 723, 323, 373 (for example C = (84 x 767 + 44 x 639 + 64) >> 7 = 92,608 >> 7)
    * - curve position
-     - m = 323, p = 323 x 23 = 7,429, i = 7, f = 7,429 - 7 x 1024 = 261
+     - m = 323, p = 323 x 30 = 9,690, i = 9, f = 9,690 - 9 x 1024 = 474
+   * - segment starts
+     - 308 for k = 9 and 342 for k = 10, so m reaches start 9 and i = 9, an odd segment with entry 9 at the low end
    * - K and U
-     - K = (112 x 763 + 128 x 261 + 512) >> 10 = 116, U = (84 x 763 + 96 x 261 + 512) >> 10 = 87
+     - K = (144 x 550 + 160 x 474 + 512) >> 10 = 151, U = (108 x 550 + 120 x 474 + 512) >> 10 = 114
    * - after undercolor removal
-     - C1 = 636, M1 = 236, Y1 = 286, S = 1,274, D = 1,158
+     - C1 = 609, M1 = 209, Y1 = 259, S = 1,228, D = 1,077
    * - ink limit
-     - q = floor(1024 x 884 / 1,158) = 781
+     - q = floor(1024 x 849 / 1,077) = 807
    * - output
-     - C = 485, M = 179, Y = 218, K = 116, a total of 998 against L = 1000
+     - C = 479, M = 164, Y = 204, K = 151, a total of 998 against L = 1000
 
-In the second example the undercolor curve exceeds its input. With N = 24, the undercolor-removal curve holds 0 at
-entry 0 and 60 at entry 1, and the pixel interpolates to C = 32, M = 500, Y = 500. Then m = 32, p = 736, i = 0 and
-f = 736, so U = (60 x 736 + 512) >> 10 = 43 and C1 = max(32 - 43, 0) = 0, where plain 10-bit subtraction would have
-wrapped to 1,013. M1 and Y1 are 457.
+In the second example the undercolor curve exceeds its input. With N = 31, the undercolor-removal curve holds 0 at
+entry 0 and 60 at entry 1, and the pixel interpolates to C = 32, M = 500, Y = 500. Then m = 32, p = 960, i = 0 and
+f = 960, so U = (60 x 960 + 512) >> 10 = 56 and C1 = max(32 - 56, 0) = 0, where plain 10-bit subtraction would have
+wrapped to 1,000. M1 and Y1 are 444.
 
 In the third example a black-only tag carries R = G = B = 200. The pixel leaves as C = M = Y = 0 and K = 823, also
 with an ink limit of 500.
@@ -326,6 +336,14 @@ address multiplexer into the macro (timing at the lane's ports in the interface 
 for csc_lane). A lane ignores a curve write with an entry of N or more, which the register file has already answered
 with ERROR.
 
+The pixel side answers an accepted loader write only once the write has landed. A node write executed in pixel
+cycle e leaves as a pulse in cycle e + 1, passes the lane's input register and is written by the macro at the edge
+that ends cycle e + 2, and a curve entry is written at the same edge. The answer toggle flips at the edge that ends
+cycle e + 3, three cycles later than for any other command, and the pixel side takes no new command until then. A
+pixel reset before that edge clears the answer toggle, so the register file ends the transfer with ERROR. An OKAY
+is therefore never given for a write that a pixel reset cut off. A loader write that the pixel side refuses is
+answered in the cycle it executes, like any other command.
+
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -422,7 +440,9 @@ handshake toggle through three. The toggle change that a reset causes (an answer
 like an answer) is thereby never seen before the reset itself, even where the first stages resolve a cycle apart.
 A command outstanding when either side is reset is dropped. Where the pixel side is reset, the register file ends
 the transfer with ERROR. A command that the pixel side answered just before its reset ends with OKAY or ERROR,
-depending on which crossing is seen first, and the order is free.
+depending on which crossing is seen first, and the order is free. A loader write is answered only after it has
+landed (section Tables and curves), so an OKAY always means that the word was written. The reset can still
+damage the SRAM contents, and it clears TABLES_VALID in any case.
 
 The TAP's handshake flip-flops are cleared asynchronously by ``trst_n``, because ``tck`` may be stopped. The TAP's
 reset-active level is synchronized into the pixel domain and clears the pixel side of the MBIST handshake there. A
@@ -488,9 +508,10 @@ A reset of one domain alone does the following. No port accepts a transfer while
        or dropped, and the order is free. A running MBIST goes on to its end, and after the release the pixel side
        sends the TAP its current status.
 
-While ``scan_mode`` is 1 the pixel and fabric reset synchronizers hold their outputs released, so the tester
-controls every register of the chains. The TAP is outside the chains, and its reset synchronizer ignores
-``scan_mode``, so ``trst_n`` resets the TAP in every mode.
+While ``scan_mode`` is 1 the pixel and fabric reset synchronizers hold their outputs released, so no synchronized
+reset clears a register of the chains. ``scan_mode`` does not mask the reset ports themselves, and the tester holds
+them released in shift and capture (section Modes). The TAP is outside the chains, and its reset synchronizer
+ignores ``scan_mode``, so ``trst_n`` resets the TAP in every mode.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -580,6 +601,14 @@ waveform, and in capture it pulses each at its functional rate. ``scan_mode`` ho
 and drives the clock gates' test enable, so every register takes the shift clock. The TAP stays outside the scan
 chains and works in every mode.
 
+The tester must hold ``pix_rst_n``, ``fab_rst_n`` and ``trst_n`` steady through shift and capture, with the first
+two released (high). ``scan_mode`` only forces the synchronizers' outputs. The two stages of the pixel and fabric
+reset synchronizers, and the flip-flop that records an AHB-Lite address phase just after a fabric reset, take the
+raw ``pix_rst_n`` and ``fab_rst_n`` and sit in the chains, so a low reset port would clear them under the shift. No
+register of the chains takes ``trst_n``, but the TAP's reset-active level and its MBIST start and status toggles
+feed chained synchronizers, so ``trst_n`` and ``tck`` must not change either. The project's shift simulation holds
+``trst_n`` low with ``tck`` stopped, which keeps those TAP outputs at their reset values.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -594,11 +623,13 @@ a lane back to the top, and between the ``fab_clk`` and ``pix_clk`` trees. Each 
 that launches into it and opens on the falling edge. Shift hold at the fast corner is the main test risk, so links
 between lanes and between the two legs of the L are kept short.
 
-Every chain holds one lane chain and one top segment. The three chains of a lane differ by at most one register,
-and so do the twelve top segments, so two chains differ by at most two registers plus their lockup latches. The
-first synthesis gives about 2,080 flip-flops per lane (480 of them in the curves at N = 24) and about 1,200 in the
-top. A chain then holds about 693 lane registers and 100 top registers, about 793 in all, and a difference of a few
-cells is under 1% of that mean, well inside the 5% limit. These counts are estimates until scan insertion.
+Every chain holds one lane chain and one top segment. The three chains of a lane differ by at most one register, and
+so do the twelve top segments, so two chains differ by at most two registers plus their lockup latches. The flow's
+synthesis of the RTL at commit 07ce90e gives the lane 2,082 flip-flops (620 of them in the curves at N = 31) and the
+top 1,742, of which about 75 are in the TAP and stay out of the chains. A chain then holds about 694 lane registers
+and 139 top registers, about 833 in all, and a difference of a few cells is under 1% of that mean, well inside the
+5% limit. The placed chains at N = 24 held 783 to 785 flip-flops (run record of the placement). The counts at N = 31
+are estimates until the chains are stitched again.
 
 MBIST
 ~~~~~
@@ -879,7 +910,7 @@ Cell budgets
    * - ``csc_lane``
      - 18,000
      - interpolator 4,500, curves 4,000 at 33 entries, ink limit 4,000, bank slices 2,000, the rest 3,500
-     - 17,857 logic cells at N = 24, 18,840 with buffers and ties
+     - 17,964 logic cells at N = 31
    * - ``csc_top``
      - 12,000
      - register file 2,600, ink counters 2,400, output stage 1,700, input stage 1,200, MBIST 1,000, the rest 3,100
@@ -888,9 +919,10 @@ Cell budgets
    * - whole block
      - 84,000
      - four lanes and the top
-     - about 76,600 logic cells before placement buffering
+     - about 77,100 logic cells before placement buffering
 
-The curves move the lane's size most. ``CURVE_ENTRIES`` is 24, the size nearest 18,000 lane cells among those
-synthesized, as the run record of the lane's trial synthesis gives. The lane figures come from that run and the top
+The curves move the lane's size most. ``CURVE_ENTRIES`` is 31, the size nearest 18,000 lane cells among those
+synthesized after the curve lookup was rebuilt (section Black generation and undercolor removal), as the second
+trial in the run record of the lane's trial synthesis gives. The lane figures come from that trial and the top
 figures from the first synthesis of the top. The top needs far fewer cells than planned, and nothing is added to
 reach the plan's figure.
