@@ -5,10 +5,7 @@ set scan_mode_value [expr {$timing_mode in {shift capture}}]
 set scan_enable_value [expr {$timing_mode eq "shift"}]
 
 # In mode flow both stay free, so that hold repair covers the shift paths and the test enables.
-if {$timing_mode eq "flow"} {
-    # Mode flow runs the clocks at their functional periods, at which neither control ever switches: the tester holds scan_mode for a whole test and sets scan_en between shift and capture. We time no path from them here, as sign-off's modes hold both constant.
-    set_false_path -from [get_ports {scan_mode scan_en}]
-} else {
+if {$timing_mode ne "flow"} {
     # The tester holds scan_mode for the whole test. It holds the reset synchronizers released and sets the clock gates' test enable.
     set_case_analysis $scan_mode_value [get_ports scan_mode]
 

@@ -48,9 +48,16 @@ set_output_delay {*}$tap_reference -clock_fall -max [expr {$tap_period / 2}] $ta
 set_output_delay {*}$tap_reference -clock_fall -min 0.0 $tap_outputs
 
 # Scan
-set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_controls [get_ports {scan_mode scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$pixel_reference -max [expr {$pixel_period / 2}] $scan_inputs
 set_input_delay {*}$pixel_reference -min 0.0 $scan_inputs
+
+# Mode flow runs the clocks at their functional periods, at which neither control ever switches, so
+# there they count from the clock edge itself rather than from the middle of a shift cycle.
+set scan_control_budget [expr {$timing_mode eq "flow" ? 0.0 : $pixel_period / 2}]
+set_input_delay {*}$pixel_reference -max $scan_control_budget $scan_controls
+set_input_delay {*}$pixel_reference -min 0.0 $scan_controls
 set_output_delay {*}$pixel_reference -max [expr {$pixel_period / 2}] $scan_outputs
 set_output_delay {*}$pixel_reference -min 0.0 $scan_outputs

@@ -67,7 +67,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # placement, with the scan chains stitched after global placement and setup repaired after resizing
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_LANE_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
