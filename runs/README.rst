@@ -43,3 +43,12 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 386
      - not routed
      - 2,040.96 x 3,496.50 um, 6.7%
+   * - `2026-12-25-lane-signoff <2026-12-25-lane-signoff/record.rst>`_
+     - csc_lane
+     - GDS, whole sign-off run (FAIL: electrical, record)
+     - +0.396
+     - 0
+     - +0.0005
+     - 0
+     - 0
+     - 1,720.32 x 521.64 um, 17,960 logic cells
