@@ -67,11 +67,13 @@ early-top: top-gpl
 
 # floorplan and test targets, and the same check seen to fail on a damaged copy
 floorplan-check: lane-gpl
-	openroad -python -exit scripts/check_floorplan.py csc_lane $(LANE_RESULTS)/3_3_place_gp.odb
+	openroad -python -exit scripts/check_floorplan.py csc_lane $(LANE_RESULTS)/3_3_place_gp.odb \
+	  --floorplan $(LANE_RESULTS)/2_floorplan.odb
 	mkdir -p $(CHECK_OUT)
 	CSC_SOURCE=$(LANE_RESULTS)/3_3_place_gp.odb CSC_TARGET=$(CHECK_OUT)/damaged_lane.odb \
 	  openroad -exit -no_init -threads 1 scripts/damage_floorplan.tcl
-	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_lane.odb; then \
+	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_lane.odb \
+	    --floorplan $(LANE_RESULTS)/2_floorplan.odb; then \
 	  echo "floorplan check passed a damaged lane"; exit 1; \
 	else echo "floorplan check failed the damaged lane, as it must"; fi
 

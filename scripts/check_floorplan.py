@@ -222,7 +222,7 @@ def check_lane_chains(block):
     return lengths
 
 
-def check_lane(block, config):
+def check_lane(block, config, floorplan_block=None):
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
     width = float(config["CSC_LANE_WIDTH"])
@@ -260,17 +260,21 @@ def check_lane(block, config):
     if len(failures) == before:
         passed("four SRAMs in a row, R0, flush north, fixed, 10 um apart")
 
-    # standard-cell utilization below the macro row
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
-             and not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
-    area = sum(cell_area(block, inst) for inst in cells)
+    # Standard-cell utilization below the macro row. The target sizes the lane, so it is judged on the floorplan
+    # (scan flops swapped in, before placement repair) where one is given; the placed figure is printed too.
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
-    utilization = 100.0 * area / free
-    print(f"     standard-cell area {area:.0f} um2 over {free:.0f} um2: {utilization:.1f}%")
+    for label, source in (("placed", block), ("floorplan", floorplan_block)):
+        if source is None:
+            continue
+        cells = [inst for inst in source.getInsts() if not inst.getMaster().isBlock()
+                 and not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
+        area = sum(cell_area(source, inst) for inst in cells)
+        utilization = 100.0 * area / free
+        print(f"     {label} standard-cell area {area:.0f} um2 over {free:.0f} um2: {utilization:.1f}%")
     if abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"lane utilization {utilization:.1f}%, target {LANE_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
+        fail(f"lane utilization {utilization:.1f}% ({label}), target {LANE_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
     else:
-        passed(f"lane utilization {utilization:.1f}%")
+        passed(f"lane utilization {utilization:.1f}% ({label})")
 
     # pins by side, clock at the middle of the logic edge
     check_sides(block, die, {"west": LANE_WEST, "east": LANE_EAST})
@@ -410,6 +414,7 @@ def main():
     parser.add_argument("level", choices=("csc_lane", "csc_top"))
     parser.add_argument("database")
     parser.add_argument("--lane", help="the placed lane, for the lengths of the chains inside it")
+    parser.add_argument("--floorplan", help="the lane's floorplan database, on which its utilization is judged")
     args = parser.parse_args()
 
     if not Path(args.database).is_file():
@@ -420,7 +425,12 @@ def main():
     block = database.getChip().getBlock()
     config = settings("flow/sizes.mk", f"flow/{args.level}/config.mk")
     if args.level == "csc_lane":
-        check_lane(block, config)
+        floorplan_block = None
+        if args.floorplan:
+            floorplan_db = odb.dbDatabase.create()
+            odb.read_db(floorplan_db, args.floorplan)
+            floorplan_block = floorplan_db.getChip().getBlock()
+        check_lane(block, config, floorplan_block)
     else:
         lane_lengths = None
         if args.lane:
