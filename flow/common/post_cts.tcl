@@ -12,6 +12,9 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 
+if {[info exists ::env(CSC_PLACE_FIXUP)]} {
+  source $::env(CSC_PLACE_FIXUP)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,4 +3,8 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-source $::env(CSC_FLOW_DIR)/common/fence_members.tcl
+if {[info exists ::env(CSC_PLACE_FIXUP)]} {
+  source $::env(CSC_PLACE_FIXUP)
+}
+
+source $::env(CSC_FLOW_DIR)/common/fence_release.tcl

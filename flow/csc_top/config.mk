@@ -74,8 +74,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(CSC_TOP_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(CSC_TOP_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
+export CSC_PLACE_FIXUP = $(CSC_TOP_DIR)/notch_clear.tcl
 export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
 
 # clock tree: the kit's fanout limit of 8 holds on clocks too, and the lanes' clock pins are sinks
@@ -83,7 +84,6 @@ export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(CSC_FLOW_DIR)/common/fence_release.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
 

@@ -15,24 +15,25 @@ across the die and three supply taps per rail on the west and south edges.
 
 ## Targets and results
 
-Status: **not signed off.** The trial netlist is placed at both levels. Clock trees, routing, GDS and the whole
-sign-off run have not been done yet, so every layout and timing target below that needs them is open.
+Status: **not signed off.** The lane is routed to GDS and passes 27 of the sign-off command's checks, with the
+SRAM write-data slew and the run record still open. The top is in routing, and its sign-off run has not been made,
+so every layout and timing target of the top below is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.098 ns, top -0.317 ns after placement with ideal clocks (global-route estimate: -0.73 and -3.99 ns); not routed | runs/2026-12-25-place, ab8210b |
-| Hold at slow and fast | slack >= 0 with 50 ps | not repaired before the clock tree (fast: lane -0.196, top -0.598 ns, ideal clocks) | runs/2026-12-25-place, ab8210b |
+| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.396 ns routed, all four modes, extracted (sign-off); top -0.317 ns after placement, not routed | runs/2026-12-25-lane-signoff (flow 9c844fa, RTL 07ce90e); runs/2026-12-25-place |
+| Hold at slow and fast | slack >= 0 with 50 ps | lane +0.0005 ns routed (sign-off), since repaired to 0.1 ns in the flow (95b18fe, not yet judged); top not routed | runs/2026-12-25-lane-signoff |
 | Clocks, uncertainty, port budgets, four modes | as the locked limits | `signoff --early`: sdc, constrained and exceptions pass in func, shift, capture and mbist at both levels on the placed databases; slack in each mode not yet judged | CI, 53be358 |
-| Lane utilization | 52% | 51.9% at the floorplan, 54.0% after global placement | runs/2026-12-25-place, floorplan check |
+| Lane utilization | 52% | 53.1% at the floorplan with 31 curve entries (judged there, +/- 2 points); 55.2% after global placement | floorplan check, ff5d3b3 |
 | Channels between lanes | at most 40 um | 30.24 um | floorplan check, ab8210b |
 | Routing layers | lane to TopMetal1, top to TopMetal2 | set in the flow and held by the floorplan check; not routed | floorplan check |
 | Scan chains | 12, placement ordered, within 5% of the mean, lockup latches at tree changes | 12 chains of 783 to 785 flops (0.2% from the mean), lockup latches at every tree change and lane entry | floorplan check on the placed top, ab8210b |
-| Static IR drop, current density | 2% at 1.25 times full-rate power (0.4% lane, 1.2% top); under 70% of the EM limit | not run | |
+| Static IR drop, current density | 2% at 1.25 times full-rate power (0.4% lane, 1.2% top); under 70% of the EM limit | lane 0.066% at workload power, worst current 22% of the limit at 1.25 times; top not run | runs/2026-12-25-lane-signoff, scripts/check_current_density.py |
 | MBIST | March C- on 16 macros through the TAP, within 30,000 cycles, on the final netlist | 5,203 cycles in the RTL bench; not yet on a netlist | bench `mbist`, 08799af |
 | Latency | at most 20 cycles | 17 in every run without backpressure | bench, 08799af |
 | Line rate | 1,024 pixels in 256 cycles | 256 cycles | bench `workload`, 08799af |
-| Cells | lane 18,000, top 12,000, block 84,000 (estimates) | lane 17,857 logic cells at CURVE_ENTRIES = 24, top 6,367 of its own, block 77,795 | runs/2026-12-25-trial-synthesis, flow synthesis |
-| Function | bench, coverage, mutants | 12 of 12 runs pass; lines 98.8%, branches 94.3%; mutants pass at both levels with 7 and 8 survivors under study | CI, 53be358 |
+| Cells | lane 18,000, top 12,000, block 84,000 (estimates) | lane 17,960 logic cells at CURVE_ENTRIES = 31 (sign-off count), top about 6,450 of its own, block about 78,300 | runs/2026-12-25-trial-synthesis, runs/2026-12-25-lane-signoff |
+| Function | bench, coverage, mutants, gate-level simulation | 12 of 12 runs pass on RTL and on the lane's synthesized and final netlists; coverage passes; mutants pass at both levels (top 30 of 30 and 19 of 20, lane 28 of 30 and 19 of 20; the survivors cannot be seen at the ports, see runs) | runs/2026-12-25-lane-signoff, 3a8e4e0 |
 
 ## What is closed and what is open
 
@@ -73,6 +74,7 @@ committed. Each flow stage is rerun only when the content of its inputs changes 
 |---|---|
 | doc/specification.rst | the block's specification: arithmetic, pipeline, clocking, resets, modes, floorplan, power grid, test |
 | doc/interface.rst | ports, registers, TAP instructions and the outcome wherever requests meet |
+| doc/integration.rst | integration notes: hand-off views, outline, supply, clocks, resets, port budgets, test modes |
 | doc/design_review.rst | review findings of the plan, their fixes and the tests or runs that cover them |
 | rtl/ | SystemVerilog RTL, one module per file; SRAM, clock gate and synchronizers behind wrappers |
 | model/ | bit-exact Python reference model, its tests and the vector generator |
