@@ -54,7 +54,7 @@ export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(CSC_DIE_
 
 # floorplan
 export MAKE_TRACKS = $(CSC_FLOW_DIR)/common/tracks.tcl
-export FASTROUTE_TCL = $(CSC_FLOW_DIR)/common/fastroute.tcl
+export FASTROUTE_TCL = $(CSC_TOP_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(CSC_TOP_DIR)/floorplan.tcl
 export CSC_SCAN_EXCLUDE = u_control/u_tap/*
 export IO_CONSTRAINTS = $(CSC_TOP_DIR)/pins.tcl
