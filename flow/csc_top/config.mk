@@ -88,7 +88,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
 
 # global and detailed routing
-export PRE_GLOBAL_ROUTE_TCL = $(CSC_TOP_DIR)/lane_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CSC_TOP_DIR)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(CSC_FLOW_DIR)/common/grt_report.tcl
 
