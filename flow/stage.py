@@ -3,7 +3,8 @@
 
 A stage's inputs are the values of the ORFS variables that the flow's variable table assigns to that
 stage, every variable that the level's configuration sets, the files those values name, the shared
-helpers in flow/common (after synthesis), the tool versions and the stamp of the stage before it.
+helpers in flow/common and the level's own scripts (after synthesis), the tool versions and the stamp
+of the stage before it.
 Their hash is stamped into the build folder when the stage passes, so that a later run repeats the
 stage only when one of them has changed, whatever the files' dates.
 """
@@ -134,8 +135,9 @@ def input_hash(level, stage):
                 if token.endswith(".sdc") and parts.is_dir():
                     for part in sorted(parts.glob("*")):
                         digest.update(f"{part}:{file_digest(part)}\n".encode())
+    # Scripts that hooks source in turn count too, with the rest of the level's folder.
     if before:
-        for path in sorted((FLOW_DIR / "common").glob("*")):
+        for path in sorted((FLOW_DIR / "common").glob("*")) + sorted((FLOW_DIR / LEVELS[level]).glob("*")):
             digest.update(f"{path.name}:{file_digest(path)}\n".encode())
     digest.update(repr((STAGES[stage], TARGETS.get((level, stage)), CORNER_SCALES, MODES)).encode())
     for tool in (["openroad", "-version"], ["yosys", "-V"]):

@@ -3,8 +3,8 @@
 # island that reads them, and the half it draws west crowds the west column beside lane 3 (1,718
 # global-route overflows). Fences over the columns fail (GPL-0305), so every ink counter cell west
 # of the lanes' middle moves into the east column here, its height and order kept, before the scan
-# chains are stitched by location. Their heights are spread over the upper half of the lower leg,
-# since kept as they were they crowded the column's north end (120 overflows there).
+# chains are stitched by location. Each cell's height is brought halfway to the middle of the lower
+# leg, since kept as they were the cells crowded the column's north end (120 overflows there).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -12,23 +12,19 @@ set east_edge [expr {[$die xMax] - round($::env(CSC_EAST_COLUMN) * $dbu)}]
 set core_right [expr {[[$block getCoreArea] xMax] - round(4.0 * $dbu)}]
 set middle [expr {($east_edge + round($::env(CSC_WEST_COLUMN) * $dbu)) / 2}]
 set top [expr {round(($::env(CSC_LOWER_LEG) - $::env(CSC_NORTH_MARGIN) - 10.0) * $dbu)}]
-set bottom [expr {round($::env(CSC_LOWER_LEG) * 0.45 * $dbu)}]
-set cells {}
+set middle_height [expr {round($::env(CSC_LOWER_LEG) * 0.5 * $dbu)}]
+set moved 0
 foreach inst [$block getInsts] {
   if {![string match u_ink_counters/* [$inst getName]] || [$inst isFixed]} {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$x < $middle} {
-    lappend cells [list $inst $x $y]
+  if {$x >= $middle} {
+    continue
   }
-}
-set low [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 2}]]
-set high [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]]
-foreach cell $cells {
-  lassign $cell inst x y
   set x [expr {$east_edge + round(($core_right - $east_edge) * double($x) / $middle)}]
-  set y [expr {$bottom + round(($top - $bottom) * double($y - $low) / max($high - $low, 1))}]
+  set y [expr {(min($y, $top) + $middle_height) / 2}]
   $inst setLocation [expr {min($x, $core_right)}] $y
+  incr moved
 }
-utl::report "Ink counter cells moved into the east column: [llength $cells]"
+utl::report "Ink counter cells moved into the east column: $moved"
