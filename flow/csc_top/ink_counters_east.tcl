@@ -3,8 +3,7 @@
 # island that reads them, and the half it draws west crowds the west column beside lane 3 (1,718
 # global-route overflows). Fences over the columns fail (GPL-0305), so every ink counter cell west
 # of the lanes' middle moves into the east column here, its height and order kept, before the scan
-# chains are stitched by location. Each cell's height is brought halfway to the middle of the lower
-# leg, since kept as they were the cells crowded the column's north end (120 overflows there).
+# chains are stitched by location. The legalizer spreads them after repair.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -12,7 +11,6 @@ set east_edge [expr {[$die xMax] - round($::env(CSC_EAST_COLUMN) * $dbu)}]
 set core_right [expr {[[$block getCoreArea] xMax] - round(4.0 * $dbu)}]
 set middle [expr {($east_edge + round($::env(CSC_WEST_COLUMN) * $dbu)) / 2}]
 set top [expr {round(($::env(CSC_LOWER_LEG) - $::env(CSC_NORTH_MARGIN) - 10.0) * $dbu)}]
-set middle_height [expr {round($::env(CSC_LOWER_LEG) * 0.5 * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match u_ink_counters/* [$inst getName]] || [$inst isFixed]} {
@@ -23,8 +21,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set x [expr {$east_edge + round(($core_right - $east_edge) * double($x) / $middle)}]
-  set y [expr {(min($y, $top) + $middle_height) / 2}]
-  $inst setLocation [expr {min($x, $core_right)}] $y
+  $inst setLocation [expr {min($x, $core_right)}] [expr {min($y, $top)}]
   incr moved
 }
 utl::report "Ink counter cells moved into the east column: $moved"
