@@ -52,3 +52,12 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 1,720.32 x 521.64 um, 17,960 logic cells
+   * - `2026-12-25-top-route <2026-12-25-top-route/record.rst>`_
+     - csc_top
+     - clock tree, global route failed (T8)
+     - -0.385 after the tree
+     - -2.71
+     - +0.100
+     - 120
+     - not routed
+     - 2,040.96 x 3,496.50 um
