@@ -3,7 +3,7 @@ Lenhamor-CSC design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it,
 and findings R9 to R13 came from a second pass over the corrected plan. The specification was fixed for every
-finding, and each has a covering test or run. The status changes as those tests and runs land.
+finding, and each has a covering test or run. The status column gives the result of those tests and runs so far.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -21,7 +21,7 @@ finding, and each has a covering test or run. The status changes as those tests 
      - high
      - Lower leg 2,704 um with a 34 um north margin, die 2,040 x 4,160 um, notch from y = 2,704 um.
      - floorplan check in CI (scripts/check_floorplan.py), top placement
-     - planned
+     - met: the floorplan check passes on the placed top in CI (lanes inside the L, nothing in the notch)
    * - R2
      - The pixel side copied the configuration when a toggle differed from its last-seen bit, so a lone fabric
        reset copied reset values mid-page after one write and not after two, and a loader write caught by a pixel
@@ -30,13 +30,13 @@ finding, and each has a covering test or run. The status changes as those tests 
      - Either domain's reset clears both ends of every handshake, an outstanding command ends with ERROR, and a
        full configuration copy follows each reset.
      - testbench runs ``reset_pix``, ``reset_fab``, ``reset_min``
-     - planned
+     - met in RTL simulation: ``reset_pix``, ``reset_fab`` and ``reset_min`` pass
    * - R3
      - The rank rows summed to 17 against a stated 18, and two uncounted registers made 17, 18 or 19 possible.
      - medium
      - All 17 ranks listed, no feed or capture register, latency stated as exactly 17.
      - ``latency_cycles`` in every run without backpressure, goal ``bench_max_latency_cycles``
-     - planned
+     - met: 17 cycles in every run without backpressure
    * - R4
      - The TAP could start the MBIST during conversion, so pixels left with March data, and loader writes during
        the MBIST were lost with OKAY. The macros forbid access next to a BIST enable change.
@@ -44,7 +44,7 @@ finding, and each has a covering test or run. The status changes as those tests 
      - Start only while stopped, empty and idle, else REFUSED. Table writes during the MBIST end with ERROR. One
        idle cycle on each side of each BIST enable change.
      - ``mbist``, ``mbist_interlock``, the SRAM wrapper's assertion on the macro pins
-     - planned
+     - met in RTL simulation: ``mbist`` and ``mbist_interlock`` pass, and the wrapper's assertion never fired
    * - R5
      - The lane's lockup latch opens at 4.35 ns and reaches ``scan_out`` at about 4.9 ns against 4.945 ns, which
        fails by about 0.3 ns with the allowed port-register skew.
@@ -52,7 +52,7 @@ finding, and each has a covering test or run. The status changes as those tests 
      - Lane ``scan_out`` budget of 2.0 ns for the falling-edge launch, with its reason. Top chains end on a
        flip-flop near each ``scan_out`` pin.
      - lane timing in all four modes, flat timing (scripts/flat_timing.tcl)
-     - planned
+     - lane met: its sign-off timing passes in all four modes; flat timing not run yet
    * - R6
      - ``adv`` entered each lane on its west edge, about 4.5 mm from the east column, and a 192-bit ink snapshot
        had to cross a channel of about 95 usable tracks.
@@ -60,21 +60,21 @@ finding, and each has a covering test or run. The status changes as those tests 
      - ``adv`` enters on the lane's east edge as its one unregistered input. The ink snapshot is read as one
        selected 32-bit word.
      - placed timing of ``adv`` at both levels, flat timing, global-route overflow of the channels
-     - planned
+     - open: ``adv`` meets timing in the lane's sign-off, but the top is not routed and flat timing is not run
    * - R7
      - TDO changes at 40 ns, and a half-period output delay against the next rising edge leaves
        80 - 40 - 0.3 - 40 = -0.3 ns.
      - medium
      - ``tap_tdo`` and ``tap_tdo_en`` launch on the falling edge, and their budget counts from it.
      - top timing of the TAP ports in every mode, ``tap``
-     - planned
+     - open: ``tap`` passes; the top's timing of the TAP ports waits for a routed top
    * - R8
      - With N = 33 and the undercolor curve at 40 for position 32, the pixel C = 32, M = 500, Y = 500 gives
        C - 40, which wraps to 1,016 and spoils the ink sum.
      - low
      - Undercolor removal with a floor at zero.
      - ``ucr_floor``
-     - planned
+     - met: ``ucr_floor`` passes, with 31 curve entries the floor case is entry 1
    * - R9
      - With the sink stalled, software stops conversion and loads new tables. The held beats then read new or mixed
        nodes and new curves, with no error.
@@ -82,7 +82,7 @@ finding, and each has a covering test or run. The status changes as those tests 
      - Table and curve writes only while stopped with the pipeline, input skid included, empty, else ERROR.
        Configuration copies applied under the same condition.
      - ``table_load_errors``
-     - planned
+     - met: ``table_load_errors`` passes
    * - R10
      - A pixel reset during conversion can damage SRAM words and clears the curves, but the register file still
        held RUN, so conversion restarted on bad tables.
@@ -90,7 +90,7 @@ finding, and each has a covering test or run. The status changes as those tests 
      - A pixel reset clears RUN, TABLES_VALID and the curves. RUN = 1 is refused until TABLES_VALID is written
        again after a reload.
      - ``reset_pix``
-     - planned
+     - met: ``reset_pix`` passes
    * - R11
      - Software sets RUN while the MBIST owns the macros, or as the start crosses, and beats convert against March
        data with ``cmyk_valid`` high.
@@ -98,7 +98,7 @@ finding, and each has a covering test or run. The status changes as those tests 
      - Run and MBIST arbitrated in the pixel domain. ``rgb_ready`` low and RUN = 1 answered with ERROR while the
        MBIST runs. On a tie the MBIST wins.
      - ``mbist_interlock``
-     - planned
+     - met: ``mbist_interlock`` passes
    * - R12
      - A pixel reset clears an outstanding acknowledge to equal its request, and if that toggle's synchronizer
        resolves before the reset level's, the dropped write ends with OKAY. A fabric reset can fake a command
@@ -108,7 +108,7 @@ finding, and each has a covering test or run. The status changes as those tests 
        asynchronously by ``trst_n``.
      - ``reset_min``, ``reset_pix``, ``reset_fab`` at each cycle of a loader write, and the clock-domain crossing
        check of the sign-off
-     - planned
+     - met in RTL simulation (``reset_min`` found loader writes answered before the SRAMs took them, now answered after); the crossings check passes on the placed top except a reset synchronizer's first stage that feeds a scan link
    * - R13
      - A write in the first cycle after ``fab_rst_n`` rises meets a slave still held by its reset synchronizer
        and is lost with OKAY.
@@ -116,4 +116,4 @@ finding, and each has a covering test or run. The status changes as those tests 
      - A flip-flop on the raw fabric reset records the address phase, and the slave ends the transfer with a
        two-cycle ERROR.
      - ``reset_fab``, with ``ahb_ready`` driven apart from ``ahb_readyout``
-     - planned
+     - met: ``reset_fab`` passes, with ``ahb_ready`` driven apart from ``ahb_readyout``
