@@ -74,7 +74,7 @@ finding, and each has a covering test or run. The status column gives the result
      - low
      - Undercolor removal with a floor at zero.
      - ``ucr_floor``
-     - met: ``ucr_floor`` passes, with 31 curve entries the floor case is entry 1
+     - met: ``ucr_floor`` passes
    * - R9
      - With the sink stalled, software stops conversion and loads new tables. The held beats then read new or mixed
        nodes and new curves, with no error.
