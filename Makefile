@@ -77,8 +77,9 @@ floorplan-check: lane-gpl
 	  echo "floorplan check passed a damaged lane"; exit 1; \
 	else echo "floorplan check failed the damaged lane, as it must"; fi
 
-floorplan-check-top: top-gpl
-	openroad -python -exit scripts/check_floorplan.py csc_top $(TOP_RESULTS)/3_3_place_gp.odb \
+# The top is judged after legalization, since the flow clears the notch of cells that global placement leaves there.
+floorplan-check-top: top-place
+	openroad -python -exit scripts/check_floorplan.py csc_top $(TOP_RESULTS)/3_place.odb \
 	  --lane $(LANE_RESULTS)/3_3_place_gp.odb
 
 # Sign-off: every level rebuilt to GDS and judged by the signoff command, then the project's own checks.
