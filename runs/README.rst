@@ -61,3 +61,12 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 120
      - not routed
      - 2,040.96 x 3,496.50 um
+   * - `2026-12-25-lane-signoff <2026-12-25-lane-signoff/record.rst>`_ (recorded)
+     - csc_lane
+     - GDS, whole sign-off run with --record (electrical open)
+     - +0.379
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,720.32 x 521.64 um, 17,960 logic cells

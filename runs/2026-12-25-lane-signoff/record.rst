@@ -47,3 +47,16 @@ flat timing, scan shift simulation and current density checks were run on this l
 tests; the top was not routed yet.
 
 Picture: ``lane_routed.png``.
+
+Recorded run
+------------
+
+After hold repair to 0.1 ns (flow commit 95b18fe, same RTL), the lane was run again whole with ``--record`` from the
+tree of commit 2a92884, and its figures went into runs/signoff.csv. Setup WNS +0.379 ns, hold WNS +0.051 ns, 27
+checks passed, and the electrical miss stood as an open item of signoff/pending::
+
+   SIGNOFF FAIL csc_lane (not signed off): 27 passed; failed: record; open: electrical
+           fail pending/*: nothing fails under the pending row csc_lane:record: remove the row
+
+The record check failed only on the pending row for the record itself, which was then removed. The run was not
+repeated after that, so the next verdict of the lane is expected to be ``SIGNOFF OPEN`` but has not been seen.
