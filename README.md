@@ -15,14 +15,14 @@ across the die and three supply taps per rail on the west and south edges.
 
 ## Targets and results
 
-Status: **not signed off.** The lane is routed to GDS and passes 27 of the sign-off command's checks, with the
-SRAM write-data slew and the run record still open. The top is in routing, and its sign-off run has not been made,
-so every layout and timing target of the top below is open.
+Status: **not signed off.** The lane is routed to GDS and passes 27 of the sign-off command's checks; the SRAM
+write-data slew is its one open item (signoff/pending). The top has been through its clock tree but global route
+does not close yet, so it has no GDS and no sign-off run, and every layout and timing target of the top is open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.396 ns routed, all four modes, extracted (sign-off); top -0.317 ns after placement, not routed | runs/2026-12-25-lane-signoff (flow 9c844fa, RTL 07ce90e); runs/2026-12-25-place |
-| Hold at slow and fast | slack >= 0 with 50 ps | lane +0.0005 ns routed (sign-off), since repaired to 0.1 ns in the flow (95b18fe, not yet judged); top not routed | runs/2026-12-25-lane-signoff |
+| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.379 ns routed, all four modes, extracted (sign-off, recorded); top -0.385 ns after its clock tree, not routed | runs/2026-12-25-lane-signoff (flow 95b18fe, RTL 07ce90e); runs/2026-12-25-top-route |
+| Hold at slow and fast | slack >= 0 with 50 ps | lane +0.051 ns routed (sign-off, recorded); top +0.100 ns after its clock tree, not routed | runs/2026-12-25-lane-signoff, runs/2026-12-25-top-route |
 | Clocks, uncertainty, port budgets, four modes | as the locked limits | `signoff --early`: sdc, constrained and exceptions pass in func, shift, capture and mbist at both levels on the placed databases; slack in each mode not yet judged | CI, 53be358 |
 | Lane utilization | 52% | 53.1% at the floorplan with 31 curve entries (judged there, +/- 2 points); 55.2% after global placement | floorplan check, ff5d3b3 |
 | Channels between lanes | at most 40 um | 30.24 um | floorplan check, ab8210b |
