@@ -1,12 +1,13 @@
 # Notch of the L
 # The die is the L's bounding box; the print-engine video interface owns its northeast corner, so the
-# notch is closed to cells and to wires on every layer.
+# notch is closed to wires on every layer. Its rows end at the notch's west edge, and it takes no
+# placement blockage, since the global placer counts every placement blockage into the fixed area of
+# each fence, wherever the blockage lies.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set notch_x [expr {round($::env(CSC_NOTCH_X) * $dbu)}]
 set notch_y [expr {round($::env(CSC_LOWER_LEG) * $dbu)}]
-odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $block $layer $notch_x $notch_y [$die xMax] [$die yMax]
@@ -31,24 +32,25 @@ foreach inst [$block getInsts] {
 }
 utl::report "Control island: $members cells"
 
-# Channels and margins of the lower leg
-# Soft blockages keep global placement out of the channels and margins between the columns, so the
-# top's logic stays in the columns and the control island while tree and repair buffers may still
-# stand there. Left free, the placer drew the ink counters toward the control island into the west
-# end of the channel between lanes 2 and 3, whose few tracks then overflowed. Fences over the columns
-# failed instead: the placer counted 993,000 um2 of fixed area into each 357,000 um2 column and
-# diverged (GPL-0305).
+# East column
+# The output stage and the ink counters are held in the east column, 10 um clear of the lanes'
+# keep-outs and of the notch. Left free, the placer split the ink counters between the output stage
+# and the control island that reads their 32-bit word, and the half drawn west crowded the channels
+# and the west column beside lane 3. The output stage joins them, since the placer keeps every cell
+# outside a group out of a fence. The channels and margins take no placement blockage, for the reason
+# given at the notch.
 set core [$block getCoreArea]
-set west_edge [expr {round($::env(CSC_WEST_COLUMN) * $dbu)}]
+set margin [expr {round(10.0 * $dbu)}]
 set east_edge [expr {[$die xMax] - round($::env(CSC_EAST_COLUMN) * $dbu)}]
-set lane_height [expr {round($::env(CSC_LANE_HEIGHT) * $dbu)}]
-set channel [expr {round($::env(CSC_CHANNEL) * $dbu)}]
-set bottom [$core yMin]
-for {set lane 0} {$lane <= 4} {incr lane} {
-  set top [expr {$lane < 4 ? round($::env(CSC_SOUTH_MARGIN) * $dbu) + $lane * ($lane_height + $channel) : $notch_y}]
-  if {$top > $bottom} {
-    set blockage [odb::dbBlockage_create $block $west_edge $bottom $east_edge $top]
-    $blockage setSoft
+set east_column [odb::dbRegion_create $block east_column]
+$east_column setRegionType INCLUSIVE
+odb::dbBox_create $east_column [expr {$east_edge + $margin}] [$core yMin] [$core xMax] [expr {$notch_y - $margin}]
+set group [odb::dbGroup_create $east_column east_column]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_output_stage/* [$inst getName]] || [string match u_ink_counters/* [$inst getName]]} {
+    $group addInst $inst
+    incr members
   }
-  set bottom [expr {$top + $lane_height}]
 }
+utl::report "East column: $members cells"
