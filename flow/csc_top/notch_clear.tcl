@@ -1,5 +1,5 @@
 # Cells out of the notch
-# The notch is blocked, yet the placer leaves a few cells of the long runs between the east column
+# The notch has no rows, yet the placer leaves a few cells of the long runs between the east column
 # and the control island in it, and repair puts buffers on those runs. Each goes to the nearer edge
 # of the notch, west into the upper leg or south into the lower leg's north margin, so that the
 # legalizer finds it a row within its reach.
