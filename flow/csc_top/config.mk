@@ -24,9 +24,10 @@ export CSC_SDC_MODE = flow
 CSC_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_LIBS = $(CSC_SRAM_LIB)
 
-# lane abstract from the lane's own routed run, one Liberty view a corner
+# lane abstract and GDS from the lane's own routed run, one Liberty view a corner
 CSC_LANE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/csc_lane/base
 export ADDITIONAL_LEFS = $(CSC_LANE_RESULTS)/csc_lane.lef
+export ADDITIONAL_GDS = $(CSC_LANE_RESULTS)/6_final.gds
 
 # corners: slow for setup, fast for hold, both loaded in every repair
 export CORNERS = slow fast
