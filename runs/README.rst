@@ -70,3 +70,12 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 1,720.32 x 521.64 um, 17,960 logic cells
+   * - `2026-12-25-lane-slew-margin <2026-12-25-lane-slew-margin/record.rst>`_
+     - csc_lane
+     - GDS, whole sign-off run (OPEN: one SRAM pin 12 ps over)
+     - +0.515
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1,720.32 x 521.64 um

@@ -55,6 +55,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the slave treats SEQ like NONSEQ, and no register has bits 31:30"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"

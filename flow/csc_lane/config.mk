@@ -68,6 +68,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # placement, with the scan chains stitched after global placement and setup repaired after resizing
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 0.1
+
+# The loader's write data runs along the whole SRAM row, and routed it came out up to 0.1 ns over the SRAM's
+# 0.595 ns input slew limit, so repair leaves a margin on slew and capacitance.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_LANE_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
