@@ -79,3 +79,12 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 1,720.32 x 521.64 um
+   * - `2026-12-25-top-route <2026-12-25-top-route/record.rst>`_ (T11)
+     - csc_top
+     - GDS
+     - +0.085 (func)
+     - 0 (func)
+     - +0.053 func, -1.097 shift
+     - 0
+     - 0
+     - 2,040.96 x 3,496.50 um

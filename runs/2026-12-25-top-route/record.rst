@@ -1,5 +1,5 @@
-Top through the clock tree, global route not closed
-===================================================
+Top routing: from an unclosed global route to GDS
+=================================================
 
 The top was run from placement through the clock tree and global route ten times on the routed lane's views
 (flow commits 9c844fa to d21fb0b, RTL 7b8c5f7 and then 07ce90e), on 8 threads. No run reached detailed routing, so
@@ -53,3 +53,68 @@ need one home: either a region that keeps them in the east column, which the pla
 cells spread over the column's whole height.
 
 Picture: ``top_place_run8.png`` (T8's placement, with the piled cells at the east column's north end).
+
+The routed run (T11)
+--------------------
+
+The cause above was taken up at its root (flow commits ecfe996 to fd31ddf, RTL unchanged at 07ce90e, lane views
+from flow 95b18fe). A first fence over the east column had made the global placer diverge (GPL-0305) because the
+placer counts every placement blockage, wherever it lies, into each fence's fixed area: 1,305,492 um2 of notch and
+channel blockages against the fence's 332,920 um2. The notch now has no rows and no placement blockage (its routing
+obstructions stay on every layer), one region keeps the output stage and the ink counters in the east column below
+the notch, the port buffers are moved beside their pins after global placement, and the few cells that global
+placement leaves in the notch are moved out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Overflow
+     - Setup WNS / TNS, slow
+     - Hold WNS, fast
+     - DRC
+   * - placement (global-route estimate)
+     - 0 (wire 1.29 m, was 2.16 m)
+     - -0.01 / -0.01 ns
+     -
+     -
+   * - clock tree
+     -
+     - -0.152 / -0.420 ns
+     - +0.100 ns
+     -
+   * - global route
+     - 0
+     - -0.34 / -0.429 ns
+     - -0.095 ns
+     -
+   * - detailed route, fill, GDS
+     -
+     -
+     -
+     - 0, no antenna violation
+   * - routed, func, capture, mbist (flow's own timing per mode)
+     -
+     - +0.085 / 0 ns
+     - +0.053 ns
+     -
+   * - routed, shift
+     -
+     - +15.9 ns
+     - -1.097 ns (TNS -73.5), slow corner -2.222 ns
+     -
+
+From ``6_timing_shift_fast.rpt`` and ``6_timing_func_slow.rpt``::
+
+   fast  shift   hold  worst slack   -1.097 ns, TNS   -73.543 ns
+   slow  func    setup worst slack    0.085 ns, TNS     0.000 ns
+   slow  func    hold  worst slack    0.105 ns, TNS     0.000 ns
+
+Open after this run. Shift-mode hold fails on fab_clk to pix_clk crossings (worst ``u_regfile/command_data[29]`` to
+``u_pix_control/node_data[29]``), where the two clocks share the shift waveform and the paths are timed as
+ordinary ones, and the flow repaired hold in its own mode only. The link from ``scan_in[9]`` runs about 2.3 mm from
+one buffer. The flow's final report lists three fanout and two capacitance violations. The sign-off command had not
+yet been run on this layout when this record was written.
+
+Picture: ``top_routed.png`` (the routed top; the grey area is the control island's rows in the upper leg, and the
+notch at the northeast is empty).

@@ -7,22 +7,24 @@ undercolor with two programmable curves, limits total ink, and hands CMYK to the
 the conversion, each a hardened partition with four 512x32 SRAMs, under an L-shaped top that holds the I/O stages,
 the table loader, the ink counters, the AHB-Lite register file, the MBIST controller and the TAP.
 
-![Top floorplan](runs/2026-12-25-place/top_floorplan.png)
+![Routed top](runs/2026-12-25-top-route/top_routed.png)
 
-The top's floorplan at commit ab8210b: four lanes stacked in the lower leg (1 and 3 mirrored), the control island
-in the upper leg, the notch of the print-engine interface at the northeast blocked on every layer, TopMetal2 straps
-across the die and three supply taps per rail on the west and south edges.
+The routed top (flow commit fd31ddf, RTL 07ce90e): four lanes stacked in the lower leg (1 and 3 mirrored), the west
+and east columns beside them, the control island in the upper leg, and the notch of the print-engine interface at the
+northeast kept free on every layer. The floorplan with its power grid and supply taps is in
+runs/2026-12-25-place/top_floorplan.png.
 
 ## Targets and results
 
-Status: **not signed off.** The lane is routed to GDS and passes 27 of the sign-off command's checks; the SRAM
-write-data slew is its one open item (signoff/pending). The top has been through its clock tree but global route
-does not close yet, so it has no GDS and no sign-off run, and every layout and timing target of the top is open.
+Status: **not signed off.** The lane is routed to GDS and gives SIGNOFF OPEN, with one SRAM write-data pin 12 ps over
+its slew limit as its only open item. The top is routed to GDS with zero DRC markers and meets timing in func,
+capture and mbist in the flow's own timing, but misses hold in shift mode, and its first sign-off run was still
+running when these figures were written. Open items stand in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.379 ns routed, all four modes, extracted (sign-off, recorded); top -0.385 ns after its clock tree, not routed | runs/2026-12-25-lane-signoff (flow 95b18fe, RTL 07ce90e); runs/2026-12-25-top-route |
-| Hold at slow and fast | slack >= 0 with 50 ps | lane +0.051 ns routed (sign-off, recorded); top +0.100 ns after its clock tree, not routed | runs/2026-12-25-lane-signoff, runs/2026-12-25-top-route |
+| Pixel clock, setup at slow 1.08 V 125 C, 5% OCV | 8.695 ns, slack >= 0 | lane +0.515 ns in all four modes (sign-off, flow 410467a); top +0.085 ns routed, flow's own timing | runs/2026-12-25-lane-slew-margin; runs/2026-12-25-top-route (fd31ddf) |
+| Hold at slow and fast | slack >= 0 with 50 ps | lane +0.063 ns (sign-off); top +0.053 ns in func, capture and mbist, -1.097 ns in shift (flow's own timing) | runs/2026-12-25-lane-slew-margin; runs/2026-12-25-top-route |
 | Clocks, uncertainty, port budgets, four modes | as the locked limits | `signoff --early`: sdc, constrained and exceptions pass in func, shift, capture and mbist at both levels on the placed databases; slack in each mode not yet judged | CI, 53be358 |
 | Lane utilization | 52% | 53.1% at the floorplan with 31 curve entries (judged there, +/- 2 points); 55.2% after global placement | floorplan check, ff5d3b3 |
 | Channels between lanes | at most 40 um | 30.24 um | floorplan check, ab8210b |
