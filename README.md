@@ -39,17 +39,20 @@ running when these figures were written. Open items stand in signoff/pending.
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the bit-exact model and its vectors, the full-size RTL of
-both levels, the top-level testbench with its twelve runs, the constraints of both levels in all four modes, and the
-flow of both levels through detailed placement with the project's floorplan, pin, macro, power grid and scan hooks.
-CI runs the model tests, the four-state reset check, the bench, coverage and mutants, the lane and the top through
-global placement, `signoff --early` on both, and the floorplan check (which is seen to fail on a damaged lane).
+Closed: the specification, interface and integration documents and the review table; the bit-exact model and its
+vectors; the full-size RTL of both levels (CURVE_ENTRIES = 31); the top-level testbench with its twelve runs, which
+pass on RTL and on the lane's netlists; the constraints of both levels in all four modes; the flow of both levels to
+GDS with the project's floorplan, pin, macro, power grid, scan and clock hooks. The lane passes 27 of the sign-off
+command's checks. CI runs the model tests, the four-state reset check, the bench, coverage and mutants, the lane to
+its views and the top through placement, `signoff --early` on both levels, and the floorplan check (seen to fail on
+a damaged lane).
 
-Open: clock trees, routing, GDS and the lanes' routed views; every `signoff run` check that needs a layout (timing
-with parasitics in every mode, electrical, placement, routing, antennas, power, IR drop, DRC, LVS, equivalence,
-crossings, gate-level simulation); the scan shift and MBIST simulations on the final netlist; flat timing across the
-hierarchy; current density and TopMetal2 spacing on the final layout; the surviving mutants. The design is not
-signed off, and no RTL freeze has been declared.
+Open, each with its figure in signoff/pending: the lane's last SRAM write-data slew pin; the top's sign-off run and
+whatever it finds, shift-mode hold at the top first; flat timing across the hierarchy, the scan shift simulation and
+the four-state check on the final netlists, TopMetal2 spacing on the top's GDS and the top's current density (the
+project's own scripts exist with their self-tests, and have run only on the lane or on placed databases); the four
+mutant survivors that no port can show (runs/2026-12-25-mutants.rst). The design is not signed off, and no RTL
+freeze has been declared.
 
 ## Building and testing
 
