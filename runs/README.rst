@@ -88,3 +88,12 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 2,040.96 x 3,496.50 um
+   * - `2026-12-25-top-signoff <2026-12-25-top-signoff/record.rst>`_
+     - csc_top
+     - GDS, whole sign-off run (FAIL, 22 checks pass)
+     - +0.085
+     - 0
+     - +0.053 func, -2.222 shift
+     - 0
+     - 0
+     - 2,040.96 x 3,496.50 um, 78,290 cells in all
