@@ -2,7 +2,7 @@ First whole sign-off of the top
 ===============================
 
 The routed top of run T11 (flow commit fd31ddf, RTL 07ce90e, lanes from flow 95b18fe) was judged by a whole
-``signoff run signoff/csc_top.toml`` on 6 cores, from the tree of commit 410467a, in about 18 minutes, most of it
+``signoff run signoff/csc_top.toml`` on 6 cores, from the tree of commit fd31ddf, in about 18 minutes, most of it
 in DRC. Its verdict lines are in ``verdicts.txt`` beside this record.
 
 Verdict ``SIGNOFF FAIL``: 22 checks passed, among them DRC, LVS, routing, antennas, grid, IR drop, power, gate-level
