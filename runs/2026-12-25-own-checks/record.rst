@@ -29,8 +29,8 @@ check's self-test was run too and failed its damaged input, as it must.
      - ``scripts/flat_timing.sh``
      - fail: setup -0.022 ns in func, capture and mbist at the slow corner, hold -2.267 ns in shift at the slow
        corner; paths across the lane boundary meet (worst setup 1.466 ns, hold 0.049 ns)
-   * - floorplan and scan targets, final top
-     - ``scripts/check_floorplan.py`` (CI runs it on the placed databases)
+   * - floorplan and scan targets, placed databases
+     - ``scripts/check_floorplan.py``
      - pass in CI at commit 410467a
 
 Flat timing (``scripts/flat_timing.sh``)::

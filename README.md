@@ -29,9 +29,9 @@ running when these figures were written. Open items stand in signoff/pending.
 | Lane utilization | 52% | 53.1% at the floorplan with 31 curve entries (judged there, +/- 2 points); 55.2% after global placement | floorplan check, ff5d3b3 |
 | Channels between lanes | at most 40 um | 30.24 um | floorplan check, ab8210b |
 | Routing layers | lane to TopMetal1, top to TopMetal2 | set in the flow and held by the floorplan check; not routed | floorplan check |
-| Scan chains | 12, placement ordered, within 5% of the mean, lockup latches at tree changes | 12 chains of 783 to 785 flops (0.2% from the mean), lockup latches at every tree change and lane entry | floorplan check on the placed top, ab8210b |
-| Static IR drop, current density | 2% at 1.25 times full-rate power (0.4% lane, 1.2% top); under 70% of the EM limit | lane 0.066% at workload power, worst current 22% of the limit at 1.25 times; top not run | runs/2026-12-25-lane-signoff, scripts/check_current_density.py |
-| MBIST | March C- on 16 macros through the TAP, within 30,000 cycles, on the final netlist | 5,203 cycles in the RTL bench; not yet on a netlist | bench `mbist`, 08799af |
+| Scan chains | 12, placement ordered, within 5% of the mean, lockup latches at tree changes | 12 chains of 832 to 833 flops (0.09% from the mean), lockup latches at every tree change and lane entry; the shift simulation passes on the final netlists | runs/2026-12-25-own-checks (fd31ddf) |
+| Static IR drop, current density | 2% at 1.25 times full-rate power (0.4% lane, 1.2% top, at workload power); under 70% of the EM limit | lane 0.066%, top 0.817% (sign-off); current density: lane passes (worst 22% of the limit), top has 198 via rows the script cannot read, so it is open | runs/2026-12-25-lane-signoff, runs/2026-12-25-top-signoff, runs/2026-12-25-own-checks |
+| MBIST | March C- on 16 macros through the TAP, within 30,000 cycles, on the final netlist | 5,203 cycles; the `mbist` run passes on the top's final netlist in the sign-off's gate-level simulation | runs/2026-12-25-top-signoff (fd31ddf) |
 | Latency | at most 20 cycles | 17 in every run without backpressure | bench, 08799af |
 | Line rate | 1,024 pixels in 256 cycles | 256 cycles | bench `workload`, 08799af |
 | Cells | lane 18,000, top 12,000, block 84,000 (estimates) | lane 17,960 logic cells at CURVE_ENTRIES = 31 (sign-off count), top about 6,450 of its own, block about 78,300 | runs/2026-12-25-trial-synthesis, runs/2026-12-25-lane-signoff |
