@@ -47,12 +47,14 @@ command's checks. CI runs the model tests, the four-state reset check, the bench
 its views and the top through placement, `signoff --early` on both levels, and the floorplan check (seen to fail on
 a damaged lane).
 
-Open, each with its figure in signoff/pending: the lane's last SRAM write-data slew pin; the top's sign-off run and
-whatever it finds, shift-mode hold at the top first; flat timing across the hierarchy, the scan shift simulation and
-the four-state check on the final netlists, TopMetal2 spacing on the top's GDS and the top's current density (the
-project's own scripts exist with their self-tests, and have run only on the lane or on placed databases); the four
-mutant survivors that no port can show (runs/2026-12-25-mutants.rst). The design is not signed off, and no RTL
-freeze has been declared.
+Open, each with its figure in signoff/pending: the lane's last SRAM write-data slew pin; at the top, shift-mode hold
+(-2.222 ns on fab_clk to pix_clk paths), a synchronizer stage that feeds a scan link, the lanes' rewired scan inputs
+in the equivalence checks, one port register 5 ps over its skew limit, three clock pins over the slew limit, nine
+drivers over their capacitance limit and the tck root's fanout; flat timing (-0.022 ns on one AHB-Lite input path)
+and the top's current density (198 via rows not read); the four mutant survivors that no port can show
+(runs/2026-12-25-mutants.rst). The scan shift simulation, the four-state check on the final netlists and the
+TopMetal2 spacing check pass (runs/2026-12-25-own-checks). The design is not signed off, and no RTL freeze has been
+declared.
 
 ## Building and testing
 
