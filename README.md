@@ -16,10 +16,10 @@ runs/2026-12-25-place/top_floorplan.png.
 
 ## Targets and results
 
-Status: **not signed off.** The lane is routed to GDS and gives SIGNOFF OPEN, with one SRAM write-data pin 12 ps over
-its slew limit as its only open item. The top is routed to GDS with zero DRC markers and meets timing in func,
-capture and mbist in the flow's own timing, but misses hold in shift mode, and its first sign-off run was still
-running when these figures were written. Open items stand in signoff/pending.
+Status: **not signed off.** The lane, rebuilt from a clean clone of commit 57f43d9 with the slew margin of 410467a,
+gives SIGNOFF OPEN, with one SRAM write-data pin 12 ps over its slew limit as its only open item. The top is routed to
+GDS (flow fd31ddf) and its first whole sign-off run passes 22 checks, DRC and LVS among them, and fails 9, shift-mode
+hold first (runs/2026-12-25-top-signoff). Every open item stands in signoff/pending with its figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
