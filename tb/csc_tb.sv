@@ -1669,28 +1669,6 @@ module csc_tb;
     return 1'b0;
   endfunction
 
-  function automatic probe_t find_curve_probe(input int curve, input int entry, input logic [9:0] value);
-    for (int r = 0; r < lattice_cells; r++) begin
-      for (int g = 0; g < lattice_cells; g++) begin
-        for (int b = 0; b < lattice_cells; b++) begin
-          probe_t probe;
-          logic [29:0] kept;
-          int word;
-          bit found;
-          probe = '{tag: 2'd0, r: r, g: g, b: b};
-          word = probe_word(probe, applied_tag_map);
-          kept = table_shadow[word];
-          table_shadow[word] = scenario_nodes[word][29:0];
-          found = probe_curve_entry(probe) == entry && probe_sees_curve(probe, curve, entry, value);
-          table_shadow[word] = kept;
-          if (found) return probe;
-        end
-      end
-    end
-    fail($sformatf("no node of the table shows entry %0d of curve %0d", entry, curve));
-    return '{tag: 2'd0, r: 0, g: 0, b: 0};
-  endfunction
-
   // curve entries written last before a pixel reset
   int held_entry_rounds = 4;
   int held_curves [4] = '{0, 1, 0, 1};
