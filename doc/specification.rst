@@ -803,46 +803,87 @@ Outline
 ~~~~~~~
 
 The top is an L. The print-engine video interface owns the northeast corner, 0.4 W wide and 0.35 H high for a die
-W wide and H high. The lower leg is W wide and 0.65 H high, and the upper leg is 0.6 W wide at the west side. The
-die is the L polygon, or, where a tool cannot take one, the bounding box with a placement and routing blockage over
-the notch on every layer. Pixels enter on the west edge and leave on the east edge of the lower leg.
+W wide and H high. The lower leg is W wide and 0.65 H high, and the upper leg is 0.6 W wide at the west side.
+Pixels enter on the west edge and leave on the east edge of the lower leg. The die is the L's bounding box. The
+notch has no rows, and every routing and cut layer is blocked over it, so no cell or wire of the block enters it.
 
 Sizes
 ~~~~~
 
-The sizes below are a first cut, to be redone from the first synthesis with the lane's standard-cell utilization
-at 52% (standard-cell area over the lane's core less the macros and their halos).
+Every size of the block follows from the lane, and the lane's height follows from its standard-cell area. The
+requirements set the lane's utilization at 52%, which we count as the standard-cell area over the lane's rows. The
+rows leave out the macros and their keep-out. The area is that of the synthesized netlist with its scan flip-flops
+swapped in, as the lane's floorplan reports it, and flow/outline.py turns it into the sizes that the flow reads.
+Heights are whole rows of 3.78 um and widths whole sites of 0.48 um, so that the lane's rows and pins fall on the
+top's grid in both R0 and MX.
 
-A lane's four macros (416.64 x 191.34 um each, 318,880 um2 together) form one row, 10 um apart, 1,696.56 um long.
-With end margins the lane is 1,720 um long. The lane's budget of 18,000 cells comes to about 380,000 um2 of cell
-area, which at 52% needs 730,770 um2 of placeable area. The macros and that area come to 1,049,650 um2, and the
-halos and the gaps between the macros take about 34,000 um2 more, which makes 1,083,600 um2 and a height of 630 um.
+The lane's width is set by its macro row. The four macros (416.64 x 191.34 um each) stand 10.08 um apart in a row
+of 1,696.80 um along the north edge. The lane is 3,584 sites long, 1,720.32 um, which leaves 11.52 um west of the
+row and 12.00 um east of it, and its core starts six sites in from each end, 1,714.56 um wide. Rows start one row
+above the south edge and stop at the SRAM keep-out, which reaches from the north edge down to 7.56 um below the
+macros, 198.90 um in all.
 
-The lower leg holds a 60 um south margin, four lanes of 630 um, three 30 um channels and a 34 um north margin under
-the notch, 60 + 2,520 + 90 + 34 = 2,704 um. Its width is the 160 um west column, the 1,720 um lanes and the 160 um
-east column, 2,040 um. The lower leg is 0.65 of the height, so the die is 2,704 / 0.65 = 4,160 um high.
+The number of rows is A / 0.52 divided by the core width and the row height, rounded to the nearest whole row. The
+lane's height is that many rows plus the row under them and the keep-out, rounded up to a whole row. With the
+netlist of RTL 07ce90e at ``CURVE_ENTRIES`` = 31 it works out as follows.
 
-.. list-table:: First-cut sizes
+.. list-table:: Lane height from the standard-cell area
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Value
+   * - standard-cell area A
+     - 288,985 um2, lane floorplan of the rebuild at 3dd84e0 (run record 2026-12-25-final-pass)
+   * - row area at 52%
+     - 288,985 / 0.52 = 555,740 um2
+   * - rows
+     - 555,740 / (1,714.56 x 3.78) = 85.75, so 86 rows
+   * - height
+     - 3.78 + 86 x 3.78 + 198.90 = 527.76 um, rounded up to 140 rows, 529.20 um
+   * - utilization
+     - the 86 rows hold 557,369 um2, so A fills 51.8% of them
+
+The 1.44 um between the last row and the keep-out holds no row. Placement repair and the clock tree add cells to
+A, so a routed lane stands well above 52% (343,479 um2 of cells in the lane of the final pass at flow 5b93996). The
+target is therefore judged on the floorplan, within 2 points.
+
+The lower leg stacks a south margin of 60.48 um (16 rows), the four lanes, three channels of 30.24 um (8 rows each)
+and a north margin of 34.02 um (9 rows) under the notch, 60.48 + 4 x 529.20 + 3 x 30.24 + 34.02 = 2,302.02 um. The
+die's height is the lower leg over 0.65, rounded up to a whole row: 2,302.02 / 0.65 = 3,541.57 um, so 937 rows or
+3,541.86 um. Its width is the west column, a lane and the east column, 160.32 + 1,720.32 + 160.32 = 2,040.96 um,
+with 334 sites in each column. The notch starts at 0.6 W rounded to a site, x = 1,224.48 um, and is therefore
+816.48 um wide (40.0% of W) and 1,239.84 um high (35.0% of H).
+
+.. list-table:: Sizes
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Size
    * - lane
-     - 1,720 x 630 um, about 380,000 um2 of standard cells and 319,000 um2 of macros
+     - 1,720.32 x 529.20 um, 910,393 um2, 86 rows below the macro row
    * - lower leg
-     - 2,040 x 2,704 um
+     - 2,040.96 x 2,302.02 um
    * - die bounding box
-     - 2,040 x 4,160 um
+     - 2,040.96 x 3,541.86 um, 7,228,795 um2
    * - notch
-     - 816 x 1,456 um, from x = 1,224 um and y = 2,704 um
+     - 816.48 x 1,239.84 um, from x = 1,224.48 um and y = 2,302.02 um
    * - upper leg
-     - 1,224 x 1,456 um
+     - 1,224.48 x 1,239.84 um
+   * - L
+     - 6,216,490 um2
 
-The lanes stand from y = 60 um (lane 0) to y = 2,670 um (the top of lane 3), at x = 160 to 1,880 um. Lane 3's east
-part lies below the notch (x = 1,224 to 1,880 um) and keeps 34 um from it. The upper leg is larger than the top's
-own logic needs, since the outline's proportions are fixed and the lanes fill the lower leg, so it holds the control
-island and otherwise only the power grid and fill.
+The lanes stand at x = 160.32 to 1,880.64 um with their south edges at y = 60.48, 619.92, 1,179.36 and 1,738.80 um,
+so lane 3 ends at 2,268.00 um. Lane 3's east part lies below the notch (x = 1,224.48 to 1,880.64 um) and keeps
+34.02 um from it. The upper leg is larger than the top's own logic needs, since the outline's proportions are fixed
+and the lanes fill the lower leg, so it holds the control island and otherwise only the power grid and fill.
+
+The locked limits hold each level's die area to this outline within one lane row either way. One row more or less
+changes the lane by 1,720.32 x 3.78 = 6,503 um2 and, through the four lanes, the die by six or seven rows (lane
+525.42 um gives a die 3,519.18 um high, lane 532.98 um one 3,568.32 um high). The windows are therefore 903,800 to
+917,000 um2 for the lane and 7,182,000 to 7,283,000 um2 for the top, which counts its bounding box. A netlist that
+moves the lane by more than a row falls outside both.
 
 Regions
 ~~~~~~~
@@ -858,38 +899,40 @@ Regions
      - lower leg, lane 0 lowest
      - the four lanes, flush against the west column
    * - west column
-     - west edge of the lower leg, 160 um
+     - west edge of the lower leg, 160.32 um
      - input stage, tag decode, vertical runs of AHB-Lite, TAP, scan, loader, BIST and configuration
    * - east column
-     - east edge of the lower leg, 160 um
-     - output stage, skid buffer, advance enable, ink counters
+     - east edge of the lower leg, 160.32 um
+     - output stage, skid buffer, advance enable, ink counters, fenced 10 um clear of the lanes and the notch
    * - control island
      - upper leg
-     - register file, loader, pixel-side configuration, MBIST controller, TAP
+     - register file, loader, pixel-side configuration, MBIST controller, TAP, fenced 10 um clear of the notch
+       and the lower leg
    * - channels
-     - between lanes, 30 um each
+     - between lanes, 30.24 um each
      - lane clock feeds, scan links, ``adv`` and the ink readout toward the west, repeaters
 
 The input bits of pixel p sit on the west edge facing lane p, and its output bits on the east edge facing lane p.
 The AHB-Lite, TAP and scan pins sit on the western part of the south edge and run straight up the west column to
 the control island. The east column is closed in by the lanes and the notch, so the input stage's copy of ``adv``
 and the 32-bit ink readout with its handshake leave it westward through the channel between lanes 1 and 2 or the
-south margin. The requirements allow channels of at most 40 um, and 30 um carries those signals and the lane clock
-feeds with room for repeaters.
+south margin. The requirements allow channels of at most 40 um, and 30.24 um carries those signals and the lane
+clock feeds with room for repeaters.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
 
-A lane is a strip with its data flowing west to east. Its four macros form a row along one long edge, 10 um apart
-and flush with the lane boundary, with their pins facing the logic. Under each macro sit its address registers,
-read-data registers and BIST comparator. The rotate and the interpolator sit at the middle of the strip, between
-banks 1 and 2, so that no read-data register is more than about 850 um from them. The lattice unit sits at the west
-end, and black generation, the curves and the ink limit fill the east half toward the output pins.
+A lane is a strip with its data flowing west to east. Its four macros form a row along one long edge, 10.08 um
+apart and flush with the lane boundary, with their pins facing the logic. Under each macro sit its address
+registers, read-data registers and BIST comparator. The rotate and the interpolator sit at the middle of the strip,
+between banks 1 and 2, so that no read-data register is more than about 850 um from them. The lattice unit sits at
+the west end, and black generation, the curves and the ink limit fill the east half toward the output pins.
 
 Lanes 0 and 2 are placed R0 and lanes 1 and 3 MX, so that the macro rows of lanes 0 and 1, and of lanes 2 and 3,
 face each other across a quiet channel. The lane's inputs, configuration, loader, BIST and scan pins sit on its west
-edge, its pixel outputs and ``adv`` on its east edge, and its clock pin at the middle of its logic-side edge. Lanes
-route on Metal1 to Metal5 and TopMetal1, and the top up to TopMetal2. The macros block Metal1 to Metal4.
+edge, its pixel outputs and ``adv`` on its east edge, each spread from 10 um above the core to 10 um below the
+keep-out, and its clock pin at the middle of its logic-side edge. Lanes route on Metal1 to Metal5 and TopMetal1,
+and the top up to TopMetal2. The macros block Metal1 to Metal4.
 
 Power grid
 ----------
@@ -905,10 +948,10 @@ than 5 um, it keeps 5 um from any line that runs beside it for more than 50 um (
 The static IR drop limit is 2% per rail at 1.25 times full-rate power. Static drop is linear in current, so the
 limit is 2% / 1.25 = 1.6% at the workload's own power, which is where sign-off measures it. The drops of the lane
 grid and the top grid add, so the 1.6% is split into 0.4% inside a lane and 1.2% at the top. The top takes the larger
-share because all current crosses up to 4 mm of TopMetal2 from the taps, while a lane feeds its cells from TopMetal1
-pins over a 630 um strip. Supply current density stays under 70% of the layers' DC limits at 1.25 times full-rate
-power. The workload is a photographic page converted at full rate, and its power window covers the conversion
-alone.
+share because all current crosses up to 3.5 mm of TopMetal2 from the taps, while a lane feeds its cells from
+TopMetal1 pins over a 529 um strip. Supply current density stays under 70% of the layers' DC limits at 1.25 times
+full-rate power. The workload is a photographic page converted at full rate, and its power window covers the
+conversion alone.
 
 Cell budgets
 ------------
