@@ -26,9 +26,12 @@ set lane_spef [setting FLAT_LANE_SPEF $root/build/signoff/csc_lane/parasitics/$c
 set sdc [setting FLAT_SDC $root/constraints/csc_top.sdc]
 set report_folder [setting FLAT_REPORTS $root/build/flat_timing/${mode}_$corner_role]
 
+# Standard cells from the flow's platform, as the flow and sign-off read them. The kit's own copy is a
+# later revision whose pin capacitances have ranges, and read with it the tree's early arrivals come 20 ps
+# earlier at the fast corner. FLAT_CELL_LIBRARY names another copy for a comparison.
+set cell_library [setting FLAT_CELL_LIBRARY [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+set libraries [list $cell_library \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib]
 
 set failures {}
@@ -47,7 +50,7 @@ if {[llength $failures]} {
 }
 file mkdir $report_folder
 puts "FLAT INPUT mode $mode corner $corner clocks $clock_kind"
-foreach {label file} [list top_netlist $top_netlist lane_netlist $lane_netlist top_spef $top_spef lane_spef $lane_spef sdc $sdc] {
+foreach {label file} [list cell_library $cell_library top_netlist $top_netlist lane_netlist $lane_netlist top_spef $top_spef lane_spef $lane_spef sdc $sdc] {
     puts "FLAT INPUT $label $file"
 }
 
