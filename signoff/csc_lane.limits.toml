@@ -21,3 +21,9 @@ name = ["pix_clk"]
 modes = ["shift"]
 period_ns = 40.0                  # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 52% standard-cell utilization below the macro row: 1,720.32 x 529.20 um, within one row
+[[goal]]
+figure = "die_area_um2"
+min = 903800
+max = 917000

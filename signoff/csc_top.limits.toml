@@ -90,3 +90,9 @@ max = 20
 [[goal]]
 figure = "bench_mbist_cycles"     # March C- on all 16 macros, start to done through the TAP
 max = 30000
+
+# outline: the L's bounding box over lanes at 52% utilization (2,040.96 x 3,541.86 um), within one lane row
+[[goal]]
+figure = "die_area_um2"
+min = 7182000
+max = 7283000
