@@ -2,7 +2,7 @@
 
 # lane strip: 52% standard-cell utilization below the macro row (flow/outline.py)
 export CSC_LANE_WIDTH = 1720.32
-export CSC_LANE_HEIGHT = 521.64
+export CSC_LANE_HEIGHT = 529.20
 
 # lower leg of the top: south margin, four lanes, three channels, north margin
 export CSC_WEST_COLUMN = 160.32

@@ -10,7 +10,8 @@ SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 ROOT = Path(__file__).resolve().parent.parent
 
 LANE_UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 2.0
+# half a row of the lane's standard-cell area
+UTILIZATION_TOLERANCE = 0.6
 MACRO_GAP_UM = 10.0
 CHANNEL_MAX_UM = 40.0
 SITE_WIDTH_UM = 0.48
