@@ -829,7 +829,14 @@ module csc_tb;
   // ------------------------------------------------------------------------------------------------------------
   // TAP access
 
-  logic [3:0] tap_instruction = TAP_IDCODE;
+  // instruction codes and IDCODE from the interface specification
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1C5C_0001;
+
+  logic [3:0] tap_instruction = IR_IDCODE;
 
   // After trst_n the TAP waits two tck cycles in Test-Logic-Reset for its reset synchronizer, so TMS stays high
   // for two cycles before it moves to Run-Test/Idle. A TAP that trst_n had not reset would leave its state here.
@@ -839,7 +846,7 @@ module csc_tb;
     u_tap.step(1'b1, 1'b0, tdo, tdo_en);
     u_tap.step(1'b1, 1'b0, tdo, tdo_en);
     u_tap.step(1'b0, 1'b0, tdo, tdo_en);
-    tap_instruction = TAP_IDCODE;
+    tap_instruction = IR_IDCODE;
   endtask
 
   task automatic tap_select(input logic [3:0] instruction);
@@ -854,15 +861,15 @@ module csc_tb;
   task automatic tap_idcode_check(input string what);
     logic [63:0] captured;
     u_tap.shift_dr(64'h0, 32, captured);
-    if (captured[31:0] !== TAP_IDCODE_VALUE) begin
-      fail($sformatf("%s: IDCODE reads 0x%08h, expected 0x%08h", what, captured[31:0], TAP_IDCODE_VALUE));
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE reads 0x%08h, expected 0x%08h", what, captured[31:0], IDCODE_VALUE));
     end
   endtask
 
   task automatic mbist_status(output logic [19:0] status);
     logic [63:0] captured;
-    if (tap_instruction != TAP_MBIST_STATUS) begin
-      tap_select(TAP_MBIST_STATUS);
+    if (tap_instruction != IR_MBIST_STATUS) begin
+      tap_select(IR_MBIST_STATUS);
     end
     u_tap.shift_dr(64'h0, 20, captured);
     status = captured[19:0];
@@ -874,8 +881,8 @@ module csc_tb;
 
   task automatic mbist_start();
     logic [63:0] captured;
-    if (tap_instruction != TAP_MBIST_CTRL) begin
-      tap_select(TAP_MBIST_CTRL);
+    if (tap_instruction != IR_MBIST_CTRL) begin
+      tap_select(IR_MBIST_CTRL);
     end
     fork
       u_tap.shift_dr(64'h1, 1, captured);
@@ -898,7 +905,7 @@ module csc_tb;
     logic tdo;
     logic tdo_en;
     longint capture_cycle;
-    tap_select(TAP_MBIST_STATUS);
+    tap_select(IR_MBIST_STATUS);
     forever begin
       logic done;
       u_tap.step(1'b1, 1'b0, tdo, tdo_en);
@@ -976,7 +983,7 @@ module csc_tb;
     trst_n = 1'b1;
     if (pix) pixel_reset_effects();
     if (fab) fabric_reset_effects();
-    if (tap) tap_instruction = TAP_IDCODE;
+    if (tap) tap_instruction = IR_IDCODE;
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -2078,8 +2085,8 @@ module csc_tb;
       u_tap.shift_dr(64'h0, 32, captured);
       if (tap_reset_seen) begin
         u_tap.reset_by_tms();
-        tap_instruction = TAP_IDCODE;
-      end else if (captured[31:0] !== TAP_IDCODE_VALUE) begin
+        tap_instruction = IR_IDCODE;
+      end else if (captured[31:0] !== IDCODE_VALUE) begin
         fail($sformatf("background IDCODE scan read 0x%08h", captured[31:0]));
       end
     end
@@ -2277,7 +2284,7 @@ module csc_tb;
       source_gap_percent = 0;
       if (tap) begin
         u_tap.reset_by_tms();
-        tap_instruction = TAP_IDCODE;
+        tap_instruction = IR_IDCODE;
         tap_idcode_check({what, ": IDCODE after the TAP reset"});
       end
       recover(pix, fab, what);
@@ -2431,6 +2438,7 @@ module csc_tb;
 
   task automatic test_mbist();
     logic [19:0] status;
+    logic [63:0] captured;
     longint cycles;
 
     // IDCODE first, then the status before any run
@@ -2447,6 +2455,13 @@ module csc_tb;
     mbist_start();
     wait_status(ST_MBIST_ACTIVE, 1'b1, 1000, "MBIST owns the macros");
     write_error(REG_CTRL, 32'h3, "RUN while the MBIST runs");
+
+    // IDCODE and BYPASS while the MBIST runs
+    tap_select(IR_IDCODE);
+    tap_idcode_check("IDCODE while the MBIST runs");
+    tap_select(IR_BYPASS);
+    u_tap.shift_dr(64'hA5, 8, captured);
+    if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS while the MBIST runs gave 0x%02h", captured[7:0]));
 
     // trst_n alone while the MBIST runs: the run goes on, and its status reaches the TAP again
     mbist_status(status);
@@ -2492,27 +2507,40 @@ module csc_tb;
     tap_idcode_check("IDCODE after trst_n");
     u_tap.reset_by_tms();
     tap_idcode_check("IDCODE after the TMS reset");
-    tap_select(TAP_IDCODE);
+    tap_select(IR_IDCODE);
     tap_idcode_check("IDCODE by instruction");
 
     // register lengths: what goes into TDI comes out after the register's length
     pattern = 64'hC3A5_96E1_5B2D_4F87;
     u_tap.shift_dr(pattern, 40, captured);
-    if (captured[31:0] !== TAP_IDCODE_VALUE || captured[39:32] !== pattern[7:0]) begin
+    if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== pattern[7:0]) begin
       fail($sformatf("IDCODE register is not 32 bits: 0x%010h", captured[39:0]));
     end
     for (int code = 0; code < instruction_codes; code++) begin
-      if (code == TAP_IDCODE || code == TAP_MBIST_CTRL || code == TAP_MBIST_STATUS) continue;
+      if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
       tap_select(4'(code));
       u_tap.shift_dr(pattern, 12, captured);
       if (captured[0] !== 1'b0 || captured[11:1] !== pattern[10:0]) begin
         fail($sformatf("instruction %b is not a one-bit BYPASS: 0x%03h", code, captured[11:0]));
       end
     end
-    tap_select(TAP_MBIST_CTRL);
-    u_tap.shift_dr(64'h0, 4, captured);
-    if (captured[3:0] !== 4'b0000) fail($sformatf("MBIST_CTRL captured 0x%h", captured[3:0]));
-    tap_select(TAP_MBIST_STATUS);
+
+    // instruction register length: Capture-IR leaves first, then the first four bits shifted in
+    u_tap.shift(1'b1, {56'd0, IR_IDCODE, 4'b0110}, 8, captured);
+    if (captured[7:0] !== 8'b0110_0001) begin
+      fail($sformatf("instruction register is not 4 bits: an 8-bit scan gave %b", captured[7:0]));
+    end
+    tap_instruction = IR_IDCODE;
+    tap_idcode_check("IDCODE from the last four bits of an 8-bit instruction scan");
+
+    // MBIST_CTRL is one bit, and the pattern leaves 0 in it, so Update-DR must start nothing.
+    tap_select(IR_MBIST_CTRL);
+    u_tap.shift_dr(pattern & 64'h7FF, 12, captured);
+    if (captured[0] !== 1'b0 || captured[11:1] !== pattern[10:0]) begin
+      fail($sformatf("MBIST_CTRL is not one bit capturing 0: 0x%03h", captured[11:0]));
+    end
+    u_tap.idle(12);
+    tap_select(IR_MBIST_STATUS);
     u_tap.shift_dr(pattern, 28, captured);
     if (captured[19:0] !== 20'h0 || captured[27:20] !== pattern[7:0]) begin
       fail($sformatf("MBIST_STATUS is not 20 bits or not clear: 0x%07h", captured[27:0]));
@@ -2520,7 +2548,7 @@ module csc_tb;
     expect_status(ST_MBIST_ACTIVE, 1'b0, "MBIST_CTRL update with 0");
 
     // trst_n alone in the middle of a shift, with BYPASS selected
-    tap_select(TAP_BYPASS);
+    tap_select(IR_BYPASS);
     u_tap.step(1'b1, 1'b0, tdo, tdo_en);
     u_tap.step(1'b0, 1'b0, tdo, tdo_en);
     u_tap.step(1'b0, 1'b0, tdo, tdo_en);
@@ -2538,7 +2566,7 @@ module csc_tb;
     read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h4, "STATUS after trst_n alone");
 
     // trst_n with tck held low
-    tap_select(TAP_BYPASS);
+    tap_select(IR_BYPASS);
     @(posedge tck);
     tck_stretch_ns = 400.0;
     @(negedge tck);
@@ -2553,7 +2581,7 @@ module csc_tb;
     pix_rst_n = 1'b0;
     wait_status(ST_PIX_RESET, 1'b1, 200, "pixel reset seen");
     tap_idcode_check("IDCODE during the pixel reset");
-    tap_select(TAP_BYPASS);
+    tap_select(IR_BYPASS);
     u_tap.shift_dr(pattern, 8, captured);
     if (captured[7:0] !== {pattern[6:0], 1'b0}) fail("BYPASS during the pixel reset");
     mbist_start();
@@ -2574,8 +2602,8 @@ module csc_tb;
     logic [31:0] data;
     real present_ns;
     real phase;
-    if (tap_instruction != TAP_MBIST_CTRL) begin
-      tap_select(TAP_MBIST_CTRL);
+    if (tap_instruction != IR_MBIST_CTRL) begin
+      tap_select(IR_MBIST_CTRL);
     end
     fork
       mbist_start();
