@@ -633,35 +633,62 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register. TMS and TDI are
-sampled on the rising edge of ``tck``, and TDO and ``tap_tdo_en`` change on the falling edge. Registers shift least
-significant bit first. Capture-IR loads 0001, and Test-Logic-Reset, reached by ``trst_n`` or five ``tck`` cycles with
-TMS high, selects IDCODE.
+sampled on the rising edge of ``tck``, and TDO and ``tap_tdo_en`` change on the falling edge. ``tap_tdo_en`` is high
+while the TAP is in Shift-IR or Shift-DR. Registers shift least significant bit first. Capture-IR loads 0001, and
+Test-Logic-Reset, reached by ``trst_n`` or five ``tck`` cycles with TMS high, selects IDCODE.
+
+The table gives each instruction in the four modes of the specification (section Modes). In ``mbist`` a run owns
+the macros, from an accepted start until DONE. ``scan_mode`` does not reach the TAP, but in ``shift`` and
+``capture`` the tester holds ``tck`` and ``trst_n`` steady (section Test ports), so no instruction is executed there.
+The TAP keeps its state through those modes, and with ``trst_n`` held low, as in the project's shift simulation, it
+rests in Test-Logic-Reset with IDCODE selected.
 
 .. list-table:: TAP instructions
    :header-rows: 1
-   :widths: 18 12 10 60
+   :widths: 13 14 10 29 20 14
 
-   * - Instruction
-     - Code
+   * - Code
+     - Instruction
      - DR bits
-     - Data register
-   * - IDCODE
-     - 0001
+     - ``func``
+     - ``mbist``
+     - ``shift``, ``capture``
+   * - 0001
+     - IDCODE
      - 32
      - Capture-DR loads 0x1C5C_0001 (version 1, part 0xC5C0, manufacturer code 0 to be assigned at chip
-       integration, bit 0 = 1)
-   * - MBIST_CTRL
-     - 1000
+       integration, bit 0 = 1). Update-DR does nothing.
+     - as in ``func``
+     - not executed
+   * - 1000
+     - MBIST_CTRL
      - 1
-     - Capture-DR loads 0, Update-DR with 1 requests an MBIST start, with 0 does nothing
-   * - MBIST_STATUS
-     - 1001
+     - Capture-DR loads 0. Update-DR with 1 requests an MBIST start, which is accepted or refused as described
+       below. Update-DR with 0 does nothing.
+     - as in ``func``, and a start is refused, which sets REFUSED while the run goes on
+     - not executed
+   * - 1001
+     - MBIST_STATUS
      - 20
-     - Capture-DR loads the TAP's copy of the MBIST status, Update-DR does nothing
-   * - BYPASS
-     - 1111 and every other code
+     - Capture-DR loads the TAP's copy of the MBIST status. Update-DR does nothing.
+     - as in ``func``, with BUSY set until the run ends
+     - not executed
+   * - 1111
+     - BYPASS
      - 1
-     - Capture-DR loads 0
+     - Capture-DR loads 0. Update-DR does nothing.
+     - as in ``func``
+     - not executed
+   * - 0000, 0010 to 0111, 1010 to 1110
+     - BYPASS
+     - 1
+     - as 1111
+     - as 1111
+     - not executed
+
+Every code that is not named selects BYPASS, as IEEE 1149.1 requires of unused codes. That includes 0000, which
+the standard gives to EXTEST, since the block has no boundary-scan register and the chip's own TAP provides boundary
+scan.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
