@@ -62,19 +62,55 @@ proc csc_electrical_misses {} {
 }
 set misses_before [csc_electrical_misses]
 
-# Only a repair routes again, so only then are the unreadable nets looked for.
-set unreadable {}
-if {$misses_before} {
-  set unreadable [csc_unreadable_nets]
-  utl::report "ECO: [llength $unreadable] routed nets have a turn that the router cannot read back"
-}
-
-# Repair
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
+
+# Scan-link hold
+# Shift-mode hold at the fast corner is the test risk, so every scan link keeps a margin beyond the hold
+# uncertainty. Links under it get delay cells in series at the receiving pin, one at a time. The target
+# lies 20 ps above the margin, since the sign-off extracts the wires afresh.
+source $::env(CSC_FLOW_DIR)/common/scan_links.tcl
+set scan_link_target [expr {$::csc_scan_link_margin + 0.020}]
+set scan_links [csc_scan_link_pins]
+set link_report $::env(REPORTS_DIR)/5_2_eco_scan_links.rpt
+set handle [open $link_report w]
+puts $handle "Scan-link hold slack at the fast corner before the ECO, [llength $scan_links] links"
+puts $handle [join [csc_scan_link_histogram [csc_scan_link_slacks $scan_links]] \n]
+set padded 0
+for {set round 1} {$round <= 4} {incr round} {
+  set short {}
+  foreach entry [csc_scan_link_slacks $scan_links] {
+    if {[lindex $entry 1] >= $scan_link_target} {
+      break
+    }
+    lappend short $entry
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach entry $short {
+    lassign $entry name slack
+    set pin [get_pins $name]
+    set stem scan_hold_${padded}
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $stem -net_name ${stem}_net
+    puts $handle [format "round %d: %s at %.3f ns, delay cell %s" $round $name $slack $stem]
+    incr padded
+  }
+}
+close $handle
+utl::report "ECO: $padded delay cells on scan links under [format %.3f $scan_link_target] ns"
+
+# Only a change routes again, so only then are the unreadable nets looked for.
+set unreadable {}
+if {$misses_before || $padded} {
+  set unreadable [csc_unreadable_nets]
+  utl::report "ECO: [llength $unreadable] routed nets have a turn that the router cannot read back"
+}
+
+# Electrical repair
 # The routed wires are known, so repair takes no margin, and a level without a miss is left as routed.
 if {$misses_before} {
   repair_design
@@ -165,6 +201,14 @@ if {[llength $changed]} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   set misses_after [csc_electrical_misses]
+  set slacks [csc_scan_link_slacks $scan_links]
+  set handle [open $link_report a]
+  puts $handle "Scan-link hold slack at the fast corner on the new wires"
+  puts $handle [join [csc_scan_link_histogram $slacks] \n]
+  close $handle
+  if {[llength $slacks] && [lindex $slacks 0 1] < $::csc_scan_link_margin} {
+    error "ECO: scan link [lindex $slacks 0 0] has [format %.3f [lindex $slacks 0 1]] ns of hold slack after padding"
+  }
 } else {
   set misses_after $misses_before
 }
