@@ -86,7 +86,7 @@ floorplan-check-top: top-place
 # Each part runs even where an earlier one fails (make -k), and the target fails if any did.
 SIGNOFF_TOP = build/signoff/csc_top
 SIGNOFF_LANE = build/signoff/csc_lane
-OWN_CHECKS = scan-sim flat-timing tm2-spacing current-density xprop-netlist floorplan-final
+OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing current-density xprop-netlist floorplan-final
 
 .PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
 
@@ -104,6 +104,11 @@ own-checks: $(OWN_CHECKS)
 flat-timing: signoff-top
 	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE)
 	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE) --self-test
+
+# the top with the lanes' Liberty views, as its sign-off times it, for the scan-link margin there
+scan-link-timing: signoff-top
+	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE) --lane-liberty $(LANE_RESULTS) \
+	  --out build/flat_timing_top
 
 tm2-spacing: top-final
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_RESULTS)/6_final.gds

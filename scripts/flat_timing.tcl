@@ -23,6 +23,8 @@ set top_netlist [setting FLAT_TOP_NETLIST $root/build/signoff/csc_top/layout/fin
 set lane_netlist [setting FLAT_LANE_NETLIST $root/build/signoff/csc_lane/layout/final.v]
 set top_spef [setting FLAT_TOP_SPEF $root/build/signoff/csc_top/parasitics/$corner.spef]
 set lane_spef [setting FLAT_LANE_SPEF $root/build/signoff/csc_lane/parasitics/$corner.spef]
+# With the lane's Liberty view in place of its netlist, the session times the top as its own sign-off does.
+set lane_liberty [setting FLAT_LANE_LIBERTY ""]
 set sdc [setting FLAT_SDC $root/constraints/csc_top.sdc]
 set report_folder [setting FLAT_REPORTS $root/build/flat_timing/${mode}_$corner_role]
 
@@ -41,7 +43,13 @@ proc fail {message} {
 }
 
 # Every input must exist before anything is read, so that a missing file is named as such.
-foreach file [list {*}$libraries $top_netlist $lane_netlist $top_spef $lane_spef $sdc] {
+if {$lane_liberty ne ""} {
+    lappend libraries $lane_liberty
+    set session_files [list $top_netlist $top_spef $sdc]
+} else {
+    set session_files [list $top_netlist $lane_netlist $top_spef $lane_spef $sdc]
+}
+foreach file [list {*}$libraries {*}$session_files] {
     if {![file readable $file]} { fail "missing file $file" }
 }
 if {[llength $failures]} {
@@ -50,14 +58,16 @@ if {[llength $failures]} {
 }
 file mkdir $report_folder
 puts "FLAT INPUT mode $mode corner $corner clocks $clock_kind"
-foreach {label file} [list cell_library $cell_library top_netlist $top_netlist lane_netlist $lane_netlist top_spef $top_spef lane_spef $lane_spef sdc $sdc] {
+foreach {label file} [list cell_library $cell_library lane_liberty $lane_liberty top_netlist $top_netlist lane_netlist $lane_netlist top_spef $top_spef lane_spef $lane_spef sdc $sdc] {
     puts "FLAT INPUT $label $file"
 }
 
 # Libraries and netlists
 suppress_msg 1212
 foreach library $libraries { read_liberty $library }
-read_verilog $lane_netlist
+if {$lane_liberty eq ""} {
+    read_verilog $lane_netlist
+}
 read_verilog $top_netlist
 # A module or cell that is not found leaves the design unlinked with only a warning, so the result is tested.
 if {[catch { link_design -no_black_boxes csc_top } message]} {
@@ -70,11 +80,15 @@ if {[llength $failures]} {
     exit 1
 }
 
-# Each lane must be the lane's netlist, not a cell of some library.
+# Each lane must be the lane's netlist, or its Liberty cell where that view is read.
 foreach instance $lane_instances {
     set cell [get_cells -quiet $instance]
     if {$cell eq ""} {
         fail "no instance $instance in csc_top"
+    } elseif {$lane_liberty ne ""} {
+        if {[get_property $cell ref_name] ne "csc_lane" || [get_property $cell liberty_cell] eq ""} {
+            fail "$instance is not the lane's Liberty cell"
+        }
     } elseif {![get_property $cell is_hierarchical]} {
         fail "$instance is a leaf cell ([get_property $cell ref_name]), not the lane's netlist"
     }
@@ -90,7 +104,9 @@ puts "FLAT INFO leaf_instances [llength $leaf_cells]"
 proc read_parasitics {} {
     if {[catch {
         read_spef $::top_spef
-        foreach instance $::lane_instances { read_spef -path $instance $::lane_spef }
+        if {$::lane_liberty eq ""} {
+            foreach instance $::lane_instances { read_spef -path $instance $::lane_spef }
+        }
     } message]} {
         fail "spef: $message"
         puts "FLAT RESULT FAIL mode $::mode corner $::corner_role"
@@ -161,6 +177,41 @@ if {$setup_wns < 0} { fail [format "setup slack %.3f ns" $setup_wns] }
 if {$hold_wns < 0} { fail [format "hold slack %.3f ns" $hold_wns] }
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} > $report_folder/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} > $report_folder/hold.rpt
+
+# Scan links
+# Every link keeps the specification's hold margin beyond the uncertainty at the fast corner.
+source $root/flow/common/scan_links.tcl
+set ::csc_scan_link_margin [setting FLAT_SCAN_MARGIN $::csc_scan_link_margin]
+set scan_pins [csc_scan_link_pins]
+set scan_slacks [csc_scan_link_slacks $scan_pins]
+set handle [open $report_folder/scan_links.rpt w]
+puts $handle "Scan-link hold slack, mode $mode, corner $corner_role, [llength $scan_slacks] of [llength $scan_pins] links timed"
+puts $handle [join [csc_scan_link_histogram $scan_slacks] \n]
+foreach entry [lrange $scan_slacks 0 19] {
+    puts $handle [format "%8.3f  %s" [lindex $entry 1] [lindex $entry 0]]
+}
+set timed_links [lmap entry $scan_slacks {lindex $entry 0}]
+foreach pin $scan_pins {
+    if {[get_full_name $pin] ni $timed_links} {
+        puts $handle "untimed   [get_full_name $pin]"
+    }
+}
+close $handle
+if {![llength $scan_slacks]} {
+    fail "no scan link has a hold check"
+} else {
+    lassign [lindex $scan_slacks 0] worst_link worst_link_slack
+    puts [format "FLAT SCAN mode %s corner %s links %d timed %d worst %.3f at %s" $mode $corner_role \
+        [llength $scan_pins] [llength $scan_slacks] $worst_link_slack $worst_link]
+    # Outside shift mode, links between clocks that are asynchronous in that mode are not timed.
+    if {$mode eq "shift" && [llength $scan_slacks] != [llength $scan_pins]} {
+        fail "[expr {[llength $scan_pins] - [llength $scan_slacks]}] scan links have no hold check in shift mode"
+    }
+    if {$corner_role eq "fast" && $worst_link_slack < $::csc_scan_link_margin} {
+        fail [format "scan link %s has %.3f ns of hold slack, under the margin of %.3f ns" $worst_link \
+            $worst_link_slack $::csc_scan_link_margin]
+    }
+}
 
 # Lane boundary
 # Groups of lane pins; a path is counted in every group that it passes through.
