@@ -21,5 +21,38 @@ if {$mode ne "flow"} {
 write_timing_model -scene $corner -library_name $name $::env(RESULTS_DIR)/$name.lib
 
 if {$mode eq "flow" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  source $::env(CSC_FLOW_DIR)/common/abstract_antennas.tcl
+  csc_abstract_antennas $lef [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+
+  # The abstract blocks the whole outline on every layer, so an L's notch is given back to the chip.
+  if {[info exists ::env(CSC_NOTCH_X)]} {
+    set die [[ord::get_db_block] getDieArea]
+    set width [format %g [expr {[$die xMax] / 1000.0}]]
+    set height [format %g [expr {[$die yMax] / 1000.0}]]
+    set handle [open $lef]
+    set lines [split [read $handle] \n]
+    close $handle
+    set outline "RECT  0 0 $width $height ;"
+    set count 0
+    set output {}
+    foreach line $lines {
+      if {[string trim $line] ne $outline} {
+        lappend output $line
+        continue
+      }
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      lappend output "${indent}RECT  0 0 $width $::env(CSC_LOWER_LEG) ;"
+      lappend output "${indent}RECT  0 $::env(CSC_LOWER_LEG) $::env(CSC_NOTCH_X) $height ;"
+      incr count
+    }
+    if {$count == 0} {
+      error "views: no obstruction over the whole outline ($outline) in $lef"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $output \n]
+    close $handle
+    utl::report "Abstract: $count obstructions cut back to the L"
+  }
 }

@@ -1,4 +1,3 @@
-# Before global routing: the top's routing capacity, then diodes at the lanes' edges
+# Before global routing: the top's routing capacity
 # The database keeps the global-route settings of the floorplan stage, so they are set again here.
 source $::env(FASTROUTE_TCL)
-source $::env(CSC_FLOW_DIR)/csc_top/lane_antennas.tcl
