@@ -72,6 +72,43 @@ foreach net_name {VDD VSS} {
   set bus [lindex $straps 0]
   foreach fraction {0.1667 0.5 0.8333} {
     set x [expr {480 * round($fraction * [$die dx] / 480.0)}]
-    odb::dbBox_create $pin $layer $x [lindex $bus 0] [expr {$x + $tap_length}] [lindex $bus 1]
+    if {$net_name eq "VDD"} {
+      odb::dbBox_create $pin $layer $x [lindex $bus 0] [expr {$x + $tap_length}] [lindex $bus 1]
+      continue
+    }
+    # The VDD bus lies between the VSS bus and the die's edge, so each VSS tap stands 40 um east of its
+    # VDD tap on a feed from the edge, through a gap cut in the VDD bus with 5 um to either side.
+    set x [expr {$x + round(40.0 * $dbu)}]
+    set x_end [expr {$x + $tap_length}]
+    set gap_start [expr {$x - round(5.0 * $dbu)}]
+    set gap_end [expr {$x_end + round(5.0 * $dbu)}]
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMin] >= [lindex $bus 0] || [$box xMax] <= $gap_start || [$box xMin] >= $gap_end} {
+          continue
+        }
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          set shape [$box getWireShapeType]
+          if {[$box xMin] < $gap_start} {
+            odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] $gap_start [$box yMax] $shape
+          }
+          if {[$box xMax] > $gap_end} {
+            odb::dbSBox_create $swire $layer $gap_end [$box yMin] [$box xMax] [$box yMax] $shape
+          }
+          odb::dbSBox_destroy $box
+        } elseif {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+    }
+    set feed [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $feed $layer $x [$die yMin] $x_end [lindex $bus 1] STRIPE
+    odb::dbBox_create $pin $layer $x [$die yMin] $x_end [lindex $bus 0]
   }
 }
