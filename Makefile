@@ -21,7 +21,7 @@ help:
 	@echo "make lane-place / top-place   physical flow through placement"
 	@echo "make early      signoff --early on every level"
 	@echo "make floorplan-check          floorplan and test targets on the placed lane"
-	@echo "make views     hand-off views of both levels into build/views"
+	@echo "make views     hand-off views of both levels into build/views (make views-check reads them back)"
 	@echo "make signoff   both levels to GDS, signoff run on each, then the project's own checks"
 
 test: ci
@@ -33,6 +33,7 @@ ci: $(CI_CHECKS)
 
 include flow/flow.mk
 include scripts/scan/scan.mk
+include scripts/views.mk
 
 # reference model and its vectors
 model:
@@ -86,7 +87,7 @@ floorplan-check-top: top-place
 # Each part runs even where an earlier one fails (make -k), and the target fails if any did.
 SIGNOFF_TOP = build/signoff/csc_top
 SIGNOFF_LANE = build/signoff/csc_lane
-OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing current-density xprop-netlist floorplan-final
+OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing current-density xprop-netlist floorplan-final views-check
 
 .PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
 

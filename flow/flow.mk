@@ -93,21 +93,17 @@ top-views: top-final
 top-handoff: top-views
 	$(FLOW_STAGE) top handoff
 
-# Hand-off views of both levels: GDS, LEF, Liberty by mode and corner, netlist, SPEF by corner and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty and SDC by mode and corner, netlist, SPEF by corner
 LANE_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/csc_lane/base
 TOP_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/csc_top/base
 views: lane-handoff top-handoff
 	mkdir -p $(VIEWS_DIR)/csc_lane $(VIEWS_DIR)/csc_top
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/csc_lane.lef $(LANE_RESULTS)/csc_lane_*.lib \
-	  $(LANE_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_lane/
-	cp $(LANE_RESULTS)/6_final.v $(VIEWS_DIR)/csc_lane/csc_lane.v
-	cp $(FLOW_ROOT)/constraints/csc_lane.sdc $(VIEWS_DIR)/csc_lane/
-	cp -r $(FLOW_ROOT)/constraints/csc_lane $(VIEWS_DIR)/csc_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/csc_top.lef $(TOP_RESULTS)/csc_top_*.lib \
-	  $(TOP_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_top/
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/csc_top/csc_top.v
-	cp $(FLOW_ROOT)/constraints/csc_top.sdc $(VIEWS_DIR)/csc_top/
-	cp -r $(FLOW_ROOT)/constraints/csc_top $(VIEWS_DIR)/csc_top/
+	rm -rf $(VIEWS_DIR)/csc_lane $(VIEWS_DIR)/csc_top
+	mkdir -p $(VIEWS_DIR)/csc_lane $(VIEWS_DIR)/csc_top
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/csc_lane.lef $(LANE_RESULTS)/csc_lane.v \
+	  $(LANE_RESULTS)/csc_lane_*.lib $(LANE_RESULTS)/csc_lane_*_*.sdc $(LANE_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/csc_top.lef $(TOP_RESULTS)/csc_top.v \
+	  $(TOP_RESULTS)/csc_top_*.lib $(TOP_RESULTS)/csc_top_*_*.sdc $(TOP_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_top/
 
 # CI: the lane through global placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply

@@ -20,9 +20,26 @@ if {$mode ne "flow"} {
 }
 write_timing_model -scene $corner -library_name $name $::env(RESULTS_DIR)/$name.lib
 
+# Hand-off constraints as read in this session, so that they need none of the project's helpers
+if {$mode ne "flow"} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$name.sdc
+}
+
 if {$mode eq "flow" && $corner eq "slow"} {
   set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
+
+  # Hand-off netlist, with the antenna diodes that the extraction names and without the fill
+  set fill {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set types [lmap mterm [$master getMTerms] {$mterm getSigType}]
+      if {![llength [lsearch -all -inline -not -regexp $types {^(POWER|GROUND)$}]]} {
+        lappend fill [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
   source $::env(CSC_FLOW_DIR)/common/abstract_antennas.tcl
   csc_abstract_antennas $lef [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 
