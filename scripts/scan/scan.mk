@@ -9,6 +9,7 @@ SCAN_LANE_DB ?= $(SCAN_RESULTS)/csc_lane/base/$(SCAN_STAGE).odb
 SCAN_TOP_DB ?= $(SCAN_RESULTS)/csc_top/base/$(SCAN_STAGE).odb
 SCAN_VIEWS ?= build/views
 SCAN_SIMULATOR ?= verilator
+SCAN_THREADS ?= 4
 
 .PHONY: scan-def scan-sim
 
@@ -22,6 +23,6 @@ scan-def:
 # shift through all twelve chains, and the same simulation seen to fail on damaged netlists
 scan-sim: scan-def
 	scripts/scan/shift_sim --top-db $(SCAN_TOP_DB) --lane-db $(SCAN_LANE_DB) \
-	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR)
+	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS)
 	scripts/scan/shift_sim --top-db $(SCAN_TOP_DB) --lane-db $(SCAN_LANE_DB) \
-	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --self-test
+	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS) --self-test

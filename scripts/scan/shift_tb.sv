@@ -14,9 +14,16 @@ module csc_shift_tb;
   logic [11:0]  word;
   string        pattern_file;
   string        trace_file;
+  string        element_file;
   int           source;
   int           trace;
+  int           elements;
+  int           element_first;
+  int           element_count;
   int           cycle;
+
+  // sample_elements, one line a chain with every element's output in chain order
+  `include "shift_elements.svh"
 
   // Functional inputs stay idle and the TAP stays in reset with tck still. The resets are released at the
   // ports, because the reset synchronizers' first stages and the bus's early-transfer flop take the raw
@@ -55,15 +62,19 @@ module csc_shift_tb;
   );
 
   // Each cycle drives scan_in in the low phase and samples scan_out just before the rising edge, the way
-  // the tester's half-period budgets place them.
+  // the tester's half-period budgets place them. In the sampled cycles every element is read in both
+  // phases, which tells a lockup latch from a flop.
   initial begin
-    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("trace=%s", trace_file)) begin
-      $fatal(1, "usage: +pattern=FILE +trace=FILE");
+    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("trace=%s", trace_file)
+        || !$value$plusargs("elements=%s", element_file) || !$value$plusargs("element_first=%d", element_first)
+        || !$value$plusargs("element_count=%d", element_count)) begin
+      $fatal(1, "usage: +pattern=FILE +trace=FILE +elements=FILE +element_first=CYCLE +element_count=CYCLES");
     end
     source = $fopen(pattern_file, "r");
     trace = $fopen(trace_file, "w");
-    if (source == 0 || trace == 0) begin
-      $fatal(1, "cannot open %s or %s", pattern_file, trace_file);
+    elements = $fopen(element_file, "w");
+    if (source == 0 || trace == 0 || elements == 0) begin
+      $fatal(1, "cannot open %s, %s or %s", pattern_file, trace_file, element_file);
     end
 
     // shift mode from the start, before the first clock edge
@@ -75,14 +86,22 @@ module csc_shift_tb;
       scan_in = word;
       #(PERIOD / 4);
       $fdisplay(trace, "%b", scan_out);
+      if (cycle >= element_first && cycle < element_first + element_count) begin
+        sample_elements(cycle, "low");
+      end
       #(PERIOD / 8);
       shift_clock = 1'b1;
-      #(PERIOD / 2);
+      #(PERIOD / 4);
+      if (cycle >= element_first && cycle < element_first + element_count) begin
+        sample_elements(cycle, "high");
+      end
+      #(PERIOD / 4);
       shift_clock = 1'b0;
       cycle++;
     end
     $fclose(source);
     $fclose(trace);
+    $fclose(elements);
     $display("shifted %0d cycles", cycle);
     $finish;
   end
