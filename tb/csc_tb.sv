@@ -2438,7 +2438,6 @@ module csc_tb;
 
   task automatic test_mbist();
     logic [19:0] status;
-    logic [63:0] captured;
     longint cycles;
 
     // IDCODE first, then the status before any run
@@ -2455,13 +2454,6 @@ module csc_tb;
     mbist_start();
     wait_status(ST_MBIST_ACTIVE, 1'b1, 1000, "MBIST owns the macros");
     write_error(REG_CTRL, 32'h3, "RUN while the MBIST runs");
-
-    // IDCODE and BYPASS while the MBIST runs
-    tap_select(IR_IDCODE);
-    tap_idcode_check("IDCODE while the MBIST runs");
-    tap_select(IR_BYPASS);
-    u_tap.shift_dr(64'hA5, 8, captured);
-    if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS while the MBIST runs gave 0x%02h", captured[7:0]));
 
     // trst_n alone while the MBIST runs: the run goes on, and its status reaches the TAP again
     mbist_status(status);
@@ -2638,6 +2630,7 @@ module csc_tb;
 
   task automatic test_mbist_interlock();
     logic [19:0] status;
+    logic [63:0] captured;
     logic response;
     bit accepted;
     longint start;
@@ -2696,6 +2689,11 @@ module csc_tb;
     write_ok(REG_CTRL, 32'h0, "CTRL cleared while the MBIST runs");
     write_ok(REG_INK_LIMIT, 32'(scenario_limit), "INK_LIMIT while the MBIST runs");
     wait_status(ST_CONFIG_PENDING, 1'b0, 2000, "configuration applied during the MBIST");
+    tap_select(IR_IDCODE);
+    tap_idcode_check("IDCODE while the MBIST runs");
+    tap_select(IR_BYPASS);
+    u_tap.shift_dr(64'hA5, 8, captured);
+    if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS while the MBIST runs gave 0x%02h", captured[7:0]));
     mbist_start();
     u_tap.idle(8);
     mbist_status(status);
