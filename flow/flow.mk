@@ -93,7 +93,8 @@ top-views: top-final
 top-handoff: top-views
 	$(FLOW_STAGE) top handoff
 
-# Hand-off views of both levels: GDS, LEF, Liberty and SDC by mode and corner, netlist, SPEF by corner
+# Hand-off views of both levels: GDS, LEF, Liberty and SDC by mode and corner, netlist, SPEF by corner,
+# and the scan chain definition of the final databases
 LANE_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/csc_lane/base
 TOP_RESULTS = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/csc_top/base
 views: lane-handoff top-handoff
@@ -104,6 +105,7 @@ views: lane-handoff top-handoff
 	  $(LANE_RESULTS)/csc_lane_*.lib $(LANE_RESULTS)/csc_lane_*_*.sdc $(LANE_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_lane/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/csc_top.lef $(TOP_RESULTS)/csc_top.v \
 	  $(TOP_RESULTS)/csc_top_*.lib $(TOP_RESULTS)/csc_top_*_*.sdc $(TOP_RESULTS)/6_final_*.spef $(VIEWS_DIR)/csc_top/
+	$(MAKE) --no-print-directory scan-def SCAN_STAGE=6_final SCAN_VIEWS=$(VIEWS_DIR)
 
 # CI: the lane through global placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply
