@@ -82,6 +82,11 @@ expression that the tool proved equivalent, since the trial's two low bits are a
 undecided within its minute in both runs, which shared the machine with a CI run and a rebuild, so it counts as a
 survivor, and no test was added for it.
 
+Correction, from later runs (runs/2026-12-25-mutants.rst): the equivalence that the mutants record gave was
+decided before RTL freeze, and on the frozen RTL survivor 31 stays undecided in every run, with one, three or
+eight cores, since the tool's proof stops at its 20 s CPU limit. A proof on the divider step alone shows that
+no test can show it.
+
 Own checks
 ----------
 
