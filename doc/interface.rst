@@ -737,8 +737,9 @@ TAP in every mode and reaches no register of the chains, but the TAP's outputs f
 ``trst_n`` and ``tck`` are held steady as well (the project's shift simulation holds ``trst_n`` low with ``tck``
 stopped). With ``scan_en`` = 1 the 12 chains shift at 25 MHz on ``pix_clk`` and ``fab_clk`` driven with one
 waveform, and with ``scan_en`` = 0 each clock is pulsed at its own rate to capture. The TAP is outside the chains
-and works in every mode. The chain order and the lockup latches are given in the scan chain definition, which the
-scan script writes from the placed design.
+and ``scan_mode`` does not reach it, but it is held in shift and capture as above. The chain order, the lockup
+latches and the clock edge of each element are given in the scan chain definition, which ``make views`` writes from
+the final databases.
 
 Resets at the ports
 -------------------

@@ -611,7 +611,7 @@ The block is timed and closed in four modes, all at the functional pixel clock e
 There is no test clock multiplexer. In shift the tester drives ``pix_clk`` and ``fab_clk`` with one 25 MHz
 waveform, and in capture it pulses each at its functional rate. ``scan_mode`` holds the reset synchronizers released
 and drives the clock gates' test enable, so every register takes the shift clock. The TAP stays outside the scan
-chains and works in every mode.
+chains and ``scan_mode`` does not reach it.
 
 The tester must hold ``pix_rst_n``, ``fab_rst_n`` and ``trst_n`` steady through shift and capture, with the first
 two released (high). ``scan_mode`` only forces the synchronizers' outputs. The two stages of the pixel and fabric
