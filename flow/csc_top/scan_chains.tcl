@@ -5,30 +5,11 @@
 # A lockup latch, clocked by the tree that launches into it, stands wherever a chain passes from one
 # clock tree to another: between pix_clk and fab_clk flops and from the top into a lane. The lanes'
 # own chains end in a lockup latch, which covers the way back.
+source $::env(CSC_FLOW_DIR)/common/scan_cells.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count [llength [get_ports scan_in*]]
 set lanes_per_chain 3
-
-proc csc_lockup {name clock_net data_net x y} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
-  set release [odb::dbNet_create $block ${name}_release]
-  set output [odb::dbNet_create $block ${name}_q]
-  [$tie findITerm L_HI] connect $release
-  [$latch findITerm RESET_B] connect $release
-  [$latch findITerm GATE_N] connect $clock_net
-  [$latch findITerm D] connect $data_net
-  [$latch findITerm Q] connect $output
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  return $output
-}
 
 # Root clock port of a flop's clock net, through the clock gates
 proc csc_clock_root {net} {
@@ -45,31 +26,6 @@ proc csc_clock_root {net} {
     set net [[$driver findITerm CLK] getNet]
   }
   return [[lindex [$net getBTerms] 0] getName]
-}
-
-# Port buffers
-# The ports were buffered before the chains existed, so each scan port gets its buffer here, beside
-# its pin. Returns the buffer's output net.
-proc csc_port_buffer {name input_net output_net bterm} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm X] connect $output_net
-  set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 5000)}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 5000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $output_net
-}
-
-proc csc_q_net {flop} {
-  set output [$flop findITerm Q]
-  if {[$output getNet] eq "NULL"} {
-    $output connect [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
-  }
-  return [$output getNet]
 }
 
 # Top scan flops by location
@@ -162,7 +118,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   foreach entry $ordered {
     lassign $entry flop x y root clock
     if {$link_root ne "" && $root ne $link_root} {
-      set link [csc_lockup "scan_lockup_${c}_$latches" [$block findNet $link_clock] $link $link_x $link_y]
+      set link [csc_lockup "scan_lockup_${c}_${latches}%s" [$block findNet $link_clock] $link $link_x $link_y]
       incr latches
     }
     [$flop findITerm SCD] connect $link
@@ -178,7 +134,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set lane_in [$lane findITerm "scan_in\[[expr {$c % $lanes_per_chain}]\]"]
   set lane_x [[$lane getBBox] xMin]
   set lane_y [expr {([[$lane getBBox] yMin] + [[$lane getBBox] yMax]) / 2}]
-  set link [csc_lockup "scan_lockup_${c}_$latches" [$block findNet $link_clock] $link \
+  set link [csc_lockup "scan_lockup_${c}_${latches}%s" [$block findNet $link_clock] $link \
     [expr {$lane_x - round(5 * $dbu)}] $lane_y]
   $lane_in disconnect
   $lane_in connect $link
