@@ -1,20 +1,8 @@
 # Clock tree figures: slack by corner, register clock arrivals, macro read paths
+source $::env(CSC_FLOW_DIR)/common/slack_summary.tcl
 set report [open $::env(REPORTS_DIR)/4_cts_summary.rpt w]
 
-# Slack by corner
-# Paths found by one search are freed by the next, so each slack is read before the next search.
-proc csc_worst_slack {scene delay} {
-  set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
-  if {$path eq ""} {
-    return "none"
-  }
-  return [format %.3f [get_property $path slack]]
-}
-foreach scene {slow fast} {
-  puts $report [format "%-5s worst setup slack %8s ns, worst hold slack %8s ns" $scene \
-    [csc_worst_slack $scene max] [csc_worst_slack $scene min]]
-}
-puts $report [format "all   setup TNS %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+csc_slack_summary $report
 
 # Register clock arrivals, each pin's mean of early and late, by clock and corner
 puts $report "\nRegister clock arrivals (ns): minimum, mean, maximum, registers"

@@ -1,14 +1,5 @@
 # Timing of the routed level for one mode and one corner, on its extracted parasitics
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-set corner $::env(CORNERS)
-read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
-
-set mode $::env(CSC_VIEW_MODE)
-set ::env(CSC_SDC_MODE) $mode
-set ::clock_tree_built 1
-source $::env(CSC_SDC)
+source $::env(CSC_FLOW_DIR)/common/routed_session.tcl
 
 # Recovery, removal and clock-gating checks count too
 sta::set_recovery_removal_checks_enabled 1

@@ -2,16 +2,7 @@
 # Views for the level above come from the constraints without a driving cell (CSC_TIMING_VIEW), which
 # write_timing_model would count into every arc. Each view has a library name of its own, so that
 # several can be read into one session at the top.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-set corner $::env(CORNERS)
-read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
-
-set mode $::env(CSC_VIEW_MODE)
-set ::env(CSC_SDC_MODE) $mode
-set ::clock_tree_built 1
-source $::env(CSC_SDC)
+source $::env(CSC_FLOW_DIR)/common/routed_session.tcl
 
 # Mode flow gives the level above its views, named by corner alone.
 set name $::env(DESIGN_NAME)_$corner
