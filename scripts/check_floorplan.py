@@ -143,8 +143,21 @@ def clock_root(iterm):
     return None
 
 
-def scan_sinks(net, depth=0):
-    """Scan loads of a net, looking through buffers that repair put on a link."""
+def link_nets(net, depth=0):
+    """The net and the nets behind the buffers that repair put on it, up to 8 deep."""
+    yield net
+    if depth == 8:
+        return
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(LINK_BUFFERS):
+            output = inst.findITerm("X")
+            if output is not None and output.getNet() is not None:
+                yield from link_nets(output.getNet(), depth + 1)
+
+
+def scan_sinks(net):
+    """Scan inputs on one net: (kind, instance, output pin)."""
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
@@ -157,22 +170,7 @@ def scan_sinks(net, depth=0):
             found.append(("latch", iterm.getInst(), "Q"))
         elif master.isBlock() and pin.startswith("scan_in"):
             found.append(("block", iterm.getInst(), pin.replace("scan_in", "scan_out")))
-        elif master.getName().startswith(LINK_BUFFERS) and pin == "A" and depth < 8:
-            output = iterm.getInst().findITerm("X")
-            if output is not None and output.getNet() is not None:
-                found.extend(scan_sinks(output.getNet(), depth + 1))
     return found
-
-
-def reaches_port(net, name, depth=0):
-    if any(bterm.getName() == name for bterm in net.getBTerms()):
-        return True
-    for iterm in net.getITerms():
-        if iterm.isInputSignal() and depth < 8 and iterm.getInst().getMaster().getName().startswith(LINK_BUFFERS):
-            output = iterm.getInst().findITerm("X")
-            if output is not None and output.getNet() is not None and reaches_port(output.getNet(), name, depth + 1):
-                return True
-    return False
 
 
 def trace_chain(block, index):
@@ -183,9 +181,10 @@ def trace_chain(block, index):
     for _ in range(100000):
         if net is None:
             return elements, "chain broken"
-        if reaches_port(net, f"scan_out[{index}]"):
+        links = list(link_nets(net))
+        if any(bterm.getName() == f"scan_out[{index}]" for link in links for bterm in link.getBTerms()):
             return elements, None
-        sinks = scan_sinks(net)
+        sinks = [sink for link in links for sink in scan_sinks(link)]
         if len(sinks) != 1:
             return elements, f"{len(sinks)} scan loads on net {net.getName()}"
         kind, inst, out_pin = sinks[0]
