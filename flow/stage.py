@@ -31,7 +31,11 @@ LEVELS = {"lane": "csc_lane", "top": "csc_top"}
 
 # Corners of the extracted views and timing runs, with the capacitance scale of each: the kit's
 # extraction rules are nominal only, so the slow and fast corners take the spread of its other sets.
-CORNER_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+# The scales stand in common/corner_scales, which the Tcl hooks read too.
+_scales = (FLOW_DIR / "common" / "corner_scales").read_text().split()
+CORNER_SCALES = {corner: float(scale) for corner, scale in zip(_scales[0::2], _scales[1::2])}
+if len(_scales) % 2 or list(CORNER_SCALES) != ["slow", "typ", "fast"]:
+    raise SystemExit(f"stage: corner_scales must give slow, typ and fast in turn, not {_scales}")
 
 # Modes of the constraints; flow leaves the scan controls free, so its views hold the arcs of all four
 # modes, which is what the level above reads.

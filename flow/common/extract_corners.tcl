@@ -8,7 +8,11 @@ proc csc_extract_corners {stem} {
   set handle [open $nominal]
   set spef [read $handle]
   close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $::env(CSC_FLOW_DIR)/common/corner_scales]
+  set scales [read $handle]
+  close $handle
+  foreach corner {slow fast} {
+    set scale [dict get $scales $corner]
     set handle [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
     puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
     close $handle

@@ -3,7 +3,10 @@
 # capacitance and the fast corner with 12% less. Repair judged nominal wires, and the routed SRAM data
 # and lane nets then came out over their slew and capacitance limits, so each corner's estimate takes
 # the spread of its extraction.
-set scales {slow 1.12 typ 1.0 fast 0.88}
+set handle [open $::env(CSC_FLOW_DIR)/common/corner_scales]
+set scales [read $handle]
+close $handle
+
 set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
 set settings [split [read $handle] "\n"]
 close $handle
