@@ -103,9 +103,23 @@ for {set round 1} {$round <= 4} {incr round} {
 close $handle
 utl::report "ECO: $padded delay cells on scan links under [format %.3f $scan_link_target] ns"
 
+# Setup
+# The flow's two-corner sessions take one port reference pin for both corners, which at the slow corner
+# arrived 66 ps before the sign-off's own choice on the outline of 529.20 um lanes, and its last repair
+# judged global-route wires. A path that misses on the extracted wires is repaired here to 0.1 ns, keeping
+# the hold buffers.
+set setup_before [worst_slack -max]
+set setup_repaired 0
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  set setup_repaired 1
+}
+utl::report [format "ECO: setup slack %.3f ns before its repair, %.3f ns after, hold slack %.3f ns" \
+  $setup_before [worst_slack -max] [worst_slack -min]]
+
 # Only a change routes again, so only then are the unreadable nets looked for.
 set unreadable {}
-if {$misses_before || $padded} {
+if {$misses_before || $padded || $setup_repaired} {
   set unreadable [csc_unreadable_nets]
   utl::report "ECO: [llength $unreadable] routed nets have a turn that the router cannot read back"
 }
@@ -206,6 +220,12 @@ if {[llength $changed]} {
   puts $handle "Scan-link hold slack at the fast corner on the new wires"
   puts $handle [join [csc_scan_link_histogram $slacks] \n]
   close $handle
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  utl::report [format "ECO: on the new wires, setup slack %.3f ns, hold slack %.3f ns" $setup_after $hold_after]
+  if {$setup_after < 0 || $hold_after < 0} {
+    error [format "ECO: setup slack %.3f ns and hold slack %.3f ns on the new wires" $setup_after $hold_after]
+  }
   if {[llength $slacks] && [lindex $slacks 0 1] < $::csc_scan_link_margin} {
     error "ECO: scan link [lindex $slacks 0 0] has [format %.3f [lindex $slacks 0 1]] ns of hold slack after padding"
   }

@@ -75,6 +75,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 # placement, with the scan chains stitched after global placement and setup repaired after resizing
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.1
+# Hold repair after global routing took the port paths of cmyk_ready down to +0.04 ns of setup, which the
+# sign-off read as -0.165 ns: the flow's two-corner session takes one port reference pin for both corners
+# (66 ps early at the slow corner) and times global-route wires. Repair therefore keeps 0.3 ns of setup.
+export SETUP_SLACK_MARGIN = 0.3
 # Routed, some nets to the lanes came out up to 17% over their buffers' 300 fF limit at the slow corner,
 # which the corner's estimate covers only in part, so repair also keeps a margin on capacitance.
 export CAP_MARGIN = 20
