@@ -7,9 +7,11 @@ and wires its pixel streams, its AHB-Lite slave, its TAP and its scan ports. The
 in the interface document, and the design behind them in the specification. These notes give what the chip team
 needs beyond that.
 
-Both levels pass the project's sign-off whole at flow commit 5b93996 (run record 2026-12-25-final-pass), and the
-views below are those of that build, which still has the earlier outline (section Outline and pins). The README
-gives the state of every target and what is still open.
+The outline, pins, supply taps and views described here are those of the 529.20 um lane outline. Positions were read
+from the abstracts and the final databases of its build, and later builds of this outline change only its timing
+repair. The power-grid figures still come from the final pass of the earlier outline (flow 5b93996, run record
+2026-12-25-final-pass) and are listed with their run in section Supply. The README gives the state of every target
+and what is still open.
 
 Views
 -----
@@ -30,7 +32,8 @@ Both rebuild only the flow stages whose inputs have changed.
      - the flow's final stage, after fill
    * - abstract
      - ``LEVEL.lef``
-     - the views stage (``make lane-views``, ``make top-views``), from the routed database
+     - the views stage (``make lane-views``, ``make top-views``), from the routed database, with antenna values on
+       the signal pins and the top's obstructions cut back to the L
    * - timing model, all modes in one
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - the views stage, with the scan controls left free so that the arcs of all four modes are present. The top
@@ -38,158 +41,209 @@ Both rebuild only the flow stages whose inputs have changed.
    * - timing model by mode
      - ``LEVEL_MODE_CORNER.lib`` for MODE func, shift, capture, mbist and CORNER slow, typ, fast
      - the hand-off stage (``make lane-handoff``, ``make top-handoff``), one session a mode and corner
+   * - constraints by mode
+     - ``LEVEL_MODE_CORNER.sdc`` for the same modes and corners (``csc_top_shift_fast.sdc``, for example)
+     - the session that writes the Liberty view of that mode and corner, as it read the constraints
    * - netlist
      - ``LEVEL.v``
-     - the routed netlist. The top's netlist instantiates the lanes as ``csc_lane``.
+     - the routed netlist, with its antenna diodes and without fill cells. The top's netlist instantiates the
+       lanes as ``csc_lane``.
    * - parasitics
      - ``6_final_slow.spef``, ``6_final_typ.spef``, ``6_final_fast.spef``
      - the final stage's extraction, with the capacitance scaled by 1.12 (slow), 1.0 and 0.88 (fast), since the
        kit's extraction rules are nominal only
-   * - constraints
-     - ``LEVEL.sdc`` and its parts in ``LEVEL/``
-     - copied from the project's constraints. ``SIGNOFF_MODE``, as a Tcl or an environment variable, chooses
-       func, shift, capture, mbist or flow (the functional clocks with the scan controls free), and func when
-       unset.
    * - scan chain definition
      - ``build/views/LEVEL.scan_chains``
-     - ``make scan-def``, which runs scripts/scan/write_chains.py on the final databases of both levels, or on
-       the placed ones while no final database exists. Each file names its databases in its first line.
+     - ``make views``, which runs scripts/scan/write_chains.py on the final databases of both levels. Each file
+       names its databases in its first line.
    * - TAP instruction list
      -
      - the interface document, section TAP
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM's -55 C view).
-The SDC sources the sign-off tools' SDC procedures (``/opt/signoff/sdc.tcl``, for the clock references of the port
-delays), so it reads only where those tools are installed. The timing models are written without the driving cell
-of the block's own constraints, which would otherwise be counted into every arc.
+The timing models are written without the driving cell of the block's own constraints, which would otherwise be
+counted into every arc. The SDC of each mode and corner comes from the same session, so it has no driving cell
+either, while it keeps the 10 fF output loads. It is plain SDC and needs none of the project's Tcl. The port delays
+refer to the clock pins of the port registers (``-reference_pin``), so the SDC is read with the level's own netlist.
+
+Every signal pin of both abstracts carries the ANTENNAGATEAREA and ANTENNADIFFAREA of the cell pins on its net
+inside the level, summed from the routed database. Inputs carry a gate area and outputs a diffusion area. The three
+top inputs that drive nothing inside (``ahb_trans[0]``, ``ahb_wdata[30]`` and ``ahb_wdata[31]``) carry none. In the
+529.20 um build the lane's abstract has 132 gate and 51 diffusion values, and the top's has 201 and 218. The chip's
+antenna repair and check should read them for every net that crosses the block's edge. The top itself is repaired
+on the lane's values, and it no longer puts a diode at every lane input. Its netlist holds 348 antenna diodes,
+against 1,139 in the final pass of the earlier outline.
+
+The scan chain definition lists each chain from ``scan_in[c]`` to ``scan_out[c]`` in shift order. Every element
+appears with its cell, the clock port behind it and the edge it acts on, lockup latches included. The file also
+gives the values of ``scan_en`` and ``scan_mode`` for shift, the ports held through shift and capture, and the
+shift clocks. The top's file names each lane chain that a chain passes through and lists that lane chain at the end.
+
+``make views-check`` reads the views back as the level above reads them (scripts/views/check_views.py). It compares
+each GDS with its LEF and every Liberty view with the LEF's pins and its corner, and checks each SPEF's names
+against the netlist. It then times the top from its views and its hand-off SDC in every mode at the slow and fast
+corners and allows 5 ps against the top's sign-off figures. The shift simulation (``make scan-sim``) reads the top's
+scan chain definition. Neither check has a recorded run on the 529.20 um build.
 
 Outline and pins
 ----------------
 
 The block is an L. The print-engine video interface owns the northeast corner, 0.4 of the width and 0.35 of the
-height. The die is the L's bounding box, and the layout keeps every cell and wire of the block out of the notch.
+height. The die is the L's bounding box. The lane is 529.20 um high at the specified 52% utilization with the
+sizes of RTL 07ce90e (specification, section Sizes), and the sizes below are those of the build.
 
-The views of the final pass (flow 5b93996, run record 2026-12-25-final-pass) carry a lane sized from an earlier
-netlist with 24 curve entries, 521.64 um high. The flow's sizes for RTL 07ce90e give a lane of 529.20 um at the
-specified 52% (specification, section Sizes), and the next build's views carry that outline. Both are listed below.
-Every pin and tap position in this document is read from the final pass's abstract, and those marked as moving
-shift with the lane's height by the rule given. The abstract of the next build is the reference.
-
-.. list-table:: Outline
+.. list-table:: Outline as built (um)
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 24 76
 
    * - Item
-     - Flow sizes for RTL 07ce90e
-     - Views of the final pass, flow 5b93996
+     - Size and position
    * - lane
-     - 1,720.32 x 529.20 um
-     - 1,720.32 x 521.64 um
-   * - lower leg
-     - 2,040.96 x 2,302.02 um
-     - 2,040.96 x 2,271.78 um
+     - 1,720.32 x 529.20
+   * - lanes in the top
+     - ``u_lane0`` to ``u_lane3`` at x = 160.32 and y = 60.48, 619.92, 1,179.36, 1,738.80, with 1 and 3 mirrored
+       and channels of 30.24 between them
    * - die bounding box
-     - 2,040.96 x 3,541.86 um
-     - 2,040.96 x 3,496.50 um
-   * - notch
-     - 816.48 x 1,239.84 um, from x = 1,224.48 um and y = 2,302.02 um
-     - 816.48 x 1,224.72 um, from x = 1,224.48 um and y = 2,271.78 um
+     - 2,040.96 x 3,541.86
+   * - lower leg
+     - 2,040.96 x 2,302.02
    * - upper leg
-     - 1,224.48 x 1,239.84 um
-     - 1,224.48 x 1,224.72 um
+     - 1,224.48 x 1,239.84
+   * - notch
+     - 816.48 x 1,239.84, from x = 1,224.48 and y = 2,302.02
 
 The signal pins are 0.72 x 0.20 um on Metal3 on the west and east edges and 0.20 x 0.72 um on Metal2 on the south
-edge, all on routing tracks at the die boundary. Pixel p's pins face lane p, spread from 20 um above the lane's
-south edge to 20 um below its north edge. The middle pins sit at the middle of the channel between lanes 1 and 2.
-The south pins are spread from 10 um to 150 um from the west edge, in the order listed, with the bits of the
-AHB-Lite buses interleaved by bit number.
+edge, all on routing tracks at the die boundary. Pixel p's pins face lane p and lie between 20 um above the lane's
+south edge and 20 um below its north edge. The middle pins sit at the middle of the channel between lanes 1 and 2
+(y = 1,164.24 um). The south pins are spread from 10 um to 150 um from the west edge, in the order listed, with the
+bits of the AHB-Lite buses interleaved by bit number.
 
-.. list-table:: Pin centres in the final pass's abstract (um)
+.. list-table:: Pin centres in the top's abstract of the 529.20 um build (um)
    :header-rows: 1
-   :widths: 30 12 40 18
+   :widths: 34 14 52
 
    * - Ports
      - Edge, layer
      - Position
-     - New outline
    * - ``rgb_data`` of pixel 0, 1, 2, 3
      - west, Metal3
-     - y = 88.20 to 554.40, 640.08 to 1,106.28, 1,191.96 to 1,658.16, 1,743.84 to 2,210.04
-     - moves
+     - y = 88.20 to 561.96, 647.64 to 1,121.40, 1,207.08 to 1,680.84, 1,766.52 to 2,240.28
    * - ``pix_rst_n``, ``rgb_valid``, ``pix_clk``, ``rgb_ready``
      - west, Metal3
-     - y = 1,143.24, 1,147.02, 1,151.22, 1,155.00
-     - moves
+     - y = 1,158.36, 1,162.14, 1,166.34, 1,170.12
    * - ``cmyk_data`` of pixel 0, 1, 2, 3
      - east, Metal3
-     - y = 86.10 to 556.50, 637.98 to 1,108.38, 1,189.86 to 1,660.26, 1,741.74 to 2,212.14
-     - moves
+     - y = 86.10 to 564.06, 645.54 to 1,123.50, 1,204.98 to 1,682.94, 1,764.42 to 2,242.38
    * - ``cmyk_valid``, ``cmyk_ready``
      - east, Metal3
-     - y = 1,147.02, 1,151.22
-     - moves
+     - y = 1,162.14, 1,166.34
    * - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
      - south, Metal2
      - x = 10.56, 11.52, then 12.96 to 112.32
-     - stays
    * - ``tck``, ``trst_n``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``, ``tap_tms``
      - south, Metal2
      - x = 113.28, 114.72, 115.68, 117.12, 118.08, 119.52
-     - stays
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south, Metal2
      - x = 120.48, 121.44, then 122.88 to 135.84 and 136.80 to 149.76
-     - stays
    * - ``VDD``, ``VSS``
      - west and south, TopMetal2
      - section Supply
-     - west taps move
 
 The block routes up to TopMetal2. Its lanes use Metal1 to Metal5 and TopMetal1, and the SRAM macros block Metal1
-to Metal4 over their area. The abstract covers the whole bounding box on every layer from Metal1 to TopMetal2, the
-notch included, so the chip routes nothing over the block.
+to Metal4 over their area. The abstract's obstructions cover the L on every layer from Metal1 to TopMetal2, as one
+rectangle for the lower leg and one for the upper leg, and leave the notch free. The chip routes nothing over the L.
+
+No placed cell of the block lies in the notch, but the standard cells in the rows along its two edges reach a
+little way past their boundaries, as the kit's cells do. In the top's GDS the cells of the lower leg's top row
+reach 0.22 um into the notch on Metal1 (their supply rails), 0.18 um on pSD and 0.15 um on Activ, and the cells of
+the upper leg's east column reach 0.24 um into it on NWell. The abstract does not show these shapes. The GDS
+boundary layer (prBoundary) of ``csc_top`` is the whole bounding box, not the L.
 
 Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, and the macros' array supply is joined to ``VDD`` inside. Each rail
-enters through six taps on TopMetal2, each 20 um long. The west taps are the ends of the 10 um straps nearest a
-sixth, a half and five sixths of the lower leg's height, so they move with the outline. The south taps lie on the
-12 um supply bus along the south edge at a sixth, a half and five sixths of the die's width, which the new outline
-keeps. The chip connects all twelve.
+enters through six taps on TopMetal2, each 20 um long, three on the west edge and three on the south edge. The west
+taps are the ends of the 10 um straps nearest a sixth, a half and five sixths of the lower leg's height. Along the
+south edge run two 12 um buses across the whole width, ``VDD`` from 6 um to 18 um and ``VSS`` from 24 um to 36 um.
+The south ``VDD`` taps are parts of the ``VDD`` bus at a sixth, a half and five sixths of the die's width. Each
+south ``VSS`` tap stands 40 um east of its ``VDD`` tap, on a 20 um TopMetal2 feed that runs from the die's edge to
+the ``VSS`` bus through a gap in the ``VDD`` bus. The gap leaves 5 um between the feed and the ``VDD`` bus on
+either side. The chip connects all twelve taps.
 
-.. list-table:: Supply taps in the final pass's abstract (um)
+.. list-table:: Supply taps in the top's abstract of the 529.20 um build (um)
    :header-rows: 1
    :widths: 10 45 45
 
    * - Rail
      - West edge, x = 0 to 20
-     - South edge
+     - South edge, each tap 20 wide
    * - ``VDD``
-     - y = 350.48 to 360.48, 1,184.24 to 1,194.24, 1,916.12 to 1,926.12
-     - x = 340.32, 1,020.48, 1,700.64 (each 20 um), y = 6 to 18
+     - y = 350.48 to 360.48, 1,199.36 to 1,209.36, 1,938.80 to 1,948.80
+     - x from 340.32, 1,020.48, 1,700.64, y = 6 to 18
    * - ``VSS``
-     - y = 395.48 to 405.48, 1,037.36 to 1,047.36, 1,871.12 to 1,881.12
-     - x = 340.32, 1,020.48, 1,700.64 (each 20 um), y = 24 to 36
+     - y = 395.48 to 405.48, 1,134.92 to 1,144.92, 1,893.80 to 1,903.80
+     - x from 380.32, 1,060.48, 1,740.64, y = 0 to 24
 
-The ``VSS`` bus runs 6 um north of the ``VDD`` bus, and both span the whole width. The three south ``VSS`` taps are
-therefore cut off from the south edge on TopMetal2 by the ``VDD`` bus, and the abstract blocks every layer below it,
-so as handed off the chip can reach ``VSS`` on the west edge only. The block's IR-drop figures below hold all twelve
-taps at the supply. With the three south ``VSS`` taps left open, the drop on ``VSS`` has not been measured. This is
-open in the block's power grid.
+The south ``VDD`` taps start 6 um inside the die's edge. The block has no metal on TopMetal2 between them and the
+edge, but the abstract's TopMetal2 obstruction covers that strip, so in the abstract a line from the edge to one of
+these taps crosses an obstruction. The west taps and the south ``VSS`` taps reach the edge.
 
 The block's static IR-drop limit is 2% per rail at 1.25 times full-rate power, measured from the taps, which is 1.6%
 at the workload's own power (a photographic page converted at full rate). The block gives 0.4% of that to the lanes
-and 1.2% to the top, and these add. In the final pass the lane drops 0.098% and the top 0.756% at 80.74 mW, 0.854%
-together or 1.07% at 1.25 times. The block's sign-off holds the taps at the ideal supply, so the chip's own drop up
-to the taps comes on top of these and belongs to the chip's budget.
+and 1.2% to the top, and these add. The block's sign-off holds all twelve taps at the ideal supply, so the chip's
+own drop up to the taps comes on top of these and belongs to the chip's budget.
 
-At 80.74 mW and 1.20 V each rail carries 67.3 mA, and 84.1 mA at 1.25 times (final pass). The kit's technology
-abstract allows 16 mA per um of TopMetal2 width as a DC average, so a TopMetal2 line of at least 7.6 um stays under
-70% of its limit even if one tap took the rail's whole current, and every tap offers at least 10 um to the chip's
-line. Inside the block the worst TopMetal2 segment reaches 20.3% and the worst TopVia2 11.9% of the limit at 1.25
-times workload power (final pass). The current share of each tap depends on the chip's grid and has not been
-computed.
+The kit's technology abstract allows 16 mA per um of TopMetal2 width as a DC average, and every tap offers at least
+10 um to the chip's line. The current share of each tap depends on the chip's grid and has not been computed.
+
+The figures below have not been measured on the 529.20 um build yet. Each row names the run that made its figure.
+
+.. list-table:: Supply figures
+   :header-rows: 1
+   :widths: 36 16 22 26
+
+   * - Figure
+     - Limit
+     - Value
+     - Run
+   * - static IR drop in a lane, workload power
+     - 0.4%
+     - 0.098%
+     - final pass, flow 5b93996, earlier outline
+   * - static IR drop at the top, workload power
+     - 1.2%
+     - 0.756%
+     - final pass, flow 5b93996, earlier outline
+   * - static IR drop of lane and top together
+     - 1.6%, or 2% at 1.25 times
+     - 0.854%, or 1.07% at 1.25 times
+     - final pass, flow 5b93996, earlier outline
+   * - workload power of the block
+     -
+     - 80.74 mW
+     - final pass, flow 5b93996, earlier outline
+   * - current per rail at 1.20 V
+     -
+     - 67.3 mA, or 84.1 mA at 1.25 times
+     - final pass, flow 5b93996, earlier outline
+   * - narrowest TopMetal2 line that carries a rail's whole current at 1.25 times
+     - 70% of 16 mA/um
+     - 7.6 um
+     - from the current per rail above
+   * - worst TopMetal2 segment inside the block, 1.25 times workload power
+     - 70% of the DC limit
+     - 20.3%
+     - final pass, flow 5b93996, earlier outline
+   * - worst TopVia2 inside the block, 1.25 times workload power
+     - 70% of the DC limit
+     - 11.9%
+     - final pass, flow 5b93996, earlier outline
+   * - TopMetal2 spacing (TM2.bR) inside the block
+     - no violation
+     - 0 violations on 76 polygons, 68 wider than 5 um
+     - final pass, flow 5b93996, earlier outline
 
 Clocks and resets
 -----------------
@@ -255,8 +309,9 @@ The budgets are the specification's locked limits for the top, set in the top's 
 mode. The outside time is the part of the period that the chip's side of each path may use, counted from the mean
 arrival of the clock at the block's port registers. For hold the budgets take the chip's side as 0 ns, so the
 block's own paths cover hold at every port. Every input is modeled as driven by ``sg13g2_buf_4`` and every output
-as loaded with 10 fF. In the final pass the top's constraints carry these budgets, every path through them meets in
-all four modes at every corner, and the clock skew at the port registers is 0.335 ns against the allowed 0.5 ns.
+as loaded with 10 fF. In the final pass of the earlier outline (flow 5b93996) every path through these budgets
+meets in all four modes at every corner, and the clock skew at the port registers is 0.335 ns against the allowed
+0.5 ns.
 
 .. list-table:: Outside time at the ports
    :header-rows: 1
@@ -334,11 +389,11 @@ Scan test
 ~~~~~~~~~
 
 The 12 chains run from ``scan_in[c]`` to ``scan_out[c]``, each through one twelfth of the top's registers and one
-chain of lane c div 3, with lockup latches wherever a chain passes from one clock tree to another. In the final
-pass each chain holds 832 to 833 flip-flops, so a full load takes 833 shift cycles, 33.3 us at 25 MHz. The chains
-are stitched in placement order, so their order changes with every build. The scan chain definition lists every
-element in shift order with its clock, and the tester's patterns are built from that of the build being integrated.
-The TAP is outside the chains.
+chain of lane c div 3, with lockup latches wherever a chain passes from one clock tree to another. Each chain
+holds 832 or 833 flip-flops, both in the final pass of the earlier outline and in the scan chain definition of the
+529.20 um build, so a full load takes 833 shift cycles, 33.3 us at 25 MHz. The chains are stitched in placement
+order, so their order changes with every build. The tester's patterns are built from the scan chain definition of
+the build being integrated (section Views). The TAP is outside the chains.
 
 To enter scan test, the tester sets ``scan_mode`` to 1 before the first shift clock and holds it for the whole test.
 It holds ``pix_rst_n`` and ``fab_rst_n`` high throughout, because ``scan_mode`` forces only the reset synchronizers'
@@ -392,14 +447,14 @@ configuration 86d4bbf, RTL 07ce90e).
 What the chip must not do
 -------------------------
 
-- Use the notch for anything but the print-engine video interface. The block keeps the notch empty on every layer,
-  but its abstract covers the whole bounding box, so the chip's tools see the notch as part of the block until its
-  obstruction is cut back to the L (notch corners in the outline table).
-- Route over the block on any layer. The abstract blocks Metal1 to TopMetal2 over the whole bounding box.
+- Use the notch for anything but the print-engine video interface. The abstract leaves the notch free, but the
+  block's cells along its edges reach up to 0.24 um into it (section Outline and pins), so the chip's shapes in the
+  notch keep that distance from the L in addition to their own spacing rules.
+- Route over the L on any layer. The abstract blocks Metal1 to TopMetal2 over both legs.
 - Run a TopMetal2 line beside the block's supply lines or taps within 5 um where either is wider than 5 um and
-  they run side by side for more than 50 um (the kit's TM2.bR). The block's own TopMetal2 meets this (final pass,
-  76 polygons, 68 of them wider than 5 um, 0 violations), and the chip's straps that meet the taps must keep the
-  same spacing to each other and to the block's lines.
+  they run side by side for more than 50 um (the kit's TM2.bR). The block's own TopMetal2 is measured against this
+  rule (table of supply figures), and the chip's straps that meet the taps must keep the same spacing to each other
+  and to the block's lines.
 - Time paths between ``pix_clk``, ``fab_clk`` and ``tck``, or drive a reset low for less than 100 ns or with
   ``pix_clk`` or ``fab_clk`` stopped.
 - Let an AHB-Lite master run through a fabric reset of the block, or power up without asserting ``trst_n``.
