@@ -70,37 +70,13 @@ global_route -start_incremental
 
 # Scan-link hold
 # Shift-mode hold at the fast corner is the test risk, so every scan link keeps a margin beyond the hold
-# uncertainty. Links under it get delay cells in series at the receiving pin, one at a time. The target
-# lies 20 ps above the margin, since the sign-off extracts the wires afresh.
+# uncertainty. The tree's step pads links on placement estimates, and a link that still lies under the
+# margin on the extracted wires, with 20 ps for the sign-off's own extraction, is padded here.
 source $::env(CSC_FLOW_DIR)/common/scan_links.tcl
 set scan_link_target [expr {$::csc_scan_link_margin + 0.020}]
-set scan_links [csc_scan_link_pins]
 set link_report $::env(REPORTS_DIR)/5_2_eco_scan_links.rpt
-set handle [open $link_report w]
-puts $handle "Scan-link hold slack at the fast corner before the ECO, [llength $scan_links] links"
-puts $handle [join [csc_scan_link_histogram [csc_scan_link_slacks $scan_links]] \n]
-set padded 0
-for {set round 1} {$round <= 4} {incr round} {
-  set short {}
-  foreach entry [csc_scan_link_slacks $scan_links] {
-    if {[lindex $entry 1] >= $scan_link_target} {
-      break
-    }
-    lappend short $entry
-  }
-  if {![llength $short]} {
-    break
-  }
-  foreach entry $short {
-    lassign $entry name slack
-    set pin [get_pins $name]
-    set stem scan_hold_${padded}
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name $stem -net_name ${stem}_net
-    puts $handle [format "round %d: %s at %.3f ns, delay cell %s" $round $name $slack $stem]
-    incr padded
-  }
-}
-close $handle
+set padded [csc_pad_scan_links $scan_link_target $link_report scan_hold_eco]
+set scan_links [csc_scan_link_pins]
 utl::report "ECO: $padded delay cells on scan links under [format %.3f $scan_link_target] ns"
 
 # Setup

@@ -13,6 +13,13 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 
+# Scan links under the margin get delay cells now, so that the router wires them from the start. Hold repair
+# leaves every link 100 ps on placement estimates, and the extracted wires read the worst ones up to 35 ps
+# lower, so the target is 130 ps.
+source $::env(CSC_FLOW_DIR)/common/scan_links.tcl
+set padded [csc_pad_scan_links 0.130 $::env(REPORTS_DIR)/4_cts_scan_links.rpt scan_hold]
+utl::report "Scan links: $padded delay cells"
+
 if {[info exists ::env(CSC_PLACE_FIXUP)]} {
   source $::env(CSC_PLACE_FIXUP)
 }

@@ -61,3 +61,38 @@ proc csc_scan_link_histogram {slacks} {
   }
   return $lines
 }
+
+# Delay cells in series at the receiving pin of each link under the target, one a round, with the
+# histogram before and after written to the report. Cell names start with the prefix.
+proc csc_pad_scan_links {target report prefix} {
+  set links [csc_scan_link_pins]
+  set handle [open $report w]
+  puts $handle "Scan-link hold slack at the fast corner before padding to [format %.3f $target] ns, [llength $links] links"
+  puts $handle [join [csc_scan_link_histogram [csc_scan_link_slacks $links]] \n]
+  set padded 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set short {}
+    foreach entry [csc_scan_link_slacks $links] {
+      if {[lindex $entry 1] >= $target} {
+        break
+      }
+      lappend short $entry
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry name slack
+      set stem ${prefix}_$padded
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] -buffer_name $stem -net_name ${stem}_net
+      puts $handle [format "round %d: %s at %.3f ns, delay cell %s" $round $name $slack $stem]
+      incr padded
+    }
+  }
+  if {$padded} {
+    puts $handle "Scan-link hold slack after padding"
+    puts $handle [join [csc_scan_link_histogram [csc_scan_link_slacks $links]] \n]
+  }
+  close $handle
+  return $padded
+}

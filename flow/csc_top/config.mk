@@ -80,8 +80,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # (66 ps early at the slow corner) and times global-route wires. Repair therefore keeps 0.3 ns of setup.
 export SETUP_SLACK_MARGIN = 0.3
 # Routed, some nets to the lanes came out up to 17% over their buffers' 300 fF limit at the slow corner,
-# which the corner's estimate covers only in part, so repair also keeps a margin on capacitance.
-export CAP_MARGIN = 20
+# which the corner's estimate covers only in part, so repair also keeps a margin on capacitance. At 20% one
+# tag decode net still came out at 310 fF on the 529.20 um lanes.
+export CAP_MARGIN = 30
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_TOP_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl

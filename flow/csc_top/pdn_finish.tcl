@@ -72,8 +72,11 @@ foreach net_name {VDD VSS} {
   set bus [lindex $straps 0]
   foreach fraction {0.1667 0.5 0.8333} {
     set x [expr {480 * round($fraction * [$die dx] / 480.0)}]
+    # A VDD tap reaches the die's edge on a short feed below the bus.
     if {$net_name eq "VDD"} {
-      odb::dbBox_create $pin $layer $x [lindex $bus 0] [expr {$x + $tap_length}] [lindex $bus 1]
+      set feed [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $feed $layer $x [$die yMin] [expr {$x + $tap_length}] [lindex $bus 1] STRIPE
+      odb::dbBox_create $pin $layer $x [$die yMin] [expr {$x + $tap_length}] [lindex $bus 1]
       continue
     }
     # The VDD bus lies between the VSS bus and the die's edge, so each VSS tap stands 40 um east of its
