@@ -636,6 +636,13 @@ that launches into it and opens on the falling edge. Shift hold at the fast corn
 between lanes and between the two legs of the L are kept short. The stages of a synchronizer stay together and in
 order within a chain, so that no chain link or lockup latch hangs on a stage before the last.
 
+Every scan link keeps 50 ps of hold slack at the fast corner beyond the 50 ps hold uncertainty. A link ends on a
+scan flip-flop's SCD pin, a lockup latch's D pin or a lane's ``scan_in`` pin. After the clock tree's timing repair,
+the flow puts delay cells (``sg13g2_dlygate4sd1_1``) in series at the receiving pin of every link with less than
+130 ps on placement estimates, and the ECO stage pads any link that still has less than 70 ps on the extracted
+wires. No other path gets these cells. Flat timing and the top timed with the lanes' views hold every link to the
+50 ps.
+
 Every chain holds one lane chain and one top segment. The three chains of a lane differ by at most one register, and
 the twelve top segments by at most the stages of one synchronizer, so two chains differ by a few registers plus their
 lockup latches. The flow's
@@ -942,7 +949,9 @@ Metal1 rails, TopMetal1 straps running north and south that are also its power p
 macros' Metal4 supply pins. The top runs TopMetal2 straps east and west across the whole die, joined to the lanes'
 TopMetal1 pins, and has its own TopMetal1 straps in the columns and the control island. Supply enters through six
 taps per rail on TopMetal2. The three west taps feed the straps directly, and the three south taps feed a TopMetal2
-bus along the south edge, which the columns' TopMetal1 joins to the straps above. Where a TopMetal2 line is wider
+bus along the south edge, which the columns' TopMetal1 joins to the straps above. The VDD bus runs nearer the edge
+than the VSS bus, so each south VSS tap reaches the edge on a TopMetal2 feed through a gap in the VDD bus, 40 um east
+of its VDD tap. Where a TopMetal2 line is wider
 than 5 um, it keeps 5 um from any line that runs beside it for more than 50 um (TM2.bR), in straps and rings too.
 
 The static IR drop limit is 2% per rail at 1.25 times full-rate power. Static drop is linear in current, so the
