@@ -169,10 +169,17 @@ if {[llength $changed]} {
     lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
   detailed_route {*}$arguments
-  if {[repair_antennas]} {
+
+  # Antenna repair as the route stage does it, a round at a time, up to five rounds. The sign-off judges
+  # what is left, so the flow goes on and the count stands in the log.
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 5} {
+    repair_antennas
     detailed_route {*}$arguments
+    incr antenna_rounds
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log]
+  utl::report "ECO: $antenna_rounds rounds of antenna repair, $antenna_nets nets still over a ratio"
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
   }
