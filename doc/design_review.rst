@@ -19,7 +19,9 @@ finding, and each has a covering test or run. The status column gives the result
      - Four 630 um lanes, three 30 um channels and a 60 um south margin make 2,670 um against a lower leg of
        2,650 um, so lane 3 ran 20 um into the notch over x = 1,224 to 1,880 um.
      - high
-     - Lower leg 2,704 um with a 34 um north margin, die 2,040 x 4,160 um, notch from y = 2,704 um.
+     - A 34 um north margin above the lanes, and the die derived from the lanes (specification, section Sizes).
+       As built on lanes of 529.20 um at 52% utilization: lower leg 2,302.02 um, die 2,040.96 x 3,541.86 um,
+       notch from y = 2,302.02 um.
      - floorplan check in CI (scripts/check_floorplan.py), top placement
      - met: the floorplan check passes on the placed top in CI and on the final databases of run record
        2026-12-25-final-pass (lanes inside the L, nothing in the notch, channels of 30.2 um)

@@ -991,4 +991,7 @@ The curves move the lane's size most. ``CURVE_ENTRIES`` is 31, the size nearest 
 synthesized after the curve lookup was rebuilt (section Black generation and undercolor removal), as the second
 trial in the run record of the lane's trial synthesis gives. The lane figures come from that trial and the top
 figures from the first synthesis of the top. The top needs far fewer cells than planned, and nothing is added to
-reach the plan's figure.
+reach the plan's figure. The plan's parts were estimated before the RTL was written, and every part came out
+smaller, the control logic most: the register file, pixel control, MBIST controller and TAP together synthesize to
+1,525 cells against the 3,600 planned for the register file and the MBIST controller alone. With scan, the clock
+trees and repair the top's own logic is about 6,450 cells on the routed top.
