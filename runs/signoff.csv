@@ -21,16 +21,16 @@ csc_top,bench_line_cycles,256
 csc_top,bench_mbist_cycles,5203
 csc_top,bench_workload_end_ns,24121
 csc_top,bench_workload_start_ns,15077
-csc_top,cell_area_um2,233355
+csc_top,cell_area_um2,225468
 csc_top,core_area_um2,7.19301e+06
 csc_top,die_area_um2,7.22879e+06
 csc_top,excepted_endpoints,1195
 csc_top,exceptions,17
-csc_top,hold_slack_ns,0.050919
+csc_top,hold_slack_ns,0.069467
 csc_top,max_delays_ns,138.695
 csc_top,period_ns,8.695
-csc_top,power_mw,82.7341
-csc_top,setup_slack_ns,-0.164512
+csc_top,power_mw,82.4199
+csc_top,setup_slack_ns,0.642395
 csc_top,synth_cells,6758
 csc_top,timed_endpoints,19988
-csc_top,wire_length_um,1.25847e+06
+csc_top,wire_length_um,1.24383e+06
