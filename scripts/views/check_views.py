@@ -552,7 +552,8 @@ def check_timing(views, signoff, out, modes, corners, findings, jobs, tolerance)
         reports = out / "timing" / f"{mode}_{corner}"
         reports.mkdir(parents=True, exist_ok=True)
         environment = dict(os.environ, VIEWS_DIR=str(views), VIEWS_MODE=mode, VIEWS_CORNER=corner,
-                           VIEWS_REPORTS=str(reports), VIEWS_PLATFORM=str(platform))
+                           VIEWS_REPORTS=str(reports), VIEWS_PLATFORM=str(platform),
+                           VIEWS_SIGNOFF_SDC=str(signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "effective.sdc"))
         command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(HERE / "top_timing.tcl")]
         try:
             result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800, cwd=ROOT)
