@@ -588,14 +588,16 @@ def check_timing(views, signoff, out, modes, corners, findings, jobs, tolerance)
         if not session_failed and (result.returncode != 0 or not finished):
             findings.fail("timing", "csc_top", "session",
                           f"{where}: the session stopped without a verdict (exit {result.returncode}), see {reports}/session.log")
-        if slack is None:
-            findings.fail("timing", "csc_top", "no_slack",
-                          f"{where}: the session gave no slack (exit {result.returncode}), see {reports}/session.log")
-            continue
         try:
             reference = signoff_figures(signoff, mode, corner)
         except (OSError, ValueError, IndexError) as error:
             findings.fail("timing", "csc_top", "signoff_figure", f"{where}: {error}")
+            reference = None
+        if slack is None:
+            findings.fail("timing", "csc_top", "no_slack",
+                          f"{where}: the session gave no slack (exit {result.returncode}), see {reports}/session.log")
+            continue
+        if reference is None:
             continue
         agree = True
         for side, label in (("max", "setup"), ("min", "hold")):
