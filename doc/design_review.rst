@@ -24,7 +24,7 @@ finding, and each has a covering test or run. The status column gives the result
        notch from y = 2,302.02 um.
      - floorplan check in CI (scripts/check_floorplan.py), top placement
      - met: the floorplan check passes on the placed top in CI and on the final databases of run record
-       2026-12-25-final-pass (lanes inside the L, nothing in the notch, channels of 30.2 um)
+       2026-12-25-closure (lanes inside the L, nothing in the notch, channels of 30.2 um)
    * - R2
      - The pixel side copied the configuration when a toggle differed from its last-seen bit, so a lone fabric
        reset copied reset values mid-page after one write and not after two, and a loader write caught by a pixel
@@ -55,9 +55,9 @@ finding, and each has a covering test or run. The status column gives the result
      - Lane ``scan_out`` budget of 2.0 ns for the falling-edge launch, with its reason. Top chains end on a
        flip-flop near each ``scan_out`` pin.
      - lane timing in all four modes, flat timing (scripts/flat_timing.tcl)
-     - met at sign-off: lane and top timing pass in all four modes, lane ``scan_out`` included (run record
-       2026-12-25-final-pass); open in flat timing, where hold is 20 ps short on five of the top's own scan links
-       while every path across the lane boundary meets
+     - met: lane and top timing pass in all four modes at sign-off, lane ``scan_out`` included, and flat timing
+       passes in every mode at both corners, with every scan link at least 0.069 ns at the fast corner (run record
+       2026-12-25-closure)
    * - R6
      - ``adv`` entered each lane on its west edge, about 4.5 mm from the east column, and a 192-bit ink snapshot
        had to cross a channel of about 95 usable tracks.
@@ -67,7 +67,8 @@ finding, and each has a covering test or run. The status column gives the result
      - placed timing of ``adv`` at both levels, flat timing, global-route overflow of the channels
      - met: ``adv`` meets timing in both levels' sign-off, global route of the top has no overflow, and read flat
        ``adv`` keeps 5.9 ns of setup and 0.28 ns of hold (run records 2026-12-25-top-second-pass and
-       2026-12-25-final-pass)
+       2026-12-25-final-pass; read flat on the closure build, 1.61 ns of setup and 0.95 ns of hold, run record
+       2026-12-25-closure)
    * - R7
      - TDO changes at 40 ns, and a half-period output delay against the next rising edge leaves
        80 - 40 - 0.3 - 40 = -0.3 ns.
@@ -75,7 +76,7 @@ finding, and each has a covering test or run. The status column gives the result
      - ``tap_tdo`` and ``tap_tdo_en`` launch on the falling edge, and their budget counts from it.
      - top timing of the TAP ports in every mode, ``tap``
      - met: ``tap`` passes, and the routed top's sign-off timing, TAP ports included, passes in all four modes
-       (run record 2026-12-25-final-pass)
+       (run records 2026-12-25-final-pass and 2026-12-25-closure)
    * - R8
      - With N = 33 and the undercolor curve at 40 for position 32, the pixel C = 32, M = 500, Y = 500 gives
        C - 40, which wraps to 1,016 and spoils the ink sum.
@@ -116,7 +117,7 @@ finding, and each has a covering test or run. The status column gives the result
        asynchronously by ``trst_n``.
      - ``reset_min``, ``reset_pix``, ``reset_fab`` at each cycle of a loader write, and the clock-domain crossing
        check of the sign-off
-     - met in RTL simulation (``reset_min`` found loader writes answered before the SRAMs took them, now answered after); the crossings check of the sign-off passes on the routed top (run record 2026-12-25-final-pass)
+     - met in RTL simulation (``reset_min`` found loader writes answered before the SRAMs took them, now answered after); the crossings check of the sign-off passes on the routed top (run records 2026-12-25-final-pass and 2026-12-25-closure)
    * - R13
      - A write in the first cycle after ``fab_rst_n`` rises meets a slave still held by its reset synchronizer
        and is lost with OKAY.

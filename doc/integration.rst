@@ -9,9 +9,8 @@ needs beyond that.
 
 The outline, pins, supply taps and views described here are those of the 529.20 um lane outline. Positions were read
 from the abstracts and the final databases of its build, and later builds of this outline change only its timing
-repair. The power-grid figures still come from the final pass of the earlier outline (flow 5b93996, run record
-2026-12-25-final-pass) and are listed with their run in section Supply. The README gives the state of every target
-and what is still open.
+repair. The figures come from the clean build of commit 5a728e5 (run record 2026-12-25-closure) unless a row
+says otherwise. The README gives the state of every target and what is still open.
 
 Views
 -----
@@ -71,8 +70,8 @@ inside the level, summed from the routed database. Inputs carry a gate area and 
 top inputs that drive nothing inside (``ahb_trans[0]``, ``ahb_wdata[30]`` and ``ahb_wdata[31]``) carry none. In the
 529.20 um build the lane's abstract has 132 gate and 51 diffusion values, and the top's has 201 and 218. The chip's
 antenna repair and check should read them for every net that crosses the block's edge. The top itself is repaired
-on the lane's values, and it no longer puts a diode at every lane input. Its netlist holds 348 antenna diodes,
-against 1,139 in the final pass of the earlier outline.
+on the lane's values, and it no longer puts a diode at every lane input. Its netlist holds 370 antenna diodes in
+the clean build, against 1,139 in the final pass of the earlier outline.
 
 The scan chain definition lists each chain from ``scan_in[c]`` to ``scan_out[c]`` in shift order. Every element
 appears with its cell, the clock port behind it and the edge it acts on, lockup latches included. The file also
@@ -198,7 +197,7 @@ own drop up to the taps comes on top of these and belongs to the chip's budget.
 The kit's technology abstract allows 16 mA per um of TopMetal2 width as a DC average, and every tap offers at least
 10 um to the chip's line. The current share of each tap depends on the chip's grid and has not been computed.
 
-The figures below have not been measured on the 529.20 um build yet. Each row names the run that made its figure.
+Each row names the run that made its figure.
 
 .. list-table:: Supply figures
    :header-rows: 1
@@ -210,40 +209,40 @@ The figures below have not been measured on the 529.20 um build yet. Each row na
      - Run
    * - static IR drop in a lane, workload power
      - 0.4%
-     - 0.098%
-     - final pass, flow 5b93996, earlier outline
+     - 0.087%
+     - closure, clean build of 5a728e5
    * - static IR drop at the top, workload power
      - 1.2%
-     - 0.756%
-     - final pass, flow 5b93996, earlier outline
+     - 0.726%
+     - closure, clean build of 5a728e5
    * - static IR drop of lane and top together
      - 1.6%, or 2% at 1.25 times
-     - 0.854%, or 1.07% at 1.25 times
-     - final pass, flow 5b93996, earlier outline
+     - 0.813%, or 1.02% at 1.25 times
+     - closure, clean build of 5a728e5
    * - workload power of the block
      -
-     - 80.74 mW
-     - final pass, flow 5b93996, earlier outline
+     - 82.42 mW
+     - closure, clean build of 5a728e5
    * - current per rail at 1.20 V
      -
-     - 67.3 mA, or 84.1 mA at 1.25 times
-     - final pass, flow 5b93996, earlier outline
+     - 68.7 mA, or 85.9 mA at 1.25 times
+     - closure, clean build of 5a728e5
    * - narrowest TopMetal2 line that carries a rail's whole current at 1.25 times
      - 70% of 16 mA/um
-     - 7.6 um
+     - 7.7 um
      - from the current per rail above
    * - worst TopMetal2 segment inside the block, 1.25 times workload power
      - 70% of the DC limit
-     - 20.3%
-     - final pass, flow 5b93996, earlier outline
+     - 19.8%
+     - closure, clean build of 5a728e5
    * - worst TopVia2 inside the block, 1.25 times workload power
      - 70% of the DC limit
-     - 11.9%
-     - final pass, flow 5b93996, earlier outline
+     - 11.6%
+     - closure, clean build of 5a728e5
    * - TopMetal2 spacing (TM2.bR) inside the block
      - no violation
-     - 0 violations on 76 polygons, 68 wider than 5 um
-     - final pass, flow 5b93996, earlier outline
+     - 0 violations on 87 polygons, 79 wider than 5 um
+     - closure, clean build of 5a728e5
 
 Clocks and resets
 -----------------
@@ -309,9 +308,8 @@ The budgets are the specification's locked limits for the top, set in the top's 
 mode. The outside time is the part of the period that the chip's side of each path may use, counted from the mean
 arrival of the clock at the block's port registers. For hold the budgets take the chip's side as 0 ns, so the
 block's own paths cover hold at every port. Every input is modeled as driven by ``sg13g2_buf_4`` and every output
-as loaded with 10 fF. In the final pass of the earlier outline (flow 5b93996) every path through these budgets
-meets in all four modes at every corner, and the clock skew at the port registers is 0.335 ns against the allowed
-0.5 ns.
+as loaded with 10 fF. In the clean build of 5a728e5 every path through these budgets meets in all four modes at
+every corner, and the clock skew at the port registers is 0.228 ns against the allowed 0.5 ns.
 
 .. list-table:: Outside time at the ports
    :header-rows: 1
@@ -390,8 +388,7 @@ Scan test
 
 The 12 chains run from ``scan_in[c]`` to ``scan_out[c]``, each through one twelfth of the top's registers and one
 chain of lane c div 3, with lockup latches wherever a chain passes from one clock tree to another. Each chain
-holds 832 or 833 flip-flops, both in the final pass of the earlier outline and in the scan chain definition of the
-529.20 um build, so a full load takes 833 shift cycles, 33.3 us at 25 MHz. The chains are stitched in placement
+holds 832 or 833 flip-flops in the scan chain definition of the clean build, so a full load takes 833 shift cycles, 33.3 us at 25 MHz. The chains are stitched in placement
 order, so their order changes with every build. The tester's patterns are built from the scan chain definition of
 the build being integrated (section Views). The TAP is outside the chains.
 
@@ -441,8 +438,8 @@ section TAP. The tester runs it as follows.
 
 The run holds the macros for 5,126 ``pix_clk`` cycles, 44.6 us at 8.695 ns (specification, section MBIST). From the
 start's Update-DR to the capture that shows DONE, the testbench's ``mbist`` run measures 5,203 ``pix_clk`` cycles
-(about 566 ``tck`` cycles) with a poll every six ``tck`` cycles, against the limit of 30,000 (final pass, sign-off
-configuration 86d4bbf, RTL 07ce90e).
+(about 566 ``tck`` cycles) with a poll every six ``tck`` cycles, against the limit of 30,000 (sign-off of the clean
+build of 5a728e5, RTL 07ce90e).
 
 What the chip must not do
 -------------------------

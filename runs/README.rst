@@ -151,3 +151,57 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - not recorded
      - not routed
      - 2,040.96 x 3,496.50 um
+   * - `2026-12-25-closure <2026-12-25-closure/record.rst>`_ (build of 0183484 to 488d04c)
+     - csc_lane
+     - GDS, whole sign-off run with --record (PASS)
+     - +0.933
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 345,880 um2
+   * - `2026-12-25-closure <2026-12-25-closure/record.rst>`_ (build of 0183484 to 488d04c)
+     - csc_top
+     - GDS, whole sign-off run (FAIL: slack)
+     - -0.165
+     - -0.165
+     - +0.051
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 233,355 um2
+   * - `2026-12-25-closure <2026-12-25-closure/record.rst>`_ (build of d9cb449)
+     - csc_top
+     - ECO stage stopped on its own check (3 electrical misses after, 1 before)
+     - +0.207 (ECO)
+     - not recorded
+     - +0.033 (ECO)
+     - 0
+     - not checked
+     - 2,040.96 x 3,541.86 um
+   * - `2026-12-25-closure <2026-12-25-closure/record.rst>`_ (clean build of 4b3323e)
+     - csc_top
+     - GDS, whole sign-off run (FAIL: antenna, record)
+     - +0.643
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 225,350 um2
+   * - `2026-12-25-closure <2026-12-25-closure/record.rst>`_ (clean build of 5a728e5)
+     - csc_lane
+     - GDS, whole sign-off run in make signoff (PASS), and --release (PASS)
+     - +0.859
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 347,697 um2, 51.8% at the floorplan
+   * - `2026-12-25-closure <2026-12-25-closure/record.rst>`_ (clean build of 5a728e5)
+     - csc_top
+     - GDS after the ECO, whole sign-off run (FAIL: record only), then --record (PASS) and --release (PASS)
+     - +0.642
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 225,468 um2, 78,290 cells in all
