@@ -203,6 +203,15 @@ clean build (8.5 minutes) it flags 30 gate shapes, four of them over 220 in two 
 the top's west column (x = 202.7, y = 919 um and x = 183.5, y = 258 um). The sign-off's antenna check passes on both.
 These are not repaired yet.
 
+Clean-ups checked by a rebuild
+------------------------------
+
+The lockup-latch and scan-port code that both levels' chain scripts share, the report preambles of flow/common, the
+buffer walk of the floorplan check and the corner capacitance scales (one file, flow/common/corner_scales, that
+stage.py and both Tcl readers take) were changed on the outline of flow 5b93996 first. A rebuild of both levels from
+an empty build folder at 8 threads (29.4 minutes) gave final databases byte-identical to 5b93996's (sha1 69cdcbd5 of
+the lane, d311b929 of the top), and the floorplan check gave the same output, before the outline changed.
+
 Earlier builds of this work
 ---------------------------
 
