@@ -61,8 +61,9 @@ Both rebuild only the flow stages whose inputs have changed.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM's -55 C view).
 The timing models are written without the driving cell of the block's own constraints, which would otherwise be
-counted into every arc. The SDC of each mode and corner comes from the same session, so it has no driving cell
-either, while it keeps the 10 fF output loads. It is plain SDC and needs none of the project's Tcl. The port delays
+counted into every arc. The session sets the driving cell (``sg13g2_buf_4`` on every input) once the model is
+written, so the SDC of each mode and corner carries it with the 10 fF output loads, as the sign-off reads them.
+It is plain SDC and needs none of the project's Tcl. The port delays
 refer to the clock pins of the port registers (``-reference_pin``), so the SDC is read with the level's own netlist.
 
 Every signal pin of both abstracts carries the ANTENNAGATEAREA and ANTENNADIFFAREA of the cell pins on its net

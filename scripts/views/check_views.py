@@ -552,8 +552,7 @@ def check_timing(views, signoff, out, modes, corners, findings, jobs, tolerance)
         reports = out / "timing" / f"{mode}_{corner}"
         reports.mkdir(parents=True, exist_ok=True)
         environment = dict(os.environ, VIEWS_DIR=str(views), VIEWS_MODE=mode, VIEWS_CORNER=corner,
-                           VIEWS_REPORTS=str(reports), VIEWS_PLATFORM=str(platform),
-                           VIEWS_SIGNOFF_SDC=str(signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "effective.sdc"))
+                           VIEWS_REPORTS=str(reports), VIEWS_PLATFORM=str(platform))
         command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(HERE / "top_timing.tcl")]
         try:
             result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=1800, cwd=ROOT)
@@ -715,6 +714,9 @@ def self_test(views, signoff, out, jobs):
         ("spef_scaled", "top slow SPEF with three times its capacitance unit", ["timing"], ("timing", "csc_top", "setup_wns"),
          lambda copy: replace_text(copy / "csc_top" / "6_final_slow.spef",
                                    lambda text: re.sub(r"^\*C_UNIT (\S+) PF", lambda m: f"*C_UNIT {float(m.group(1)) * 3:.2f} PF", text, count=1, flags=re.M))),
+        ("sdc_undriven", "top func slow SDC without its driving cells", ["timing"], ("timing", "csc_top", "read"),
+         lambda copy: replace_text(copy / "csc_top" / "csc_top_func_slow.sdc",
+                                   lambda text: re.sub(r"^set_driving_cell .*\n", "", text, flags=re.M))),
         ("netlist_cell", "top netlist with u_lane2 on an unknown cell", ["timing"], ("timing", "csc_top", "link"),
          lambda copy: replace_text(copy / "csc_top" / "csc_top.v",
                                    lambda text: text.replace(" csc_lane u_lane2 ", " csc_lane_old u_lane2 ", 1))),

@@ -40,8 +40,7 @@ set lane_lib $views/csc_lane/csc_lane_${mode}_$corner_role.lib
 set netlist $views/csc_top/csc_top.v
 set spef $views/csc_top/6_final_$corner_role.spef
 set sdc $views/csc_top/csc_top_${mode}_$corner_role.sdc
-set signoff_sdc [file normalize [setting VIEWS_SIGNOFF_SDC]]
-foreach file [list $tech_lef $cell_lef $cell_lib $lane_lef $lane_lib $netlist $spef $sdc $signoff_sdc] {
+foreach file [list $tech_lef $cell_lef $cell_lib $lane_lef $lane_lib $netlist $spef $sdc] {
     if {![file readable $file]} { fail missing "no file $file" }
     puts "VIEWS INPUT $file"
 }
@@ -99,19 +98,15 @@ foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }
 
-# The hand-off SDC leaves the ports undriven, as the chip drives them with its own cells. The sign-off models
-# each input with a driving cell, so the same drivers are read from its constraints for the comparison.
+# The hand-off SDC must drive the inputs as the sign-off does.
 set drivers 0
-set handle [open $signoff_sdc]
+set handle [open $sdc]
 while {[gets $handle line] >= 0} {
-    if {[string match "set_driving_cell *" $line]} {
-        if {[catch { eval $line } message]} { fail read "$signoff_sdc: $message" }
-        incr drivers
-    }
+    if {[string match "set_driving_cell *" $line]} { incr drivers }
 }
 close $handle
-if {!$drivers} { fail read "$signoff_sdc sets no driving cell" }
-puts "VIEWS INFO driving cells from the sign-off $drivers"
+if {!$drivers} { fail read "$sdc sets no driving cell" }
+puts "VIEWS INFO driving cells in the hand-off SDC $drivers"
 verdict
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
