@@ -43,12 +43,22 @@ module csc_tb;
   } flight_t;
 
   // clocks
+  // The free-running clocks reach the ports through enables that change only while their clock is low. In scan test
+  // the tester stops them there and drives its own shift and capture pulses.
   real  pix_period_ns = 8.695;
   real  tck_fall_ns = 0.0;
   real  tck_stretch_ns = 0.0;
-  logic pix_clk = 1'b0;
-  logic fab_clk = 1'b0;
-  logic tck = 1'b0;
+  logic pix_free = 1'b0;
+  logic fab_free = 1'b0;
+  logic tck_free = 1'b0;
+  logic pix_free_on = 1'b1;
+  logic fab_free_on = 1'b1;
+  logic tck_on = 1'b1;
+  logic pix_tester = 1'b0;
+  logic fab_tester = 1'b0;
+  wire  pix_clk = (pix_free && pix_free_on) || pix_tester;
+  wire  fab_clk = (fab_free && fab_free_on) || fab_tester;
+  wire  tck = tck_free && tck_on;
 
   // The three clocks start at unrelated phases, and pix_clk keeps its period exactly by scheduling absolute edges.
   initial begin
@@ -60,10 +70,10 @@ module csc_tb;
     edge_ns = 0.613;
     forever begin
       #(edge_ns - $realtime);
-      pix_clk = 1'b1;
+      pix_free = 1'b1;
       edge_ns += pix_period_ns / 2.0;
       #(edge_ns - $realtime);
-      pix_clk = 1'b0;
+      pix_free = 1'b0;
       edge_ns += pix_period_ns / 2.0;
     end
   end
@@ -71,9 +81,9 @@ module csc_tb;
   initial begin
     #2.371;
     forever begin
-      fab_clk = 1'b1;
+      fab_free = 1'b1;
       #5.0;
-      fab_clk = 1'b0;
+      fab_free = 1'b0;
       #5.0;
     end
   end
@@ -82,10 +92,10 @@ module csc_tb;
   initial begin
     #13.907;
     forever begin
-      tck = 1'b1;
+      tck_free = 1'b1;
       #40.0;
       tck_fall_ns = $realtime;
-      tck = 1'b0;
+      tck_free = 1'b0;
       #(40.0 + tck_stretch_ns);
       tck_stretch_ns = 0.0;
     end
@@ -117,6 +127,26 @@ module csc_tb;
   logic         tap_tdo_en;
   logic [11:0]  scan_out;
 
+  // scan controls, and the functional inputs as the tester drives them in scan test
+  typedef struct packed {
+    logic         rgb_valid;
+    logic [127:0] rgb_data;
+    logic         cmyk_ready;
+    logic         ahb_sel;
+    logic [11:0]  ahb_addr;
+    logic [1:0]   ahb_trans;
+    logic         ahb_write;
+    logic [2:0]   ahb_size;
+    logic [31:0]  ahb_wdata;
+    logic         ahb_ready;
+  } tester_inputs_t;
+
+  logic           scan_mode = 1'b0;
+  logic           scan_en = 1'b0;
+  logic [11:0]    scan_in = '0;
+  bit             scan_test = 1'b0;
+  tester_inputs_t tester = '0;
+
   csc_top dut (
     .pix_clk(pix_clk),
     .pix_rst_n(pix_rst_n),
@@ -124,19 +154,19 @@ module csc_tb;
     .fab_rst_n(fab_rst_n),
     .tck(tck),
     .trst_n(trst_n),
-    .rgb_valid(rgb_valid),
+    .rgb_valid(scan_test ? tester.rgb_valid : rgb_valid),
     .rgb_ready(rgb_ready),
-    .rgb_data(rgb_data),
+    .rgb_data(scan_test ? tester.rgb_data : rgb_data),
     .cmyk_valid(cmyk_valid),
-    .cmyk_ready(cmyk_ready),
+    .cmyk_ready(scan_test ? tester.cmyk_ready : cmyk_ready),
     .cmyk_data(cmyk_data),
-    .ahb_sel(ahb_sel),
-    .ahb_addr(ahb_addr),
-    .ahb_trans(ahb_trans),
-    .ahb_write(ahb_write),
-    .ahb_size(ahb_size),
-    .ahb_wdata(ahb_wdata),
-    .ahb_ready(ahb_ready),
+    .ahb_sel(scan_test ? tester.ahb_sel : ahb_sel),
+    .ahb_addr(scan_test ? tester.ahb_addr : ahb_addr),
+    .ahb_trans(scan_test ? tester.ahb_trans : ahb_trans),
+    .ahb_write(scan_test ? tester.ahb_write : ahb_write),
+    .ahb_size(scan_test ? tester.ahb_size : ahb_size),
+    .ahb_wdata(scan_test ? tester.ahb_wdata : ahb_wdata),
+    .ahb_ready(scan_test ? tester.ahb_ready : ahb_ready),
     .ahb_rdata(ahb_rdata),
     .ahb_readyout(ahb_readyout),
     .ahb_resp(ahb_resp),
@@ -144,9 +174,9 @@ module csc_tb;
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_tdo),
     .tap_tdo_en(tap_tdo_en),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(12'h000),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -196,11 +226,15 @@ module csc_tb;
   // The bench keeps its own generator, seeded by +seed, so a run repeats exactly in every simulator.
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
-  function automatic int unsigned random_below(input int unsigned limit);
+  function automatic logic [31:0] random_word();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
-    return int'(random_state[47:16] % limit);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return int'(random_word() % limit);
   endfunction
 
   function automatic void fail(input string message);
@@ -447,7 +481,7 @@ module csc_tb;
                      pixel[9:0]);
   endfunction
 
-  always @(posedge pix_clk) begin
+  always @(posedge pix_clk iff !scan_test) begin
     flight_t beat;
     logic next_valid;
     logic [127:0] next_data;
@@ -2753,6 +2787,178 @@ module csc_tb;
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
+  // scan test and its exit
+
+  // The RTL has no chains, so here scan_en and scan_in reach nothing and the registers keep functional values.
+  // The functional inputs take random values in every tester cycle, which the capture and the unchained RTL take
+  // in. On a netlist with chains the same steps shift random data through every chain.
+  localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam int SCAN_LOAD_CYCLES = 900;
+  localparam int SCAN_UNLOAD_CYCLES = 120;
+
+  function automatic tester_inputs_t random_tester_inputs();
+    logic [191:0] bits;
+    bits = {random_word(), random_word(), random_word(), random_word(), random_word(), random_word()};
+    return bits[$bits(tester_inputs_t)-1:0];
+  endfunction
+
+  // The TAP is held in reset with tck stopped, as in the shift simulation, and the tester takes the clock ports
+  // while each clock is low.
+  task automatic enter_scan();
+    @(negedge tck_free);
+    tck_on = 1'b0;
+    trst_n = 1'b0;
+    @(negedge pix_free);
+    pix_free_on = 1'b0;
+    @(negedge fab_free);
+    fab_free_on = 1'b0;
+    #(SHIFT_PERIOD_NS / 8);
+    scan_test = 1'b1;
+    tester = random_tester_inputs();
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+  endtask
+
+  // one waveform on both clock ports, with scan_in and the functional inputs changed in the low phase
+  task automatic scan_shift(input int cycles);
+    repeat (cycles) begin
+      scan_in = 12'(random_word());
+      tester = random_tester_inputs();
+      #(3 * SHIFT_PERIOD_NS / 8);
+      pix_tester = 1'b1;
+      fab_tester = 1'b1;
+      #(SHIFT_PERIOD_NS / 2);
+      pix_tester = 1'b0;
+      fab_tester = 1'b0;
+      #(SHIFT_PERIOD_NS / 8);
+    end
+  endtask
+
+  // scan_en falls between pulses, then each clock is pulsed twice at its functional rate
+  task automatic scan_capture();
+    scan_en = 1'b0;
+    tester = random_tester_inputs();
+    #(SHIFT_PERIOD_NS / 4);
+    repeat (2) begin
+      pix_tester = 1'b1;
+      #(pix_period_ns / 2.0);
+      pix_tester = 1'b0;
+      #(pix_period_ns / 2.0);
+    end
+    repeat (2) begin
+      fab_tester = 1'b1;
+      #5.0;
+      fab_tester = 1'b0;
+      #5.0;
+    end
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD_NS / 4);
+  endtask
+
+  // Exit as the integration notes give it: scan_en and scan_mode to 0, then the three resets low for the minimum
+  // length with pix_clk and fab_clk running at their functional rates. trst_n is already low. The tester drops
+  // whatever was in flight. The self-test skips the pixel and fabric resets.
+  task automatic exit_scan(input bit skip_resets);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_test = 1'b0;
+    source_data.delete();
+    in_flight.delete();
+    rgb_valid = 1'b0;
+    cmyk_ready = 1'b1;
+    sink_mode = SINK_READY;
+    held_valid = 1'b0;
+    if (!skip_resets) begin
+      pix_rst_n = 1'b0;
+      fab_rst_n = 1'b0;
+    end
+    @(negedge pix_free);
+    pix_free_on = 1'b1;
+    @(negedge fab_free);
+    fab_free_on = 1'b1;
+    #(RESET_MIN_NS);
+    pix_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    trst_n = 1'b1;
+    pixel_reset_effects();
+    fabric_reset_effects();
+    tap_instruction = IR_IDCODE;
+    foreach (table_shadow[i]) table_shadow[i] = 'x;
+    fork
+      begin
+        @(negedge tck_free);
+        tck_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic test_scan_exit();
+    string skipped;
+    logic [31:0] data;
+    logic response;
+    logic [19:0] status;
+    longint zeros [4] = '{0, 0, 0, 0};
+    longint counts [4];
+    skipped = "";
+    void'($value$plusargs("scan_exit_skip=%s", skipped));
+    if (skipped != "" && skipped != "resets") begin
+      fail($sformatf("unknown step %s to skip", skipped));
+    end
+
+    // running, with its own configuration and beats inside
+    read_scenario("ink_high");
+    load_scenario();
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 50;
+    enqueue_scenario(0, 64);
+    start_run("RUN before scan test");
+    wait (accepted_beats >= 32);
+
+    enter_scan();
+    scan_shift(SCAN_LOAD_CYCLES);
+    scan_capture();
+    scan_shift(SCAN_UNLOAD_CYCLES);
+    exit_scan(skipped == "resets");
+    ink_base = delivered_sums;
+
+    // the first transfer that the fabric reset lets through, sampled at the fourth rising edge after the release
+    repeat (3) @(posedge fab_clk);
+    #1.0;
+    u_ahb.access(1'b0, REG_INK_LIMIT, WORD, 32'h0, 1'b1, u_ahb.EXPECT_OKAY, 32'hFFFF_FFFF, 32'(INK_LIMIT_RESET),
+                 "first transfer after scan test, INK_LIMIT", data, response);
+    read_expect(REG_TAG_MAP, 32'hFFFF_FFFF, 32'(TAG_MAP_RESET), "TAG_MAP after scan test");
+    read_expect(REG_NODE_INDEX, 32'hFFFF_FFFF, 32'h0, "NODE_INDEX after scan test");
+    read_expect(REG_CURVE_INDEX, 32'hFFFF_FFFF, 32'h0, "CURVE_INDEX after scan test");
+    read_expect(REG_INK_SELECT, 32'hFFFF_FFFF, 32'h0, "INK_SELECT after scan test");
+    read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after scan test");
+    wait_pixel_released("pixel domain after scan test");
+    read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << ST_PIPE_EMPTY, "STATUS after scan test");
+    ink_command(2'b01, "SNAPSHOT after scan test");
+    check_ink_snapshot(zeros, "ink counters after scan test");
+
+    // TAP: tck has run since the release with TMS low, so trst_n has left it in Run-Test/Idle with IDCODE selected
+    tap_idcode_check("IDCODE after scan test");
+    mbist_status(status);
+    check_mbist_status(status, 4'b0000, "MBIST status after scan test");
+
+    // both intent tables, both curves and the configuration, then a page from the first beat that RUN lets in
+    read_scenario("tags");
+    load_scenario();
+    latency_check = 1'b1;
+    enqueue_scenario(0, scenario_beats);
+    start_run("RUN after scan test");
+    wait_source_taken(20 * scenario_beats, "tags after scan test");
+    wait_delivered(2000, "tags after scan test");
+    report_latency();
+    stop_and_drain("stop after scan test");
+    counts_since_base(counts);
+    ink_command(2'b01, "SNAPSHOT after the page");
+    check_ink_snapshot(counts, "ink counters of the page after scan test");
+    $display("scan test left after %0d shift cycles and a capture; %0d beats of %s converted after it",
+             SCAN_LOAD_CYCLES + SCAN_UNLOAD_CYCLES, scenario_beats, scenario_name);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
   // main
   // Each run is its own process, which keeps every compiled function to one run's size.
 
@@ -2883,6 +3089,7 @@ module csc_tb;
     if (test_name == "tap") begin
       test_known = 1'b1;
       test_tap();
+      test_scan_exit();
       finish_bench();
     end
   end
