@@ -400,9 +400,21 @@ a fabric reset take the raw reset ports and sit in the chains, so a low reset wo
 shift simulation holds ``trst_n`` low with ``tck`` stopped, which keeps those outputs at their reset values.
 ``scan_en`` changes between clock pulses, within its half-period budget.
 
-To leave scan test, the tester sets ``scan_mode`` to 0 and asserts all three resets for at least 100 ns with
-``pix_clk`` and ``fab_clk`` running, since every register then holds pattern data. The pixel reset clears
-TABLES_VALID, so the tables and curves are loaded again before conversion starts.
+To leave scan test, the tester sets ``scan_en`` and ``scan_mode`` to 0 between clock pulses, and then asserts all
+three resets for at least 100 ns with ``pix_clk`` and ``fab_clk`` running at their functional rates, since every
+register then holds pattern data. ``scan_en`` left at 1 keeps every chained register shifting, and while
+``scan_mode`` is 1 the resets reach no chained register, so both must be 0 for the whole reset. After the release
+the bus takes transfers normally from the fourth rising edge of ``fab_clk`` (interface document, section Resets at
+the ports), and the TAP leaves Test-Logic-Reset as after any ``trst_n``. The pixel reset clears TABLES_VALID and the
+curves, and the fabric reset returns ``INK_LIMIT`` and ``TAG_MAP`` to their reset values, so the tables, curves and
+configuration are loaded again before conversion starts.
+
+The testbench's ``tap`` run applies this sequence on RTL after 1,020 shift cycles and a capture, with random values
+on the functional inputs. The shift simulation (``make scan-sim``) applies it on the final netlists once random
+data has filled every chain, followed by a capture and 100 more shift cycles. In both, the first bus transfer
+reads the reset value of ``INK_LIMIT``, both tables, both curves and the configuration are written, and a page of
+1,024 pixels leaves as the reference model gives it, 17 cycles after each beat enters. On the final netlists of the
+clean build of 5a728e5 the same checks fail without the resets, and with ``scan_en`` left at 1.
 
 MBIST
 ~~~~~

@@ -46,8 +46,11 @@ sign-off's port drivers (scripts of commits d499825 and 0a0b498, run on the same
 
 Closed: the specification, interface and integration documents and the review table; the bit-exact model and its
 vectors; the full-size RTL of both levels (CURVE_ENTRIES = 31); the top-level testbench with its twelve runs, which
-run every TAP instruction (`tap` runs IDCODE, BYPASS with every unused code, MBIST_CTRL and MBIST_STATUS; `mbist`
-and `mbist_interlock` run them during an MBIST run); the constraints of both levels in all four modes; the flow of
+run every TAP instruction (`tap` runs IDCODE, BYPASS with every unused code, MBIST_CTRL and MBIST_STATUS, then
+puts the block into scan test and leaves it as the integration notes give it; `mbist` and `mbist_interlock` run
+them during an MBIST run); the exit from scan test (integration notes, section Scan test), simulated on RTL in the
+`tap` run and on both levels' final netlists in `make scan-sim` after random data has filled every chain; the
+constraints of both levels in all four modes; the flow of
 both levels to GDS with the project's floorplan, pin, macro, power grid, scan and clock hooks, the scan-link padding
 and an ECO stage on the routed database; and the hand-off views (`make views`, read back by `make views-check`).
 CI runs the model tests, the four-state reset check, the bench, coverage and mutants, the lane to its views and the
@@ -71,7 +74,6 @@ Open and not run:
   repair.
 - The top's cells reach up to 0.24 um into the notch with their rails and implants, and the GDS boundary layer
   covers the whole bounding box (integration notes, section What the chip must not do).
-- Leaving scan test (resets after shift and capture) is stated in the integration notes but has no simulation.
 
 Mutant survivors, for which no observation point exists (runs/2026-12-25-mutants.rst):
 
