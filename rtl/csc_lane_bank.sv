@@ -52,7 +52,10 @@ module csc_lane_bank #(
   logic [8:0] sram_address;
 
   assign write = node_write && node_bank == BANK;
-  assign sram_enable = lookup | write;
+
+  // Scan mode holds the macro idle, because shifting toggles the BIST enable register and the datasheet
+  // forbids an access next to a change of A_BIST_EN.
+  assign sram_enable = (lookup | write) && !scan_mode;
   assign sram_address = write ? node_word : address_q;
 
   // BIST input registers
@@ -100,7 +103,7 @@ module csc_lane_bank #(
     .write_data({2'b00, node_data}),
     .read_data(sram_data),
     .bist_enable(bist_enable_q),
-    .bist_access(bist_access_q),
+    .bist_access(bist_access_q && !scan_mode),
     .bist_write(bist_write_q),
     .bist_read(bist_read_q),
     .bist_address(bist_addr_q),
@@ -159,7 +162,8 @@ module csc_lane_bank #(
     compare_expect <= expect_pending;
   end
 
-  // The top stops the pipeline before it lets the loader write, so a lookup never meets a write.
-  lookup_write_exclusive: assert property (@(posedge clock) !(lookup && write));
+  // The top stops the pipeline before it lets the loader write, so a lookup never meets a write. Scan mode is
+  // left out, since shifted data drives both at random while the macro is held idle.
+  lookup_write_exclusive: assert property (@(posedge clock) disable iff (scan_mode) !(lookup && write));
 
 endmodule
