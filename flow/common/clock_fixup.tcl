@@ -176,4 +176,28 @@ foreach net [$block getNets] {
   incr split
 }
 
+# Names the timer cannot find
+# The tree builder names a cloned clock gate and its net after the original with the hierarchy dividers
+# left bare, so the timer looks for a module instance that does not exist and every later session drops
+# the SPEF of those nets. Such names get their dividers escaped, as the tree builder's own buffers have.
+proc csc_parent {name} {
+  set plain [string map {\\/ \x01} $name]
+  set last [string last / $plain]
+  if {$last < 0} {
+    return ""
+  }
+  string map {\x01 \\/} [string range $plain 0 [expr {$last - 1}]]
+}
+
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  set parent [csc_parent $name]
+  if {$parent ne "" && [$block findModInst $parent] eq "NULL"} {
+    $object rename [string map {\\/ \\/ / \\/} $name]
+    incr renamed
+  }
+}
+utl::report "Clock fix-up: $renamed names outside the module hierarchy given escaped dividers"
+
 global_connect
