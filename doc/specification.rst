@@ -941,6 +941,25 @@ edge, its pixel outputs and ``adv`` on its east edge, each spread from 10 um abo
 keep-out, and its clock pin at the middle of its logic-side edge. Lanes route on Metal1 to Metal5 and TopMetal1,
 and the top up to TopMetal2. The macros block Metal1 to Metal4.
 
+Routing grid
+~~~~~~~~~~~~
+
+Metal1 to Metal5 have their tracks every 0.48 um in x and 0.42 um in y from the die's origin, the pitch of the
+cells' pins. Every pin that we place is on them: the ports of both levels are spread on whole tracks, the lanes'
+origins and heights are whole tracks, so their pins stay on the top's tracks in R0 and MX, and the rows start on the
+grid. The SRAM's 188 signal pins are not on any track, since the kit spaces them 0.51 to 5.61 um apart with no
+common pitch, so no macro position brings more than about 30 of them within 30 nm of a track. They are on Metal2,
+which runs vertically, so the macro row's y (0.18 um off the y tracks, to keep it flush with the north edge) does
+not matter.
+
+The router ends a wire at a pin on a block or die edge with a truncated end, and turns beside such ends are common.
+The router writes one segment a path and reads these wires back correctly, but the extractor rewrites a session's
+wires into long paths, and the router reads a turn into a truncated end in such a path as one diagonal wire and
+stops (DRT-1010). The ECO stage therefore extracts in a session of its own and, before it routes, repeats the
+router's reading on every wire. It routes again only the nets of the cells that it adds or resizes, together with
+any net that would be misread (none on the release 1.0 build of either level). An ECO that finds nothing to repair
+copies the routed database unchanged and runs no global or detailed route.
+
 Power grid
 ----------
 

@@ -8,45 +8,85 @@ source $::env(CSC_SDC)
 set block [ord::get_db_block]
 
 # Nets that the router cannot read back
-# The router misreads a turn within one layer where a point of either segment carries an extension: it
-# joins the two segments into one diagonal wire and stops (DRT-1010, non-orthogonal wire). It writes such
-# turns itself at off-grid pins, so a routed net that has one is routed again whenever anything is.
+# The router reads a wire path point by point and ends a segment at a turn only when the point after the
+# turn is a plain one. If that point carries an extension, it joins the two segments into one diagonal
+# wire and stops (DRT-1010, non-orthogonal wire). Its own wires hold one segment a path and never do
+# this, but the extractor rewrites the wires of a session into long paths that do, at the truncated ends
+# by block and port pins. The reader is repeated here on every wire, and a net that it would misread is
+# routed again.
 proc csc_unreadable_nets {} {
-  set path $::env(RESULTS_DIR)/5_2_eco.def
-  write_def $path
-  set handle [open $path]
-  set in_nets 0
-  set ends {}
-  while {[gets $handle line] >= 0} {
-    if {[string match "NETS *" $line]} {
-      set in_nets 1
-    } elseif {[string match "END NETS*" $line]} {
-      break
-    } elseif {!$in_nets} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
       continue
-    } elseif {[regexp {^\s+- (\S+)} $line -> net]} {
-      continue
-    } elseif {[regexp {(?:ROUTED|NEW) (\S+) \( (\S+) (\S+)( \S+)? \) \( (\S+) (\S+)( \S+)? \)} $line -> layer x1 y1 e1 x2 y2 e2]} {
-      set direction [expr {$x2 eq "*" ? "V" : "H"}]
-      set x2 [expr {$x2 eq "*" ? $x1 : $x2}]
-      set y2 [expr {$y2 eq "*" ? $y1 : $y2}]
-      set extended [expr {$e1 ne "" || $e2 ne ""}]
-      foreach point [list "$x1 $y1" "$x2 $y2"] {
-        dict lappend ends [list $net $layer $point] [list $direction $extended]
+    }
+    $decoder begin $wire
+    set op [$decoder next]
+    set turn 0
+    set end_x 0
+    set end_y 0
+    set next_x 0
+    set next_y 0
+    while {$op != $::odb::dbWireDecoder_END_DECODE} {
+      set has_begin $turn
+      if {$turn} {
+        set begin_x $end_x
+        set begin_y $end_y
+      }
+      set has_end 0
+      set turn 0
+      while 1 {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint] x y
+          if {$has_begin} {
+            set end_x $x
+            set end_y $y
+            set has_end 1
+          } else {
+            set begin_x $x
+            set begin_y $y
+            set has_begin 1
+          }
+        } elseif {($op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA) && !$has_begin} {
+          set begin_x $next_x
+          set begin_y $next_y
+          set has_begin 1
+        }
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_POINT && $has_end} {
+          set x [lindex [$decoder getPoint] 0]
+          set turn [expr {($begin_x == $end_x) != ($end_x == $x)}]
+        }
+        if {$op <= $::odb::dbWireDecoder_VWIRE || $op == $::odb::dbWireDecoder_VIA
+            || $op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_END_DECODE || $turn} {
+          break
+        }
+      }
+      set next_x [expr {$has_end ? $end_x : $begin_x}]
+      set next_y [expr {$has_end ? $end_y : $begin_y}]
+      if {$has_end && $begin_x != $end_x && $begin_y != $end_y} {
+        lappend found $net
+        break
       }
     }
   }
-  close $handle
-  file delete $path
+  rename $decoder ""
+  return $found
+}
 
-  set found {}
-  dict for {key segments} $ends {
-    set directions [lsort -unique [lmap segment $segments {lindex $segment 0}]]
-    if {[llength $directions] == 2 && "1" in [lmap segment $segments {lindex $segment 1}]} {
-      dict set found [lindex $key 0] 1
-    }
+# Self-test: the extractor's rewrite of the wires must give nets that the check above finds.
+if {[env_var_exists_and_non_empty CSC_ECO_SELF_TEST]} {
+  utl::report "ECO self-test: [llength [csc_unreadable_nets]] unreadable nets as routed"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set unreadable [csc_unreadable_nets]
+  utl::report "ECO self-test: [llength $unreadable] unreadable nets after the extractor's rewrite"
+  if {![llength $unreadable]} {
+    error "ECO self-test: the check found no unreadable net in the rewritten wires"
   }
-  return [dict keys $found]
+  exit
 }
 
 # Parasitics of the routed wires
@@ -62,6 +102,44 @@ proc csc_electrical_misses {} {
 }
 set misses_before [csc_electrical_misses]
 
+# Record of the ECO, appended to the report
+proc csc_eco_record {lines} {
+  set handle [open $::env(REPORTS_DIR)/5_2_eco.rpt a]
+  puts $handle "ECO record"
+  foreach {key value} $lines {
+    puts $handle [format "%-20s %s" $key $value]
+    utl::report "ECO: $key $value"
+  }
+  close $handle
+}
+
+# What needs a change
+# Shift-mode hold at the fast corner is the test risk, so every scan link keeps a margin beyond the hold
+# uncertainty. The tree's step pads links on placement estimates, and a link that still lies under the
+# margin on the extracted wires, with 20 ps for the sign-off's own extraction, is padded here.
+source $::env(CSC_FLOW_DIR)/common/scan_links.tcl
+set scan_link_target [expr {$::csc_scan_link_margin + 0.020}]
+set link_report $::env(REPORTS_DIR)/5_2_eco_scan_links.rpt
+set scan_links [csc_scan_link_pins]
+set short_links [llength [lmap entry [csc_scan_link_slacks $scan_links] {
+  if {[lindex $entry 1] >= $scan_link_target} continue
+  set entry
+}]]
+set setup_before [worst_slack -max]
+set unreadable [csc_unreadable_nets]
+utl::report [format "ECO: %d electrical misses, %d scan links under %.3f ns, setup slack %.3f ns, %d unreadable nets" \
+  $misses_before $short_links $scan_link_target $setup_before [llength $unreadable]]
+
+# Nothing to change: the routed database goes on as it is, without a global or detailed route. The link
+# report is still written, with nothing to pad.
+if {!$misses_before && !$short_links && $setup_before >= 0} {
+  csc_pad_scan_links $scan_link_target $link_report scan_hold_eco
+  file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+  csc_eco_record [list cells_changed 0 unreadable_nets [llength $unreadable] nets_rerouted 0 \
+    nets_new 0 antenna_rounds 0 electrical_misses "$misses_before before, $misses_before after" database "copied unchanged"]
+  exit
+}
+
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
@@ -69,36 +147,19 @@ source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
 
 # Scan-link hold
-# Shift-mode hold at the fast corner is the test risk, so every scan link keeps a margin beyond the hold
-# uncertainty. The tree's step pads links on placement estimates, and a link that still lies under the
-# margin on the extracted wires, with 20 ps for the sign-off's own extraction, is padded here.
-source $::env(CSC_FLOW_DIR)/common/scan_links.tcl
-set scan_link_target [expr {$::csc_scan_link_margin + 0.020}]
-set link_report $::env(REPORTS_DIR)/5_2_eco_scan_links.rpt
 set padded [csc_pad_scan_links $scan_link_target $link_report scan_hold_eco]
-set scan_links [csc_scan_link_pins]
 utl::report "ECO: $padded delay cells on scan links under [format %.3f $scan_link_target] ns"
 
 # Setup
 # The flow's two-corner sessions take one port reference pin for both corners, which at the slow corner
 # arrived 66 ps before the sign-off's own choice on the outline of 529.20 um lanes, and its last repair
 # judged global-route wires. A path that misses on the extracted wires is repaired here to 0.1 ns, keeping
-# the hold buffers.
-set setup_before [worst_slack -max]
-set setup_repaired 0
+# the hold buffers. Pins are not swapped, since a swap changes no master and its old wires would stay.
 if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
-  set setup_repaired 1
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_pin_swap
 }
 utl::report [format "ECO: setup slack %.3f ns before its repair, %.3f ns after, hold slack %.3f ns" \
   $setup_before [worst_slack -max] [worst_slack -min]]
-
-# Only a change routes again, so only then are the unreadable nets looked for.
-set unreadable {}
-if {$misses_before || $padded || $setup_repaired} {
-  set unreadable [csc_unreadable_nets]
-  utl::report "ECO: [llength $unreadable] routed nets have a turn that the router cannot read back"
-}
 
 # Electrical repair
 # The routed wires are known, so repair takes no margin, and a level without a miss is left as routed.
@@ -128,7 +189,7 @@ if {[llength $changed]} {
   check_placement -verbose
 }
 
-# Nets of new or resized cells lose their wires and are routed again, with the unreadable ones.
+# Nets of new or resized cells lose their wires and are routed again, with any that the router would misread.
 set reroute {}
 if {[llength $changed]} {
   foreach inst $changed {
@@ -139,15 +200,9 @@ if {[llength $changed]} {
       }
     }
   }
-  foreach name $unreadable {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "ECO: net $name of the DEF is not in the database"
-    }
-    dict set reroute $name $net
+  set unreadable [csc_unreadable_nets]
+  foreach net $unreadable {
+    dict set reroute [$net getName] $net
   }
 }
 set rerouted 0
@@ -157,9 +212,11 @@ foreach net [dict values $reroute] {
     incr rerouted
   }
 }
+set new_nets [expr {[dict size $reroute] - $rerouted}]
 global_route -end_incremental
-utl::report "ECO: $rerouted nets to route again"
+utl::report "ECO: $rerouted nets to route again and $new_nets new ones"
 
+set antenna_rounds 0
 if {[llength $changed]} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
@@ -172,7 +229,6 @@ if {[llength $changed]} {
 
   # Antenna repair as the route stage does it, a round at a time, up to five rounds. The sign-off judges
   # what is left, so the flow goes on and the count stands in the log.
-  set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 5} {
     repair_antennas
     detailed_route {*}$arguments
@@ -184,12 +240,13 @@ if {[llength $changed]} {
     error "ECO: the design has unrouted nets"
   }
   global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
 # Check on the new wires
-# Extraction drops the router's patches, so it follows the database written above.
+# Extraction rewrites the wires and drops the router's patches, so it follows the database written above.
 if {[llength $changed]} {
   source $::env(CSC_FLOW_DIR)/common/extract_corners.tcl
   csc_extract_corners 5_2_eco_after
@@ -215,10 +272,9 @@ if {[llength $changed]} {
 } else {
   set misses_after $misses_before
 }
-set handle [open $report a]
-puts $handle "ECO: [llength $changed] cells added or resized, $rerouted nets routed again, electrical misses $misses_before before and $misses_after after"
-close $handle
-utl::report "ECO: electrical misses $misses_before before, $misses_after after"
+csc_eco_record [list cells_changed [llength $changed] unreadable_nets [llength $unreadable] nets_rerouted $rerouted \
+  nets_new $new_nets antenna_rounds $antenna_rounds electrical_misses "$misses_before before, $misses_after after" \
+  database [expr {[llength $changed] ? "written" : "copied unchanged"}]]
 
 # A repair that leaves more misses than it found stops the flow.
 if {$misses_after > $misses_before} {
