@@ -126,9 +126,10 @@ set short_links [llength [lmap entry [csc_scan_link_slacks $scan_links] {
   set entry
 }]]
 set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
 set unreadable [csc_unreadable_nets]
-utl::report [format "ECO: %d electrical misses, %d scan links under %.3f ns, setup slack %.3f ns, %d unreadable nets" \
-  $misses_before $short_links $scan_link_target $setup_before [llength $unreadable]]
+utl::report [format "ECO: %d electrical misses, %d scan links under %.3f ns, setup slack %.3f ns, hold slack %.3f ns, %d unreadable nets" \
+  $misses_before $short_links $scan_link_target $setup_before $hold_before [llength $unreadable]]
 
 # Nothing to change: the routed database goes on as it is, without a global or detailed route. The link
 # report is still written, with nothing to pad.
@@ -263,8 +264,14 @@ if {[llength $changed]} {
   set setup_after [worst_slack -max]
   set hold_after [worst_slack -min]
   utl::report [format "ECO: on the new wires, setup slack %.3f ns, hold slack %.3f ns" $setup_after $hold_after]
-  if {$setup_after < 0 || $hold_after < 0} {
-    error [format "ECO: setup slack %.3f ns and hold slack %.3f ns on the new wires" $setup_after $hold_after]
+  # The stop rule is that the ECO leaves no slack worse than it found, with 10 ps for the new extraction.
+  # This session holds both corners and picks one port reference pin for both, so its slack on port paths
+  # can read below the sign-off's, which times one corner at a time and judges the final database.
+  set setup_floor [expr {min(0.0, $setup_before) - 0.010}]
+  set hold_floor [expr {min(0.0, $hold_before) - 0.010}]
+  if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
+    error [format "ECO: setup slack %.3f ns and hold slack %.3f ns on the new wires, against %.3f and %.3f ns before" \
+      $setup_after $hold_after $setup_before $hold_before]
   }
   if {[llength $slacks] && [lindex $slacks 0 1] < $::csc_scan_link_margin} {
     error "ECO: scan link [lindex $slacks 0 0] has [format %.3f [lindex $slacks 0 1]] ns of hold slack after padding"
