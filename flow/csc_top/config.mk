@@ -50,6 +50,8 @@ CSC_DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(CSC_WEST_COLUMN) + $(CSC_
 export CSC_LOWER_LEG := $(shell awk 'BEGIN { printf "%.2f", $(CSC_SOUTH_MARGIN) + 4 * $(CSC_LANE_HEIGHT) + 3 * $(CSC_CHANNEL) + $(CSC_NORTH_MARGIN) }')
 CSC_DIE_HEIGHT := $(shell awk 'BEGIN { h = $(CSC_LOWER_LEG) / 0.65 / 3.78; n = int(h); if (n < h) n++; printf "%.2f", n * 3.78 }')
 export CSC_NOTCH_X := $(shell awk 'BEGIN { printf "%.2f", 0.48 * int(0.6 * $(CSC_DIE_WIDTH) / 0.48 + 0.5) }')
+# Nothing of the block comes nearer the notch than this (specification, section Outline).
+export CSC_NOTCH_CLEARANCE = 2.88
 export DIE_AREA = 0 0 $(CSC_DIE_WIDTH) $(CSC_DIE_HEIGHT)
 export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(CSC_DIE_WIDTH) - 2.88, $(CSC_DIE_HEIGHT) - 3.78 }')
 

@@ -1,16 +1,18 @@
 # Notch of the L
 # The die is the L's bounding box; the print-engine video interface owns its northeast corner, so the
-# notch is closed to wires on every layer. Its rows end at the notch's west edge, and it takes no
-# placement blockage, since the global placer counts every placement blockage into the fixed area of
-# each fence, wherever the blockage lies.
+# notch and a clearance along its two edges are closed to wires on every layer. The rows stop short
+# of the same band, and it takes no placement blockage, since the global placer counts every
+# placement blockage into the fixed area of each fence, wherever the blockage lies.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set notch_x [expr {round($::env(CSC_NOTCH_X) * $dbu)}]
 set notch_y [expr {round($::env(CSC_LOWER_LEG) * $dbu)}]
+set clearance [expr {round($::env(CSC_NOTCH_CLEARANCE) * $dbu)}]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer $notch_x $notch_y [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $layer [expr {$notch_x - $clearance}] [expr {$notch_y - $clearance}] \
+      [$die xMax] [$die yMax]
   }
 }
 

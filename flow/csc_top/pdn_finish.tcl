@@ -1,23 +1,25 @@
 # Grid out of the notch
-# pdngen lays its straps over the whole core and ignores the notch's obstructions, so straps that
-# reach into the notch are cut back to its edge and the vias inside it go.
+# pdngen lays its straps over the whole core and ignores the notch's obstructions, so every wire that
+# reaches into the notch or its clearance keeps only its parts outside, and the vias there go.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set notch_x [expr {round($::env(CSC_NOTCH_X) * $dbu)}]
-set notch_y [expr {round($::env(CSC_LOWER_LEG) * $dbu)}]
+set clearance [expr {round($::env(CSC_NOTCH_CLEARANCE) * $dbu)}]
+set keep_x [expr {round($::env(CSC_NOTCH_X) * $dbu) - $clearance}]
+set keep_y [expr {round($::env(CSC_LOWER_LEG) * $dbu) - $clearance}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} {
+      if {[$box xMax] <= $keep_x || [$box yMax] <= $keep_y} {
         continue
       }
       if {![$box isVia]} {
         set layer [$box getTechLayer]
         set shape [$box getWireShapeType]
-        if {[$box getDX] > [$box getDY] && [$box xMin] < $notch_x} {
-          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] $notch_x [$box yMax] $shape
-        } elseif {[$box getDX] <= [$box getDY] && [$box yMin] < $notch_y} {
-          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] $notch_y $shape
+        if {[$box xMin] < $keep_x} {
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] $keep_x [$box yMax] $shape
+        }
+        if {[$box yMin] < $keep_y} {
+          odb::dbSBox_create $swire $layer [expr {max([$box xMin], $keep_x)}] [$box yMin] [$box xMax] $keep_y $shape
         }
       }
       odb::dbSBox_destroy $box
