@@ -185,6 +185,15 @@ def corner_spefs(level):
     return 0
 
 
+def draw_outline(level):
+    """prBoundary of a level with a notch drawn as its L, in place of the die's box."""
+    values = variable_values(level, ["CSC_NOTCH_X", "CSC_LOWER_LEG"])
+    if not values["CSC_NOTCH_X"]:
+        return 0
+    return run([sys.executable, str(FLOW_DIR / "common" / "gds_boundary.py"),
+                str(results_dir(level) / "6_final.gds"), values["CSC_NOTCH_X"], values["CSC_LOWER_LEG"]])
+
+
 def run_stage(level, stage):
     _, _, targets, checks = STAGES[stage]
     targets = TARGETS.get((level, stage), targets)
@@ -217,7 +226,7 @@ def run_stage(level, stage):
     if not code and stage == "route":
         shutil.copyfile(results_dir(level) / "5_2_route.odb", results_dir(level) / "5_2_route_drt.odb")
     if not code and stage == "final":
-        code = corner_spefs(level)
+        code = corner_spefs(level) or draw_outline(level)
     for check in checks:
         if code:
             break

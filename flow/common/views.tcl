@@ -58,9 +58,15 @@ if {$mode eq "flow" && $corner eq "slow"} {
     if {$count == 0} {
       error "views: no obstruction over the whole outline ($outline) in $lef"
     }
+
+    # The L itself on the OVERLAP layer, so that the chip's floorplanner may place into the notch
+    set trimmed [lmap line $output {string trim $line}]
+    set end [lsearch -exact -start [lsearch -exact $trimmed OBS] $trimmed END]
+    set polygon "0 0 $width 0 $width $::env(CSC_LOWER_LEG) $::env(CSC_NOTCH_X) $::env(CSC_LOWER_LEG) $::env(CSC_NOTCH_X) $height 0 $height"
+    set output [linsert $output $end "    LAYER OVERLAP ;" "     POLYGON  $polygon ;"]
     set handle [open $lef w]
     puts -nonewline $handle [join $output \n]
     close $handle
-    utl::report "Abstract: $count obstructions cut back to the L"
+    utl::report "Abstract: $count obstructions cut back to the L, and the L on OVERLAP"
   }
 }
