@@ -87,7 +87,8 @@ floorplan-check-top: top-place
 # Each part runs even where an earlier one fails (make -k), and the target fails if any did.
 SIGNOFF_TOP = build/signoff/csc_top
 SIGNOFF_LANE = build/signoff/csc_lane
-OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing current-density xprop-netlist floorplan-final views-check
+OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing notch-clearance current-density xprop-netlist floorplan-final \
+  views-check
 
 .PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
 
@@ -114,6 +115,11 @@ scan-link-timing: signoff-top
 tm2-spacing: top-final
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py --self-test
+
+# nothing of the top within the specification's clearance of the notch, and the boundary drawn as the L
+notch-clearance: top-final
+	$(PYTHON_EXE) scripts/check_notch.py $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_notch.py $(TOP_RESULTS)/6_final.gds --self-test
 
 current-density: signoff-top
 	openroad -python -exit scripts/check_current_density.py csc_lane --self-test
