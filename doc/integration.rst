@@ -150,14 +150,14 @@ bits of the AHB-Lite buses interleaved by bit number.
      - section Supply
 
 The block routes up to TopMetal2. Its lanes use Metal1 to Metal5 and TopMetal1, and the SRAM macros block Metal1
-to Metal4 over their area. The abstract's obstructions cover the L on every layer from Metal1 to TopMetal2, as one
-rectangle for the lower leg and one for the upper leg, and leave the notch free. The chip routes nothing over the L.
+to Metal4 over their area. The abstract's SIZE is the bounding box, and its OVERLAP layer gives the L as one
+polygon. The obstructions cover the L on every layer from Metal1 to TopMetal2, as one rectangle for the lower leg
+and one for the upper leg, and leave the notch free. The chip routes nothing over the L. In the GDS the boundary
+layer (prBoundary, 189/4) of ``csc_top`` is the L.
 
-No placed cell of the block lies in the notch, but the standard cells in the rows along its two edges reach a
-little way past their boundaries, as the kit's cells do. In the top's GDS the cells of the lower leg's top row
-reach 0.22 um into the notch on Metal1 (their supply rails), 0.18 um on pSD and 0.15 um on Activ, and the cells of
-the upper leg's east column reach 0.24 um into it on NWell. The abstract does not show these shapes. The GDS
-boundary layer (prBoundary) of ``csc_top`` is the whole bounding box, not the L.
+Nothing of the block lies within 2.88 um of the notch's two edges, on any layer (specification, section Outline).
+On a development build of the top with this flow (run record 2026-12-26-notch) the nearest shapes are the NWell
+of the standard cells beside the notch, 3.12 um from its west edge and 3.39 um from its south edge.
 
 Supply
 ------
@@ -444,9 +444,12 @@ build of 5a728e5, RTL 07ce90e).
 What the chip must not do
 -------------------------
 
-- Use the notch for anything but the print-engine video interface. The abstract leaves the notch free, but the
-  block's cells along its edges reach up to 0.24 um into it (section Outline and pins), so the chip's shapes in the
-  notch keep that distance from the L in addition to their own spacing rules.
+- Use the notch for anything but the print-engine video interface, or draw in it nearer the L than the kit's rules
+  allow against a block that keeps 2.88 um clear of the notch's edges. Most shapes may therefore reach the edges.
+  The rules longer than that which involve the block's layers are TM2.bR (5 um, where a TopMetal2 line wider than
+  5 um runs along an edge for more than 50 um), TM1Fil.c and TM2Fil.c (3 um from filler to TopMetal1 and
+  TopMetal2) and the recommended Pad.d1R (11.2 um from a pad to Activ). These leave 2.12 um, 0.12 um and 8.32 um to
+  keep inside the notch.
 - Route over the L on any layer. The abstract blocks Metal1 to TopMetal2 over both legs.
 - Run a TopMetal2 line beside the block's supply lines or taps within 5 um where either is wider than 5 um and
   they run side by side for more than 50 um (the kit's TM2.bR). The block's own TopMetal2 is measured against this

@@ -811,8 +811,63 @@ Outline
 
 The top is an L. The print-engine video interface owns the northeast corner, 0.4 W wide and 0.35 H high for a die
 W wide and H high. The lower leg is W wide and 0.65 H high, and the upper leg is 0.6 W wide at the west side.
-Pixels enter on the west edge and leave on the east edge of the lower leg. The die is the L's bounding box. The
-notch has no rows, and every routing and cut layer is blocked over it, so no cell or wire of the block enters it.
+Pixels enter on the west edge and leave on the east edge of the lower leg. The die is the L's bounding box, and
+the GDS boundary layer (prBoundary) is drawn as the L itself.
+
+The print-engine video interface may draw up to the notch's two edges, so nothing of the block comes within
+2.88 um of them on any layer: no cell, fill cell, well, implant, rail, wire or strap. We size this clearance so that
+a neighbour that keeps half of each of the kit's spacing rules from the edge passes DRC against the block. The
+clearance is half the widest spacing among the layers that both sides draw there, rounded up to a whole site.
+
+.. list-table:: Widest spacing rules of the layers along the notch
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Rule
+     - Layers
+     - Spacing (um)
+     - Half (um)
+   * - NW.b1
+     - PWell between NWell of different nets
+     - 1.80
+     - 0.90
+   * - pSD.b, nSDB.b
+     - pSD, nSD:block
+     - 0.31
+     - 0.16
+   * - Act.b
+     - Activ
+     - 0.21
+     - 0.11
+   * - M1.f to M5.f
+     - Metal1 to Metal5, a line wider than 10 um
+     - 0.60
+     - 0.30
+   * - TM1.b
+     - TopMetal1
+     - 1.64
+     - 0.82
+   * - TM2.bR
+     - TopMetal2, a line wider than 5 um over a run of more than 50 um
+     - 5.00
+     - 2.50
+
+TM2.bR sets the clearance, 2.50 um rounded up to six sites, 2.88 um.
+
+The flow keeps the clearance as follows (``CSC_NOTCH_CLEARANCE``):
+
+- The kit's cells draw NWell up to 0.39 um and pSD up to 0.30 um past their outline, so the rows along the notch
+  stop one site further back. The rows of the upper leg end at x = 1,221.12 um, and so does the lower leg's top row
+  (y = 2,298.24 to 2,302.02 um), whose part under the notch is taken out. The nearest row below the notch then
+  leaves 3.39 um at the least. Fill cells follow the rows.
+- Every routing and cut layer is blocked over the notch grown by the clearance, from x = 1,221.60 um and
+  y = 2,299.14 um, so the router keeps its own spacing beyond that line.
+- The power grid's straps, rails and vias are cut back to the same line after pdngen.
+- Cells that placement or repair leave within the clearance are moved 12 um clear of it before legalization.
+
+The abstract gives the L on the OVERLAP layer, with the obstructions covering both legs and SIZE giving the
+bounding box. The project's notch check (``make notch-clearance``) reads the top's final GDS flat and fails on any
+shape of any layer, prBoundary aside, inside the notch grown by the clearance, and on a prBoundary that is not the L.
 
 Sizes
 ~~~~~

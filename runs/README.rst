@@ -205,3 +205,13 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 225,468 um2, 78,290 cells in all
+   * - `2026-12-26-notch <2026-12-26-notch/record.rst>`_ (rebuild from the floorplan, 4 threads)
+     - csc_top
+     - GDS after the ECO stopped on its own end check (hold -0.135 ns, two-corner session); sign-off drc, lvs,
+       routing, grid, placement, macros and slack pass; notch check passes
+     - +0.036
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 237,340 um2

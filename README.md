@@ -69,8 +69,13 @@ Open and not run:
 - The ECO routes again about 240 nets that the router cannot read back whenever it changes anything, and each such
   reroute needs new antenna diodes. On this build it padded seven scan links and needed four rounds of antenna
   repair.
-- The top's cells reach up to 0.24 um into the notch with their rails and implants, and the GDS boundary layer
-  covers the whole bounding box (integration notes, section What the chip must not do).
+- The flow now keeps every shape of the top 2.88 um clear of the notch and draws prBoundary as the L
+  (specification, section Outline), and `make notch-clearance` checks the final GDS for it. The check passes on a
+  rebuild of the top (runs/2026-12-26-notch), but the new rows changed global placement there: the ECO stage
+  stopped on its own end check (hold -0.135 ns at the `cmyk_data` ports in its two-corner session), and the
+  sign-off's slack check gave setup +0.036 ns and hold +0.011 ns. No whole `make signoff` has run with the
+  clearance. The release 1.0 GDS above still has cells reaching 0.24 um into the notch and a prBoundary over the
+  whole bounding box.
 - Leaving scan test (resets after shift and capture) is stated in the integration notes but has no simulation.
 
 Mutant survivors, for which no observation point exists (runs/2026-12-25-mutants.rst):
@@ -131,5 +136,5 @@ committed. Each flow stage is rerun only when the content of its inputs changes 
 | constraints/ | SDC by level and mode (func, shift, capture, mbist) |
 | flow/ | ORFS configurations and the project's floorplan, pin, macro, power grid, scan, clock tree and ECO scripts |
 | signoff/ | sign-off configurations and the specification's locked limits; signoff/pending lists open items |
-| scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing with the scan-link margin, current density, TopMetal2 spacing, hand-off views |
+| scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing with the scan-link margin, current density, TopMetal2 spacing, notch clearance, hand-off views |
 | runs/ | run table and records with layout pictures and report excerpts |
