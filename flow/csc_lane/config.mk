@@ -77,6 +77,8 @@ export SLEW_MARGIN = 40
 export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_LANE_DIR)/scan_chains.tcl
+# spare cells for metal-only ECOs, added once the chains are stitched
+export PRE_RESIZE_TCL = $(CSC_FLOW_DIR)/common/spare_cells.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl
 

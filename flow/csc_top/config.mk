@@ -85,6 +85,8 @@ export SETUP_SLACK_MARGIN = 0.3
 export CAP_MARGIN = 30
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CSC_TOP_DIR)/global_place_post.tcl
+# spare cells for metal-only ECOs, added once the chains are stitched
+export PRE_RESIZE_TCL = $(CSC_FLOW_DIR)/common/spare_cells.tcl
 export POST_RESIZE_TCL = $(CSC_FLOW_DIR)/common/repair_setup.tcl
 export CSC_PLACE_FIXUP = $(CSC_TOP_DIR)/notch_clear.tcl
 export POST_DETAIL_PLACE_TCL = $(CSC_FLOW_DIR)/common/place_report.tcl

@@ -1,0 +1,197 @@
+# Spare cells for metal-only ECOs
+# Added on the globally placed design, after the scan chains are stitched, so that no spare joins a chain.
+# Detailed placement then gives them rows beside the logic they serve.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Group contents: a small control fix from the gates, two data bits from the XORs, muxes and flops
+set spare_cells {
+  inv_2 2
+  nand2_1 2
+  nor2_1 2
+  a21oi_1 1
+  xor2_1 2
+  mux2_1 2
+  dfrbp_1 2
+  buf_2 1
+}
+
+# Tie nets, each within the kit's fanout limit of 8. Flops hold in reset with their clock low.
+set tie_loads {
+  high {inv_2 A buf_2 A mux2_1 S}
+  low_gates {nand2_1 A nand2_1 B nor2_1 A nor2_1 B}
+  low_data {a21oi_1 A1 a21oi_1 A2 a21oi_1 B1 xor2_1 A xor2_1 B}
+  low_mux {mux2_1 A0 mux2_1 A1}
+  low_flops {dfrbp_1 D dfrbp_1 CLK dfrbp_1 RESET_B}
+}
+
+# Regions, found from the rows and the hardened blocks
+# A lane's rows all lie below its macro row. At the top the west column runs beside the lanes, and the
+# east column and the control island are the fences that the floorplan made.
+proc csc_box_um {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+  }
+}
+set regions {}
+if {[llength [$block getRegions]] == 0} {
+  set rows [$block getRows]
+  set area [csc_box_um [[lindex $rows 0] getBBox]]
+  foreach row $rows {
+    lassign [csc_box_um [$row getBBox]] x0 y0 x1 y1
+    lassign $area a0 b0 a1 b1
+    set area [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+  }
+  lappend regions logic $area
+} else {
+  lassign [csc_box_um [$block getCoreArea]] core_x0 core_y0
+  set lanes_x0 Inf
+  set lanes_y1 0
+  foreach inst $blocks {
+    lassign [csc_box_um [$inst getBBox]] x0 y0 x1 y1
+    set lanes_x0 [expr {min($lanes_x0, $x0)}]
+    set lanes_y1 [expr {max($lanes_y1, $y1)}]
+  }
+  lassign $::env(MACRO_PLACE_HALO) halo_x
+  lappend regions west_column [list $core_x0 $core_y0 [expr {$lanes_x0 - $halo_x}] $lanes_y1]
+  foreach name {east_column control_island} {
+    set fence [$block findRegion $name]
+    if {$fence eq "NULL"} {
+      error "spare cells: no fence named $name"
+    }
+    lappend regions $name [csc_box_um [lindex [$fence getBoundaries] 0]]
+  }
+}
+
+# Logic cells for the occupancy of each tile
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && ![$master isBlock]} {
+    lassign [$inst getLocation] x y
+    lappend logic [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+# Tiles at most 300 um a side, so that any cell is within about 300 um of route of its tile's centre.
+# A tile with fewer than 25 logic cells, as in the empty parts of the upper leg, gets no group.
+set tile_limit 300.0
+set tile_cells 25
+set anchors {}
+foreach {name box} $regions {
+  lassign $box x0 y0 x1 y1
+  set columns [expr {int(ceil(($x1 - $x0) / $tile_limit))}]
+  set tile_rows [expr {int(ceil(($y1 - $y0) / $tile_limit))}]
+  set width [expr {($x1 - $x0) / $columns}]
+  set height [expr {($y1 - $y0) / $tile_rows}]
+  set count 0
+  for {set j 0} {$j < $tile_rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set tx0 [expr {$x0 + $i * $width}]
+      set ty0 [expr {$y0 + $j * $height}]
+      set inside 0
+      foreach point $logic {
+        lassign $point x y
+        if {$x >= $tx0 && $x < $tx0 + $width && $y >= $ty0 && $y < $ty0 + $height} {
+          incr inside
+        }
+      }
+      if {$inside >= $tile_cells} {
+        lappend anchors $name [expr {$tx0 + $width / 2}] [expr {$ty0 + $height / 2}]
+        incr count
+      }
+    }
+  }
+  utl::report [format "Spare cells: %s %.1f x %.1f um, %d x %d tiles of %.1f x %.1f um, %d groups" \
+    $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $columns $tile_rows $width $height $count]
+}
+
+# Groups
+# Each group stands in one row from its tile's centre, and detailed placement spreads it into free sites.
+# Connections are made before dont_touch is set, since odb refuses to connect a dont_touch instance.
+proc csc_row_at {y} {
+  set block [ord::get_db_block]
+  set best ""
+  set distance Inf
+  foreach row [$block getRows] {
+    set gap [expr {abs([[$row getBBox] yMin] - $y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best $row
+    }
+  }
+  return $best
+}
+
+set spare_count 0
+set spare_area 0.0
+set group 0
+set created {}
+foreach {name x y} $anchors {
+  set row [csc_row_at [expr {round($y * $dbu)}]]
+  set site_width [[$row getSite] getWidth]
+  set row_y [[$row getBBox] yMin]
+  set cursor [expr {round($x * $dbu) / $site_width * $site_width}]
+
+  set members {}
+  foreach {cell copies} $spare_cells {
+    set master [$db findMaster sg13g2_$cell]
+    for {set k 0} {$k < $copies} {incr k} {
+      set inst [odb::dbInst_create $block $master "spare_${group}_${cell}_$k"]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $row_y
+      $inst setPlacementStatus PLACED
+      set cursor [expr {$cursor + [$master getWidth]}]
+      lappend members $cell $inst
+      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      incr spare_count
+    }
+  }
+
+  foreach {tie loads} $tie_loads {
+    set cell [expr {$tie eq "high" ? "tiehi" : "tielo"}]
+    set master [$db findMaster sg13g2_$cell]
+    set inst [odb::dbInst_create $block $master "spare_${group}_tie_$tie"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $cursor $row_y
+    $inst setPlacementStatus PLACED
+    set cursor [expr {$cursor + [$master getWidth]}]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr spare_count
+    set net [odb::dbNet_create $block "spare_${group}_$tie"]
+    [$inst findITerm [expr {$tie eq "high" ? "L_HI" : "L_LO"}]] connect $net
+    foreach {load pin} $loads {
+      foreach {cell member} $members {
+        if {$cell eq $load} {
+          [$member findITerm $pin] connect $net
+        }
+      }
+    }
+    lappend members $cell $inst
+    if {$tie ne "low_flops"} {
+      $net setDoNotTouch 1
+    }
+  }
+  lappend created {*}$members
+  utl::report [format "Spare group %d (%s) at (%.1f, %.1f)" $group $name $x [expr {$row_y / double($dbu)}]]
+  incr group
+}
+
+global_connect
+
+# A dont_touch flop stops the tree builder, so only the gates and ties are held. The flops' clock is
+# tied, so the tree does not see them.
+foreach {cell inst} $created {
+  if {$cell ne "dfrbp_1"} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::report [format "Spare cells: %d groups, %d cells, %.0f um2" $group $spare_count $spare_area]
