@@ -60,8 +60,14 @@ if {[llength [$block getRegions]] == 0} {
     set lanes_x0 [expr {min($lanes_x0, $x0)}]
     set lanes_y1 [expr {max($lanes_y1, $y1)}]
   }
-  lassign $::env(MACRO_PLACE_HALO) halo_x
-  lappend regions west_column [list $core_x0 $core_y0 [expr {$lanes_x0 - $halo_x}] $lanes_y1]
+  set west_x1 $core_x0
+  foreach row [$block getRows] {
+    lassign [csc_box_um [$row getBBox]] x0 y0 x1 y1
+    if {$x1 <= $lanes_x0 && $y1 <= $lanes_y1} {
+      set west_x1 [expr {max($west_x1, $x1)}]
+    }
+  }
+  lappend regions west_column [list $core_x0 $core_y0 $west_x1 $lanes_y1]
   foreach name {east_column control_island} {
     set fence [$block findRegion $name]
     if {$fence eq "NULL"} {
