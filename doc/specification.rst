@@ -941,6 +941,108 @@ edge, its pixel outputs and ``adv`` on its east edge, each spread from 10 um abo
 keep-out, and its clock pin at the middle of its logic-side edge. Lanes route on Metal1 to Metal5 and TopMetal1,
 and the top up to TopMetal2. The macros block Metal1 to Metal4.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a small logic fix found after tape-out can be made by changing metal and
+vias only. They stand in groups, and one group holds enough for a control fix of a few gates or for two data bits
+with their registers, for example a corrected compare (two XOR2 into the NOR2), a changed select (a mux2 and an
+AND-OR-invert) or a pipeline bit added to a late path (a flop and the buffer).
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``sg13g2_inv_2``
+     - 2
+     - the tie-high net
+   * - ``sg13g2_nand2_1``
+     - 2
+     - the first tie-low net
+   * - ``sg13g2_nor2_1``
+     - 2
+     - the first tie-low net
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - the second tie-low net
+   * - ``sg13g2_xor2_1``
+     - 2
+     - the second tie-low net
+   * - ``sg13g2_mux2_1``
+     - 2
+     - data on the third tie-low net, select on the tie-high net
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - D, CLK and RESET_B on the fourth tie-low net
+   * - ``sg13g2_buf_2``
+     - 1
+     - the tie-high net
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 4
+     -
+
+A group is 14 logic cells and 5 tie cells, 268.5 um2 and 71.04 um of row. Every input is tied and every output is
+left open. Each tie cell drives at most 8 inputs, the kit's fanout limit, and the tie-high net also gives an ECO a
+constant one, for example to use a NAND2 as an inverter. The flops' clock and reset are held low, so they stay in
+reset and the clock tree does not see them.
+
+The groups are added by flow/common/spare_cells.tcl at the start of placement repair. The scan chains are stitched
+by then, so the spare flops (plain ``sg13g2_dfrbp_1``) join no chain, and detailed placement finds each cell a row
+next to where it was put. Each region is divided into equal tiles of at most 300 um a side, and a group goes to
+the centre of every tile that holds at least 25 logic cells. Every cell of a tile is then at most half the tile's
+width plus half its height, under 300 um of route, from a group. The spare gates, the tie cells and the tie nets
+are marked dont_touch, so that placement repair, the clock tree step, the routing repairs and the ECO step leave
+them alone. The flops stay free of dont_touch, because a dont_touch flop stops the clock tree builder (ODB-0370).
+They lie on no timing path, so no repair touches them either. An ECO clears the mark of the cells it uses.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 18 26 20 12 24
+
+   * - Region
+     - Found from
+     - Tiles
+     - Groups
+     - Tile size (group spacing)
+   * - lane
+     - the lane's rows, 1,714.6 x 325.1 um
+     - 6 x 2
+     - 12
+     - 285.8 x 162.5 um
+   * - top, west column
+     - the core west of the lanes, 154.6 x 2,264.2 um
+     - 1 x 8
+     - 7
+     - 154.6 x 283.0 um
+   * - top, east column
+     - its fence, 147.4 x 2,288.2 um
+     - 1 x 8
+     - 8
+     - 147.4 x 286.0 um
+   * - top, control island
+     - its fence, 1,211.6 x 1,226.1 um
+     - 5 x 5
+     - 3
+     - 242.3 x 245.2 um
+
+A lane thus holds 12 groups, 228 cells of 3,222 um2, and the block 48 such groups in its four lanes. The top's own
+18 groups are 342 cells of 4,834 um2, which takes the top's row utilization from 6.8% to 7.0%. The control island's
+logic fills only the three tiles along its south edge, since the upper leg is larger than the top's own logic needs
+(section Sizes). One tile of the west column, beside lane 3, holds fewer than 25 cells, so its few cells reach a
+group in the next tile, up to about 360 um away. These figures come from the lane rebuilt from placement at 7c57d42 and
+the top rebuilt from its floorplan on that lane's views at 2604351, and the flow log of placement repair
+(3_4_place_resized.log) prints them in every build.
+
+The spares count toward the lane's utilization. The floorplan holds 288,985 um2 of cells over 557,356 um2 of rows,
+51.8%, and with the spares added the figure is 292,207 um2, 52.4%. That keeps within half a row (0.6 points) of the
+52% target, with room for about three more groups. The floorplan check judges the floorplan, which does not contain
+the spares yet, so this margin is kept by the group count and tile size above. The tile limit sets the count: at
+300 um the lane takes 6 x 2 groups, while a limit under 245 um would give it 8 x 2, 293,281 um2 with the spares,
+which is 52.6% and outside the half row. The die areas do not change.
+
 Power grid
 ----------
 
