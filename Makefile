@@ -87,7 +87,8 @@ floorplan-check-top: top-place
 # Each part runs even where an earlier one fails (make -k), and the target fails if any did.
 SIGNOFF_TOP = build/signoff/csc_top
 SIGNOFF_LANE = build/signoff/csc_lane
-OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing current-density xprop-netlist floorplan-final views-check
+OWN_CHECKS = scan-sim flat-timing scan-link-timing tm2-spacing antenna-strict current-density xprop-netlist floorplan-final \
+  views-check
 
 .PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
 
@@ -114,6 +115,12 @@ scan-link-timing: signoff-top
 tm2-spacing: top-final
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py --self-test
+
+# antenna ratios under the stricter copy of the kit's deck, on both levels' GDS at once (about half an hour)
+antenna-strict: top-final lane-final
+	$(PYTHON_EXE) scripts/check_antenna_strict.py --self-test
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds \
+	  --out build/antenna_strict
 
 current-density: signoff-top
 	openroad -python -exit scripts/check_current_density.py csc_lane --self-test
