@@ -89,7 +89,8 @@ export CSC_CLOCK_HOOKUP = $(CSC_LANE_DIR)/sram_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
 
-# global and detailed routing
+# global and detailed routing, with a diode beside every lane and SRAM input
+export PRE_GLOBAL_ROUTE_TCL = $(CSC_LANE_DIR)/input_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(CSC_FLOW_DIR)/common/grt_report.tcl
 
