@@ -1043,6 +1043,15 @@ the spares yet, so this margin is kept by the group count and tile size above. T
 300 um the lane takes 6 x 2 groups, while a limit under 245 um would give it 8 x 2, 293,281 um2 with the spares,
 which is 52.6% and outside the half row. The die areas do not change.
 
+The lane with its spares was rebuilt to GDS at 7c57d42, and the sign-off's equivalence, structure, gate
+simulation, placement, grid, routing, antenna, LVS, DRC, electrical, constraint, clock and slack checks passed on it.
+The top with its spares has been checked at placement only (equivalence, structure, placement, the floorplan check
+and the scan chain trace). Its routed rebuild on the new lane views stopped at the ECO step's own hold check
+(-0.075 ns on the new wires), after that step had repaired a setup miss of -0.834 ns on the scan enable and reset
+trees, so the top's sign-off with spares is still to be run. The miss comes mainly from the new lane views: the same
+top without spares, placed on them, also missed setup at global route (-0.621 ns against -0.899 ns with spares, and
++0.302 ns in release 1.0), with hold delay cells at the root of the scan enable tree in both.
+
 Power grid
 ----------
 
