@@ -66,12 +66,14 @@ either, while it keeps the 10 fF output loads. It is plain SDC and needs none of
 refer to the clock pins of the port registers (``-reference_pin``), so the SDC is read with the level's own netlist.
 
 Every signal pin of both abstracts carries the ANTENNAGATEAREA and ANTENNADIFFAREA of the cell pins on its net
-inside the level, summed from the routed database. Inputs carry a gate area and outputs a diffusion area. The three
-top inputs that drive nothing inside (``ahb_trans[0]``, ``ahb_wdata[30]`` and ``ahb_wdata[31]``) carry none. In the
-529.20 um build the lane's abstract has 132 gate and 51 diffusion values, and the top's has 201 and 218. The chip's
-antenna repair and check should read them for every net that crosses the block's edge. The top itself is repaired
-on the lane's values, and it no longer puts a diode at every lane input. Its netlist holds 370 antenna diodes in
-the clean build, against 1,139 in the final pass of the earlier outline.
+inside the level, summed from the routed database. Inputs carry a gate area and outputs a diffusion area. Every
+lane input also carries the diffusion area of its own antenna diode, which sits beside the pin inside the lane
+(specification, section Lane floorplan), so the lane's gates are protected whatever the chip routes to them. The
+three top inputs that drive nothing inside (``ahb_trans[0]``, ``ahb_wdata[30]`` and ``ahb_wdata[31]``) carry none.
+The lane's abstract has 132 gate and 182 diffusion values (run 2026-12-26-antenna-strict), and the top's has 201
+and 218 in the clean build. The chip's antenna repair and check should read them for every net that crosses the
+block's edge. The top itself is repaired on the lane's values, and it no longer puts a diode at every lane input.
+Its netlist holds 370 antenna diodes in the clean build, against 1,139 in the final pass of the earlier outline.
 
 The scan chain definition lists each chain from ``scan_in[c]`` to ``scan_out[c]`` in shift order. Every element
 appears with its cell, the clock port behind it and the edge it acts on, lockup latches included. The file also

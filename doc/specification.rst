@@ -941,6 +941,23 @@ edge, its pixel outputs and ``adv`` on its east edge, each spread from 10 um abo
 keep-out, and its clock pin at the middle of its logic-side edge. Lanes route on Metal1 to Metal5 and TopMetal1,
 and the top up to TopMetal2. The macros block Metal1 to Metal4.
 
+Every lane input, and every SRAM input that logic drives, has its own antenna diode (``sg13g2_antennanp``), placed
+beside the pin before global routing. The router's antenna check judges a pin of a hard block by its gate area alone
+and counts none of the block's own wire from the pin to its gates. It ignores the partial metal areas of a LEF pin,
+and the SRAM's LEF gives them (an address pin carries a ratio of up to 70 on Metal2, and the stricter deck below
+measures up to 122 behind one pin of the SRAM's GDS, run 2026-12-26-antenna-strict). Behind most west pins of the
+lane the only gate is a small hold or input buffer, and the top's wire into the pin sometimes reaches its driver
+only on Metal4, where the router hops over another net. While Metal1 to Metal3 are etched, that gate then collects
+the charge of the top's wire and of the lane's own wire with nothing to drain it. The kit's antenna deck credits any
+diffusion on a net to every layer, so it does not see these gates either. A diode inside the block protects the
+gates behind the pin whatever is routed outside, which is the usual practice for the inputs of a hard macro, as long
+as the block's wire joins the diode to the pin on Metal3 or below. The abstract then gives each lane input the
+diode's diffusion area.
+
+The stricter copy of the kit's deck ('signoff help closing') credits a diffusion to a layer only where that layer
+or a lower one joins it to the gate. ``make antenna-strict`` runs it on the GDS of both levels. A cumulative metal
+ratio of up to 220 against the rule's 200 may stand, and every gate over 200 is listed.
+
 Power grid
 ----------
 

@@ -205,3 +205,21 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 225,468 um2, 78,290 cells in all
+   * - `2026-12-26-antenna-strict <2026-12-26-antenna-strict/record.rst>`_ (lane and SRAM input diodes)
+     - csc_lane
+     - GDS and views, from global route; flow figures, no sign-off run
+     - +0.792
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 350,464 um2, 488 diodes
+   * - `2026-12-26-antenna-strict <2026-12-26-antenna-strict/record.rst>`_ (lane and SRAM input diodes)
+     - csc_top
+     - ECO failed on hold (-0.072 ns); GDS made for the antenna check only
+     - +0.199
+     - 0
+     - -0.072
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 223,400 um2, 48 diodes

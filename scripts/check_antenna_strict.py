@@ -270,7 +270,7 @@ def main(argv):
     except CheckError as error:
         print(f"check_antenna_strict: {error}")
         return 1
-    print(f"antenna ratios: {len(over)} gates failing, {len(within)} within {ALLOWED_RATIO:g}: "
+    print(f"antenna ratios: {len(over)} gate shapes failing, {len(within)} within {ALLOWED_RATIO:g}: "
           + ("FAIL" if over else "PASS"))
     return 1 if over else 0
 

@@ -3,7 +3,8 @@
 # pin, so it counts none of the block's own wire from the pin to its gates. The top's wire into a lane pin often
 # reaches its driver only on Metal4 or above, and behind an SRAM address pin the macro's own wire alone reaches a
 # ratio of up to 122, so such a gate can pass the repair and still break the rule. A diode beside each of these
-# pins, joined on the lower metals, protects the gates behind it whatever is routed outside.
+# pins protects the gates behind it whatever is routed outside, as long as the lane's wire joins it to the pin on
+# Metal3 or below.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
