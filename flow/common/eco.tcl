@@ -125,15 +125,42 @@ set short_links [llength [lmap entry [csc_scan_link_slacks $scan_links] {
   if {[lindex $entry 1] >= $scan_link_target} continue
   set entry
 }]]
+
+# Register hold
+# The tree's and global route's hold repair judge estimated wires and clock nets, and a short path into a
+# register or a lane pin can come out under the hold uncertainty once routed (a lane's bist_fail into the
+# MBIST fail register, -0.032 ns at sign-off, in a rebuild with diodes at the lanes' inputs). Such an
+# endpoint gets a delay cell at its pin, as a scan link does. Output ports are left out, since this session
+# takes one port reference pin for both corners and reads their hold below the sign-off's (-0.08 ns against
+# a pass on the cmyk_data outputs of the same rebuild). Scan links keep their own target.
+set hold_target 0.030
+proc csc_hold_endpoints {target skip} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $target] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port] || [dict exists $skip $name]} {
+      continue
+    }
+    lappend found [list $name [get_property $path slack]]
+  }
+  return $found
+}
+set scan_link_names {}
+foreach pin $scan_links {
+  dict set scan_link_names [get_full_name $pin] 1
+}
+set hold_endpoints [csc_hold_endpoints $hold_target $scan_link_names]
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set unreadable [csc_unreadable_nets]
-utl::report [format "ECO: %d electrical misses, %d scan links under %.3f ns, setup slack %.3f ns, hold slack %.3f ns, %d unreadable nets" \
-  $misses_before $short_links $scan_link_target $setup_before $hold_before [llength $unreadable]]
+utl::report [format "ECO: %d electrical misses, %d scan links under %.3f ns, %d register endpoints under %.3f ns of hold, setup slack %.3f ns, hold slack %.3f ns, %d unreadable nets" \
+  $misses_before $short_links $scan_link_target [llength $hold_endpoints] $hold_target $setup_before $hold_before [llength $unreadable]]
 
 # Nothing to change: the routed database goes on as it is, without a global or detailed route. The link
 # report is still written, with nothing to pad.
-if {!$misses_before && !$short_links && $setup_before >= 0} {
+if {!$misses_before && !$short_links && ![llength $hold_endpoints] && $setup_before >= 0} {
   csc_pad_scan_links $scan_link_target $link_report scan_hold_eco
   file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
   csc_eco_record [list cells_changed 0 unreadable_nets [llength $unreadable] nets_rerouted 0 \
@@ -150,6 +177,30 @@ global_route -start_incremental
 # Scan-link hold
 set padded [csc_pad_scan_links $scan_link_target $link_report scan_hold_eco]
 utl::report "ECO: $padded delay cells on scan links under [format %.3f $scan_link_target] ns"
+
+# A delay cell goes at a register endpoint only where the pin keeps 0.5 ns of setup, a round at a time.
+set hold_padded 0
+set hold_handle [open $::env(REPORTS_DIR)/5_2_eco_hold.rpt w]
+for {set round 1} {$round <= 3} {incr round} {
+  set short [csc_hold_endpoints $hold_target $scan_link_names]
+  if {![llength $short]} {
+    break
+  }
+  foreach entry $short {
+    lassign $entry name slack
+    set setup [get_property [get_pins $name] slack_max]
+    if {![string is double -strict $setup] || $setup < 0.5} {
+      puts $hold_handle [format "round %d: %s at %.3f ns left, setup slack %s" $round $name $slack $setup]
+      continue
+    }
+    set stem hold_eco_$hold_padded
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] -buffer_name $stem -net_name ${stem}_net
+    puts $hold_handle [format "round %d: %s at %.3f ns, delay cell %s" $round $name $slack $stem]
+    incr hold_padded
+  }
+}
+close $hold_handle
+utl::report "ECO: $hold_padded delay cells at register endpoints under [format %.3f $hold_target] ns of hold"
 
 # Setup
 # The flow's two-corner sessions take one port reference pin for both corners, which at the slow corner
