@@ -613,6 +613,11 @@ waveform, and in capture it pulses each at its functional rate. ``scan_mode`` ho
 and drives the clock gates' test enable, so every register takes the shift clock. The TAP stays outside the scan
 chains and ``scan_mode`` does not reach it.
 
+``scan_mode`` also holds every SRAM idle (``A_MEN`` and ``A_BIST_MEN`` low). The BIST enable register of each bank
+is in a chain, and the macro's datasheet forbids an access in the cycle before or after a change of ``A_BIST_EN``,
+which shifting would otherwise cause at random. The macros' contents are therefore kept through scan test, and
+their outputs hold the last word read before it.
+
 The tester must hold ``pix_rst_n``, ``fab_rst_n`` and ``trst_n`` steady through shift and capture, with the first
 two released (high). ``scan_mode`` only forces the synchronizers' outputs. The two stages of the pixel and fabric
 reset synchronizers, and the flip-flop that records an AHB-Lite address phase just after a fabric reset, take the
@@ -1138,6 +1143,13 @@ diffusion on a net to every layer, so it does not see these gates either. A diod
 gates behind the pin whatever is routed outside, which is the usual practice for the inputs of a hard macro, as long
 as the block's wire joins the diode to the pin on Metal3 or below. The abstract then gives each lane input the
 diode's diffusion area.
+
+Where the lane is crowded at its west edge, a lane diode can land 16 to 21 um from its pin, and the lane's router
+may then join it only on Metal4. On a top rebuilt with the lane diodes alone, one such gate (a hold buffer behind
+``curve_index[2]`` of lane 3) still measured 224.4 under the stricter deck. The top therefore also puts a diode
+6 um outside the lane's edge beside every lane input, before its own global routing, where the top's wire joins it
+at the pin itself (524 diodes for 131 inputs a lane). On that rebuild no gate exceeded 220 and four gate shapes of
+one top cell in the east column measured 201.2 (run 2026-12-26-antenna-strict).
 
 The stricter copy of the kit's deck ('signoff help closing') credits a diffusion to a layer only where that layer
 or a lower one joins it to the gate. ``make antenna-strict`` runs it on the GDS of both levels. A cumulative metal
