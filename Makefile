@@ -90,25 +90,37 @@ SIGNOFF_LANE = build/signoff/csc_lane
 OWN_CHECKS = antenna-strict scan-sim flat-timing scan-link-timing tm2-spacing notch-clearance current-density xprop-netlist \
   floorplan-final views-check
 
-.PHONY: signoff signoff-lane signoff-top own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-lane signoff-top signoff-lane-run signoff-top-run own-checks $(OWN_CHECKS)
 
 signoff:
 	$(MAKE) -k signoff-lane signoff-top own-checks
 
-signoff-lane: lane-handoff
-	$(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES)
+# A sign-off run that completes leaves its exit status beside its folder, so that the own checks, which read its
+# outputs, run whatever its verdict. The level's target then fails on a failed verdict.
+signoff-lane-run: lane-handoff
+	mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/csc_lane.toml -j $(SIGNOFF_CORES) || status=$$?; echo $$status > $(SIGNOFF_LANE).exit
+	test -f $(SIGNOFF_LANE)/report.json
 
-signoff-top: top-handoff signoff-lane
-	$(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES)
+signoff-top-run: top-handoff signoff-lane-run
+	mkdir -p build/signoff
+	status=0; $(SIGNOFF) run signoff/csc_top.toml -j $(SIGNOFF_CORES) || status=$$?; echo $$status > $(SIGNOFF_TOP).exit
+	test -f $(SIGNOFF_TOP)/report.json
+
+signoff-lane: signoff-lane-run
+	test "$$(cat $(SIGNOFF_LANE).exit)" = 0 || { echo "signoff: csc_lane is not signed off"; exit 1; }
+
+signoff-top: signoff-top-run
+	test "$$(cat $(SIGNOFF_TOP).exit)" = 0 || { echo "signoff: csc_top is not signed off"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
 
-flat-timing: signoff-top
+flat-timing: signoff-top-run
 	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE)
 	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE) --self-test
 
 # the top with the lanes' Liberty views, as its sign-off times it, for the scan-link margin there
-scan-link-timing: signoff-top
+scan-link-timing: signoff-top-run
 	scripts/flat_timing.sh --top $(SIGNOFF_TOP) --lane $(SIGNOFF_LANE) --lane-liberty $(LANE_RESULTS) \
 	  --out build/flat_timing_top
 
@@ -127,11 +139,11 @@ antenna-strict: top-final lane-final
 	$(PYTHON_EXE) scripts/check_antenna_strict.py $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds \
 	  --out build/antenna_strict
 
-current-density: signoff-top
+current-density: signoff-top-run
 	openroad -python -exit scripts/check_current_density.py csc_lane --self-test
 	openroad -python -exit scripts/check_current_density.py csc_top --self-test
 
-xprop-netlist: signoff-top
+xprop-netlist: signoff-top-run
 	scripts/xprop/run_xprop.sh --netlist $(SIGNOFF_TOP)/layout/final.v --netlist $(SIGNOFF_LANE)/layout/final.v
 
 floorplan-final: top-final
