@@ -85,3 +85,21 @@ slew was judged only by the ECO's own check on extracted wires (no misses).
 
 Runs (4 threads): lane grt 2.3 min, route 15.8, eco 0.3, final 1.2, views 0.3; top floorplan to grt 5.0 min,
 route 18.0, eco 2.6 (failed as above). The stricter deck took 12 minutes on the top and 4 to 6 on the lane.
+
+Diodes beside the lanes' inputs at the top
+------------------------------------------
+
+A third attempt kept the lane and SRAM diodes and added a diode of the top's own 6 um outside the lane's edge
+beside every lane input, before the top's global routing (flow/csc_top/lane_input_diodes.tcl, 524 diodes), where
+the top's wire joins it at the pin below any hop. The same top was rerun from global route on the same lanes at 6
+threads, and the stricter deck on its final GDS gave::
+
+   csc_top: 4 gate shapes over a rule, 0 failing, 4 between 200 and 220
+   antenna ratios: 0 gate shapes failing, 4 within 220: PASS
+
+The four shapes (201.2) are two gates of one top cell in the east column at x = 1926.9 um. The ECO of that run
+found the same kind of hold miss on a lane output as above, which the sign-off's slack check confirmed (-0.032 ns,
+``u_lane3/bist_fail[3]`` to ``u_control/u_mbist/fail[15]``). The ECO now puts a delay cell at each register
+endpoint under 0.03 ns of hold that keeps 0.5 ns of setup. Rerun on the same routed database, it padded that
+register and two output-stage entries, and ``signoff run --only slack`` then gave setup +0.446 ns and hold
++0.037 ns. This top is a development build, and the release build has its own record.
