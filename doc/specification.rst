@@ -1111,9 +1111,8 @@ A lane thus holds 12 groups, 228 cells of 3,222 um2, and the block 48 such group
 18 groups are 342 cells of 4,834 um2, which takes the top's row utilization from 6.8% to 7.0%. The control island's
 logic fills only the three tiles along its south edge, since the upper leg is larger than the top's own logic needs
 (section Sizes). One tile of the west column, beside lane 3, holds fewer than 25 cells, so its few cells reach a
-group in the next tile, up to about 360 um away. These figures come from the lane rebuilt from placement at 7c57d42 and
-the top rebuilt from its floorplan on that lane's views at 2604351, and the flow log of placement repair
-(3_4_place_resized.log) prints them in every build.
+group in the next tile, up to about 360 um away. The flow log of placement repair (3_4_place_resized.log) prints
+these counts in every build, and the release 1.1 build gave exactly these.
 
 The spares count toward the lane's utilization. The floorplan holds 288,985 um2 of cells over 557,356 um2 of rows,
 51.8%, and with the spares added the figure is 292,207 um2, 52.4%. That keeps within half a row (0.6 points) of the
@@ -1122,14 +1121,8 @@ the spares yet, so this margin is kept by the group count and tile size above. T
 300 um the lane takes 6 x 2 groups, while a limit under 245 um would give it 8 x 2, 293,281 um2 with the spares,
 which is 52.6% and outside the half row. The die areas do not change.
 
-The lane with its spares was rebuilt to GDS at 7c57d42, and the sign-off's equivalence, structure, gate
-simulation, placement, grid, routing, antenna, LVS, DRC, electrical, constraint, clock and slack checks passed on it.
-The top with its spares has been checked at placement only (equivalence, structure, placement, the floorplan check
-and the scan chain trace). Its routed rebuild on the new lane views stopped at the ECO step's own hold check
-(-0.075 ns on the new wires), after that step had repaired a setup miss of -0.834 ns on the scan enable and reset
-trees, so the top's sign-off with spares is still to be run. The miss comes mainly from the new lane views: the same
-top without spares, placed on them, also missed setup at global route (-0.621 ns against -0.899 ns with spares, and
-+0.302 ns in release 1.0), with hold delay cells at the root of the scan enable tree in both.
+The spare flip-flops sit in reset with their clock pins tied low, so the tree builder leaves them out and they
+are not timed. The scan chain definition and the sign-off's structure check show that no spare joined a chain.
 
 Every lane input, and every SRAM input that logic drives, has its own antenna diode (``sg13g2_antennanp``), placed
 beside the pin before global routing. The router's antenna check judges a pin of a hard block by its gate area alone
