@@ -99,6 +99,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export CSC_CLOCK_HOOKUP = $(CSC_TOP_DIR)/late_registers.tcl
 export POST_CTS_TCL = $(CSC_FLOW_DIR)/common/post_cts.tcl
 
 # global and detailed routing
