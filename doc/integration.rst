@@ -9,8 +9,8 @@ needs beyond that.
 
 The outline, pins, supply taps and views described here are those of the 529.20 um lane outline. Positions were read
 from the abstracts and the final databases of its build, and later builds of this outline change only its timing
-repair. The figures come from the clean build of commit 5a728e5 (run record 2026-12-25-closure) unless a row
-says otherwise. The README gives the state of every target and what is still open.
+repair. The figures come from the release 1.1 build of commit 67bd7ac (run record 2026-12-26-release-1.1) unless
+a row says otherwise. The README gives the state of every target and what is still open.
 
 Views
 -----
@@ -71,8 +71,7 @@ inside the level, summed from the routed database. Inputs carry a gate area and 
 lane input also carries the diffusion area of its own antenna diode, which sits beside the pin inside the lane
 (specification, section Lane floorplan), so the lane's gates are protected whatever the chip routes to them. The
 three top inputs that drive nothing inside (``ahb_trans[0]``, ``ahb_wdata[30]`` and ``ahb_wdata[31]``) carry none.
-The lane's abstract has 132 gate and 182 diffusion values (run 2026-12-26-antenna-strict), and the top's has 201
-and 218 in the clean build. The chip's antenna repair and check should read them for every net that crosses the
+The lane's abstract has 132 gate and 182 diffusion values, and the top's has 201 and 220. The chip's antenna repair and check should read them for every net that crosses the
 block's edge. The top is repaired on the lane's values, and it also puts a diode of its own just outside the lane's
 edge beside every lane input, so that the top's wire into a lane pin meets a diode below any hop to a higher metal
 (specification, section Lane floorplan).
@@ -160,8 +159,9 @@ and one for the upper leg, and leave the notch free. The chip routes nothing ove
 layer (prBoundary, 189/4) of ``csc_top`` is the L.
 
 Nothing of the block lies within 2.88 um of the notch's two edges, on any layer (specification, section Outline).
-On a development build of the top with this flow (run record 2026-12-26-notch) the nearest shapes are the NWell
-of the standard cells beside the notch, 3.12 um from its west edge and 3.39 um from its south edge.
+The notch check passes on the release 1.1 GDS. On a development build of the top with the same clearance (run
+record 2026-12-26-notch) the nearest shapes were the NWell of the standard cells beside the notch, 3.12 um from its
+west edge and 3.39 um from its south edge.
 
 Supply
 ------
@@ -213,40 +213,40 @@ Each row names the run that made its figure.
      - Run
    * - static IR drop in a lane, workload power
      - 0.4%
-     - 0.087%
-     - closure, clean build of 5a728e5
+     - 0.071%
+     - release 1.1
    * - static IR drop at the top, workload power
      - 1.2%
-     - 0.726%
-     - closure, clean build of 5a728e5
+     - 0.769%
+     - release 1.1
    * - static IR drop of lane and top together
      - 1.6%, or 2% at 1.25 times
-     - 0.813%, or 1.02% at 1.25 times
-     - closure, clean build of 5a728e5
+     - 0.840%, or 1.05% at 1.25 times
+     - release 1.1
    * - workload power of the block
      -
-     - 82.42 mW
-     - closure, clean build of 5a728e5
+     - 81.55 mW
+     - release 1.1
    * - current per rail at 1.20 V
      -
-     - 68.7 mA, or 85.9 mA at 1.25 times
-     - closure, clean build of 5a728e5
+     - 68.0 mA, or 84.9 mA at 1.25 times
+     - release 1.1
    * - narrowest TopMetal2 line that carries a rail's whole current at 1.25 times
      - 70% of 16 mA/um
-     - 7.7 um
+     - 7.6 um
      - from the current per rail above
    * - worst TopMetal2 segment inside the block, 1.25 times workload power
      - 70% of the DC limit
-     - 19.8%
-     - closure, clean build of 5a728e5
+     - 19.7%
+     - release 1.1
    * - worst TopVia2 inside the block, 1.25 times workload power
      - 70% of the DC limit
-     - 11.6%
-     - closure, clean build of 5a728e5
+     - 11.5%
+     - release 1.1
    * - TopMetal2 spacing (TM2.bR) inside the block
      - no violation
      - 0 violations on 87 polygons, 79 wider than 5 um
-     - closure, clean build of 5a728e5
+     - release 1.1
 
 Clocks and resets
 -----------------
@@ -312,8 +312,8 @@ The budgets are the specification's locked limits for the top, set in the top's 
 mode. The outside time is the part of the period that the chip's side of each path may use, counted from the mean
 arrival of the clock at the block's port registers. For hold the budgets take the chip's side as 0 ns, so the
 block's own paths cover hold at every port. Every input is modeled as driven by ``sg13g2_buf_4`` and every output
-as loaded with 10 fF. In the clean build of 5a728e5 every path through these budgets meets in all four modes at
-every corner, and the clock skew at the port registers is 0.228 ns against the allowed 0.5 ns.
+as loaded with 10 fF. In the release 1.1 build every path through these budgets meets in all four modes at
+every corner, and the clock skew at the port registers is 0.405 ns against the allowed 0.5 ns.
 
 .. list-table:: Outside time at the ports
    :header-rows: 1
@@ -418,7 +418,7 @@ on the functional inputs. The shift simulation (``make scan-sim``) applies it on
 data has filled every chain, followed by a capture and 100 more shift cycles. In both, the first bus transfer
 reads the reset value of ``INK_LIMIT``, both tables, both curves and the configuration are written, and a page of
 1,024 pixels leaves as the reference model gives it, 17 cycles after each beat enters. On the final netlists of the
-clean build of 5a728e5 the same checks fail without the resets, and with ``scan_en`` left at 1.
+release 1.1 build the same checks fail without the resets, and with ``scan_en`` left at 1.
 
 MBIST
 ~~~~~
@@ -454,8 +454,8 @@ section TAP. The tester runs it as follows.
 
 The run holds the macros for 5,126 ``pix_clk`` cycles, 44.6 us at 8.695 ns (specification, section MBIST). From the
 start's Update-DR to the capture that shows DONE, the testbench's ``mbist`` run measures 5,203 ``pix_clk`` cycles
-(about 566 ``tck`` cycles) with a poll every six ``tck`` cycles, against the limit of 30,000 (sign-off of the clean
-build of 5a728e5, RTL 07ce90e).
+(about 566 ``tck`` cycles) with a poll every six ``tck`` cycles, against the limit of 30,000 (sign-off of the release
+1.1 build, RTL c652a4b).
 
 What the chip must not do
 -------------------------

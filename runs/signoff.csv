@@ -4,33 +4,33 @@ csc_lane,bench_line_cycles,256
 csc_lane,bench_mbist_cycles,5203
 csc_lane,bench_workload_end_ns,24121
 csc_lane,bench_workload_start_ns,15077
-csc_lane,cell_area_um2,345885
+csc_lane,cell_area_um2,352347
 csc_lane,core_area_um2,900864
 csc_lane,die_area_um2,910393
 csc_lane,excepted_endpoints,0
 csc_lane,exceptions,3
-csc_lane,hold_slack_ns,0.047637
+csc_lane,hold_slack_ns,0.063547
 csc_lane,period_ns,8.695
-csc_lane,power_mw,15.7023
-csc_lane,setup_slack_ns,0.933474
-csc_lane,synth_cells,18860
-csc_lane,timed_endpoints,21340
-csc_lane,wire_length_um,889190
+csc_lane,power_mw,15.4359
+csc_lane,setup_slack_ns,0.718832
+csc_lane,synth_cells,18740
+csc_lane,timed_endpoints,20652
+csc_lane,wire_length_um,901973
 csc_top,bench_latency_cycles,17
 csc_top,bench_line_cycles,256
 csc_top,bench_mbist_cycles,5203
 csc_top,bench_workload_end_ns,24121
 csc_top,bench_workload_start_ns,15077
-csc_top,cell_area_um2,225468
+csc_top,cell_area_um2,232238
 csc_top,core_area_um2,7.19301e+06
 csc_top,die_area_um2,7.22879e+06
 csc_top,excepted_endpoints,1195
 csc_top,exceptions,17
-csc_top,hold_slack_ns,0.069467
+csc_top,hold_slack_ns,0.067941
 csc_top,max_delays_ns,138.695
 csc_top,period_ns,8.695
-csc_top,power_mw,82.4199
-csc_top,setup_slack_ns,0.642395
+csc_top,power_mw,81.5479
+csc_top,setup_slack_ns,0.575502
 csc_top,synth_cells,6758
 csc_top,timed_endpoints,19988
-csc_top,wire_length_um,1.24383e+06
+csc_top,wire_length_um,1.25873e+06
