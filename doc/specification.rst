@@ -416,6 +416,12 @@ that the tree builder leaves on a branch net, a buffer at the pin to each lane c
 splits any clock buffer over the fanout limit. The port budgets count from the built tree's mean arrival, so the
 constraints are read again before timing repair.
 
+At the top, the tree builder's repair of long clock wires puts buffers into a few branches, and a port register
+hung below one arrives late. Before the fix-up, each port register more than 0.25 ns after the mean of its clock's
+port registers moves up the tree to the first net whose driver's output arrives by that mean. In release 1.1 this
+moved ``u_input_stage/pipe_empty`` from 4.089 ns to the net above its branch buffer (mean 3.530 ns at the tree),
+and its port skew came to 0.405 ns at sign-off, against 1.024 ns without the move.
+
 Crossing forms
 ~~~~~~~~~~~~~~
 
@@ -1019,6 +1025,13 @@ stops (DRT-1010). The ECO stage therefore extracts in a session of its own and, 
 router's reading on every wire. It routes again only the nets of the cells that it adds or resizes, together with
 any net that would be misread (none on the release 1.0 build of either level). An ECO that finds nothing to repair
 copies the routed database unchanged and runs no global or detailed route.
+
+The ECO repairs what the flow's last repair judged on global-route wires: electrical misses, scan links under
+70 ps of hold, setup below zero, and register endpoints under 30 ps of hold that keep 0.5 ns of setup, each with a
+delay cell at the pin. Output ports are left out of the hold padding, because the ECO's session holds both corners
+with one port reference pin and reads their hold up to 80 ps below the sign-off, which times one corner at a time.
+For the same reason the ECO stops the flow only on a slack more than 10 ps worse than it found, and leaves the rest
+to the sign-off.
 
 Spare cells
 ~~~~~~~~~~~

@@ -233,3 +233,39 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 223,400 um2, 48 diodes
+   * - `2026-12-26-antenna-strict <2026-12-26-antenna-strict/record.rst>`_ (diodes beside the lanes' inputs, ECO hold padding)
+     - csc_top
+     - from global route; stricter deck PASS (4 shapes at 201.2); sign-off slack only
+     - +0.446
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 524 diodes beside the lanes' inputs
+   * - `2026-12-26-release-1.1 <2026-12-26-release-1.1/record.rst>`_ (c251f20)
+     - csc_top
+     - whole sign-off run: FAIL on clocks (port skew 1.024 ns at u_input_stage/pipe_empty), levels and record
+     - +0.121
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 232,860 um2
+   * - `2026-12-26-release-1.1 <2026-12-26-release-1.1/record.rst>`_ (release 1.1, 67bd7ac)
+     - csc_lane
+     - whole sign-off run PASS (30 checks), --record and --release PASS
+     - +0.719
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 352,347 um2, 17,841 logic cells
+   * - `2026-12-26-release-1.1 <2026-12-26-release-1.1/record.rst>`_ (release 1.1, 67bd7ac)
+     - csc_top
+     - whole sign-off run (FAIL: record only), then --record PASS and --release; own checks pass but antenna-strict
+     - +0.576
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 232,238 um2, 77,814 cells in all
