@@ -731,7 +731,7 @@ Test ports
 
 ``scan_mode`` is 0 in functional use and during the MBIST, and 1 in scan shift and capture. While it is 1, the pixel
 and fabric reset synchronizers hold their outputs released, every clock gate passes the clock, and every SRAM is
-held idle, so its contents stay as they were and its outputs hold the last word read. The reset ports
+held idle, so nothing is written into it. The reset ports
 are not masked, since the synchronizers' own stages and the AHB-Lite early-transfer flip-flop take them raw and sit
 in the chains, so ``pix_rst_n`` and ``fab_rst_n`` must be held high through shift and capture. ``trst_n`` resets the
 TAP in every mode and reaches no register of the chains, but the TAP's outputs feed chained synchronizers, so

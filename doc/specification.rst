@@ -621,8 +621,7 @@ chains and ``scan_mode`` does not reach it.
 
 ``scan_mode`` also holds every SRAM idle (``A_MEN`` and ``A_BIST_MEN`` low). The BIST enable register of each bank
 is in a chain, and the macro's datasheet forbids an access in the cycle before or after a change of ``A_BIST_EN``,
-which shifting would otherwise cause at random. The macros' contents are therefore kept through scan test, and
-their outputs hold the last word read before it.
+which shifting would otherwise cause at random. Nothing is written into the macros during scan test.
 
 The tester must hold ``pix_rst_n``, ``fab_rst_n`` and ``trst_n`` steady through shift and capture, with the first
 two released (high). ``scan_mode`` only forces the synchronizers' outputs. The two stages of the pixel and fabric
