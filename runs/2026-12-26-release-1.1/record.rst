@@ -24,7 +24,7 @@ The sign-off command's verdicts on the release build::
    SIGNOFF PASS csc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record   (--record, c251f20)
    SIGNOFF PASS csc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults           (--release)
    SIGNOFF PASS csc_top: 30 passed; not applicable: frozen, rebuilt, faults, record           (--record)
-   {TOP_RELEASE}
+   SIGNOFF PASS csc_top: 31 passed; not applicable: frozen, rebuilt, faults                   (--release)
 
 What changed
 ------------

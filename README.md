@@ -16,7 +16,13 @@ and south edges, and the notch of the print-engine interface at the northeast, w
 
 ## Targets and results
 
-Status: **{STATUS}** Run record: runs/2026-12-26-release-1.1.
+Status: **both levels signed off; one own check open.** Release 1.1 is the build of commit 67bd7ac (RTL c652a4b). Its
+`make signoff` gave SIGNOFF PASS at the lane (30 checks) and failed the top's record check alone, since the top's
+cell area rose 3% with the spare cells and antenna diodes; `signoff run --record` on the same build then gave
+SIGNOFF PASS (30 checks) and renewed runs/signoff.csv, and `signoff run --release` gives SIGNOFF PASS at the lane
+(30 checks) and the top (31 checks), in all four modes at the slow, typical and fast corners. Every own check
+passes on that build but the stricter antenna deck, which finds one gate of the top at 317.8 against 220
+(signoff/pending). Run record: runs/2026-12-26-release-1.1.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -116,7 +122,7 @@ endpoints under 0.03 ns of hold.
 
 | Item | Result | Run |
 |---|---|---|
-| Every level signs off in every mode | {REL_SIGNOFF} | runs/2026-12-26-release-1.1 |
+| Every level signs off in every mode | `signoff run --release`: SIGNOFF PASS at the lane (30 checks) and the top (31 checks), all four modes at the slow, typical and fast corners; the stricter antenna deck finds one top gate at 317.8 (signoff/pending) | runs/2026-12-26-release-1.1 |
 | Scan shift simulation on the final netlists | all 12 chains give the pattern back after 832 to 833 cycles, every element holds the bit of its stage and edge, and after the exit from scan test the bus, the TAP and a page of pixels agree with the model; the damaged copies fail | `make signoff` own checks, release 1.1 |
 | MBIST on the final netlist | the `mbist` run passes in the sign-off's gate-level simulation of both levels' final netlists (gatesim 24 of 24), 5,203 cycles | sign-off of the top, release 1.1 |
 | Hand-off views | GDS, LEF with antenna values and the L on OVERLAP, Liberty and SDC per mode and corner, netlist, SPEF per corner, scan chain definition (`make views`); read back by `make views-check`, 47 of 47, setup within 3.6 ps and hold equal to the top's sign-off in every mode | release 1.1 |
