@@ -34,6 +34,7 @@ ci: $(CI_CHECKS)
 include flow/flow.mk
 include scripts/scan/scan.mk
 include scripts/views.mk
+include eco/eco.mk
 
 # reference model and its vectors
 model:
