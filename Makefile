@@ -74,7 +74,7 @@ floorplan-check: lane-gpl
 	mkdir -p $(CHECK_OUT)
 	CSC_SOURCE=$(LANE_RESULTS)/3_3_place_gp.odb CSC_TARGET=$(CHECK_OUT)/damaged_lane.odb \
 	  openroad -exit -no_init -threads 1 scripts/damage_floorplan.tcl
-	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_lane.odb \
+	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_lane.odb --stage 3_3_place_gp \
 	    --floorplan $(LANE_RESULTS)/2_floorplan.odb; then \
 	  echo "floorplan check passed a damaged lane"; exit 1; \
 	else echo "floorplan check failed the damaged lane, as it must"; fi
@@ -147,6 +147,18 @@ current-density: signoff-top-run
 xprop-netlist: signoff-top-run
 	scripts/xprop/run_xprop.sh --netlist $(SIGNOFF_TOP)/layout/final.v --netlist $(SIGNOFF_LANE)/layout/final.v
 
-floorplan-final: top-final
+# both final databases with their spare cells, and a final lane short of one spare group seen to fail
+floorplan-final: top-final lane-final
 	openroad -python -exit scripts/check_floorplan.py csc_top $(TOP_RESULTS)/6_final.odb \
 	  --lane $(LANE_RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py csc_lane $(LANE_RESULTS)/6_final.odb \
+	  --floorplan $(LANE_RESULTS)/2_floorplan.odb
+	mkdir -p $(CHECK_OUT)
+	CSC_SOURCE=$(LANE_RESULTS)/6_final.odb CSC_TARGET=$(CHECK_OUT)/damaged_final_lane.odb \
+	  openroad -exit -no_init -threads 1 scripts/damage_spares.tcl
+	if openroad -python -exit scripts/check_floorplan.py csc_lane $(CHECK_OUT)/damaged_final_lane.odb --stage 6_final \
+	    --floorplan $(LANE_RESULTS)/2_floorplan.odb | tee $(CHECK_OUT)/damaged_final_lane.log; then \
+	  echo "floorplan check passed a final lane short of a spare group"; exit 1; \
+	else echo "floorplan check failed the final lane short of a spare group, as it must"; fi
+	grep -q "^FAIL .*spare groups" $(CHECK_OUT)/damaged_final_lane.log || \
+	  { echo "floorplan check failed the damaged final lane, but not on its spare groups"; exit 1; }

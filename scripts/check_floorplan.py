@@ -1,5 +1,6 @@
 # Floorplan and test targets held against a placed database (run with openroad -python)
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -10,8 +11,6 @@ SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 ROOT = Path(__file__).resolve().parent.parent
 
 LANE_UTILIZATION = 52.0
-# half a row of the lane's standard-cell area
-UTILIZATION_TOLERANCE = 0.6
 MACRO_GAP_UM = 10.0
 CHANNEL_MAX_UM = 40.0
 SITE_WIDTH_UM = 0.48
@@ -35,6 +34,10 @@ def fail(message):
 
 def passed(message):
     print(f"ok   {message}")
+
+
+def note(message):
+    print(f"note {message}")
 
 
 def settings(*files):
@@ -117,6 +120,17 @@ def check_layers(block, top_layer):
 def cell_area(block, inst):
     master = inst.getMaster()
     return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def standard_cell_area(block):
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+             and not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
+    return sum(cell_area(block, inst) for inst in cells)
+
+
+def rows_box(block, rows=None):
+    boxes = [box_um(block, row.getBBox()) for row in (rows if rows is not None else block.getRows())]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
 CHAIN_TOLERANCE = 0.05
@@ -222,9 +236,115 @@ def check_lane_chains(block):
     return lengths
 
 
-def check_lane(block, config, floorplan_block=None):
+# Spare groups of each level and the contents of one group, as the specification's section Spare cells gives them
+SPARE_GROUPS = {"csc_lane": 12, "csc_top": 18}
+SPARE_CELLS = {"inv_2": 2, "nand2_1": 2, "nor2_1": 2, "a21oi_1": 1, "xor2_1": 2, "mux2_1": 2, "dfrbp_1": 2, "buf_2": 1}
+SPARE_TIES = {"high": "tiehi", "low_gates": "tielo", "low_data": "tielo", "low_mux": "tielo", "low_flops": "tielo"}
+SPARE_MEMBERS = {f"{cell}_{k}": f"sg13g2_{cell}" for cell, copies in SPARE_CELLS.items() for k in range(copies)}
+SPARE_MEMBERS.update({f"tie_{tie}": f"sg13g2_{cell}" for tie, cell in SPARE_TIES.items()})
+SPARE_TILE_UM = 300.0
+
+# The flow adds the spares in the hook before placement repair, so 3_4_place_resized is the first database with them.
+SPARE_HOOK = ("PRE_RESIZE_TCL", "common/spare_cells.tcl")
+SPARE_STAGE = (3, 4)
+
+
+def flow_stage(name):
+    """(step, substep) of an ORFS database name such as 3_3_place_gp or 6_final; a step's last database sorts last."""
+    match = re.match(r"(\d+)_(?:(\d+)_)?[a-z]", name)
+    if not match:
+        return None
+    return int(match[1]), int(match[2]) if match[2] else 99
+
+
+def spare_groups(block):
+    groups = {}
+    strays = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if match:
+            groups.setdefault(int(match[1]), {})[match[2]] = inst
+        else:
+            strays.append(name)
+    return groups, strays
+
+
+def check_spares(block, level, config, stage):
+    """Spare groups on a level's database: returns their cell area in um2."""
+    hook, script = SPARE_HOOK
+    if not config.get(hook, "").endswith(script):
+        fail(f"{level} {hook} is {config.get(hook) or 'unset'}, not {script}, so the spare groups are unknown")
+        return 0.0
+    expected = SPARE_GROUPS[level] if stage >= SPARE_STAGE else 0
+    groups, strays = spare_groups(block)
+    if strays:
+        fail(f"{len(strays)} spare instances outside the group naming, e.g. {sorted(strays)[:3]}")
+
+    before = len(failures)
+    area = 0.0
+    cells = 0
+    for group, members in sorted(groups.items()):
+        missing = sorted(set(SPARE_MEMBERS) - set(members))
+        extra = sorted(set(members) - set(SPARE_MEMBERS))
+        if missing:
+            fail(f"spare group {group} has {len(members)} cells and lacks {', '.join(missing)}")
+        if extra:
+            fail(f"spare group {group} holds cells outside the group's list: {', '.join(extra)}")
+        for member, inst in sorted(members.items()):
+            master = inst.getMaster().getName()
+            if member in SPARE_MEMBERS and master != SPARE_MEMBERS[member]:
+                fail(f"{inst.getName()} is {master}, expected {SPARE_MEMBERS[member]}")
+            if not inst.isPlaced():
+                fail(f"{inst.getName()} is not placed")
+            area += cell_area(block, inst)
+            cells += 1
+
+    when = "from placement repair on" if expected else "before placement repair"
+    if len(groups) != expected:
+        fail(f"{len(groups)} spare groups ({cells} cells) in {level}, the specification states {expected} {when}")
+    elif len(failures) == before and groups:
+        passed(f"{len(groups)} spare groups of {len(SPARE_MEMBERS)} cells each ({cells} cells, {area:,.0f} um2), "
+               f"as the specification states for {level}")
+    elif len(failures) == before:
+        passed(f"no spare groups in {level} {when}")
+    return area
+
+
+def spare_tiles(block, level, box, region):
+    """Notes every tile of a region that holds no spare group, the tiles cut as the flow cuts them."""
+    groups, _ = spare_groups(block)
+    centres = []
+    for members in groups.values():
+        points = [box_um(block, inst.getBBox()) for inst in members.values()]
+        centres.append((sum(p[0] + p[2] for p in points) / (2 * len(points)),
+                        sum(p[1] + p[3] for p in points) / (2 * len(points))))
+    x0, y0, x1, y1 = box
+    columns = math.ceil((x1 - x0) / SPARE_TILE_UM)
+    rows = math.ceil((y1 - y0) / SPARE_TILE_UM)
+    width = (x1 - x0) / columns
+    height = (y1 - y0) / rows
+    empty = 0
+    for j in range(rows):
+        for i in range(columns):
+            tx0, ty0 = x0 + i * width, y0 + j * height
+            inside = [c for c in centres if tx0 <= c[0] < tx0 + width and ty0 <= c[1] < ty0 + height]
+            if inside:
+                continue
+            empty += 1
+            middle = (tx0 + width / 2, ty0 + height / 2)
+            nearest = min((abs(c[0] - middle[0]) + abs(c[1] - middle[1]) for c in centres), default=None)
+            reach = f"the nearest group {nearest:.0f} um from its centre" if nearest is not None else "no group at all"
+            note(f"{level} {region} tile ({tx0:.1f}, {ty0:.1f}) to ({tx0 + width:.1f}, {ty0 + height:.1f}) "
+                 f"holds no spare group, {reach}")
+    print(f"     {level} {region}: {columns} x {rows} tiles of {width:.1f} x {height:.1f} um, "
+          f"{columns * rows - empty} with a spare group")
+
+
+def check_lane(block, config, stage, floorplan_block):
     die = box_um(block, block.getDieArea())
-    core = box_um(block, block.getCoreArea())
     width = float(config["CSC_LANE_WIDTH"])
     height = float(config["CSC_LANE_HEIGHT"])
     if abs(die[2] - die[0] - width) > 0.01 or abs(die[3] - die[1] - height) > 0.01:
@@ -237,9 +357,7 @@ def check_lane(block, config, floorplan_block=None):
                     key=lambda inst: inst.getLocation()[0])
     if len(macros) != 4:
         fail(f"{len(macros)} SRAMs in the lane, expected 4")
-    halo = float(config.get("CSC_MACRO_HALO", "0"))
     before = len(failures)
-    macro_area = 0.0
     for index, inst in enumerate(macros):
         x0, y0, x1, y1 = box_um(block, inst.getBBox())
         orient = inst.getOrient()
@@ -256,25 +374,36 @@ def check_lane(block, config, floorplan_block=None):
             gap = x0 - previous[2]
             if abs(gap - MACRO_GAP_UM) > 0.5:
                 fail(f"gap {gap:.2f} um between {macros[index - 1].getName()} and {inst.getName()}, expected {MACRO_GAP_UM}")
-        macro_area += (x1 - x0 + 2 * halo) * (y1 - y0 + halo)
     if len(failures) == before:
         passed("four SRAMs in a row, R0, flush north, fixed, 10 um apart")
 
-    # Standard-cell utilization below the macro row. The target sizes the lane, so it is judged on the floorplan
-    # (scan flops swapped in, before placement repair) where one is given; the placed figure is printed too.
-    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
-    for label, source in (("placed", block), ("floorplan", floorplan_block)):
-        if source is None:
-            continue
-        cells = [inst for inst in source.getInsts() if not inst.getMaster().isBlock()
-                 and not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
-        area = sum(cell_area(source, inst) for inst in cells)
-        utilization = 100.0 * area / free
-        print(f"     {label} standard-cell area {area:.0f} um2 over {free:.0f} um2: {utilization:.1f}%")
-    if abs(utilization - LANE_UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"lane utilization {utilization:.1f}% ({label}), target {LANE_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
+    spare_area = check_spares(block, "csc_lane", config, stage)
+    if stage >= SPARE_STAGE:
+        spare_tiles(block, "csc_lane", rows_box(block), "rows")
+
+    # Standard-cell utilization over the rows below the macro row. The target sizes the lane, so it is judged on
+    # the floorplan's cells (scan flops swapped in, before placement repair) together with the spares, which
+    # placement repair adds. The placed figure, with repair buffers and the clock tree, is printed too.
+    rows = list(block.getRows())
+    row_area = sum(microns(block, row.getBBox().dx()) * microns(block, row.getBBox().dy()) for row in rows)
+    half_row = row_area / len(rows) / 2
+    tolerance = 100.0 * half_row / row_area
+    placed_area = standard_cell_area(block)
+    print(f"     placed standard-cell area {placed_area:,.0f} um2 over {row_area:,.0f} um2 of {len(rows)} rows: "
+          f"{100.0 * placed_area / row_area:.2f}%")
+    area = standard_cell_area(floorplan_block)
+    print(f"     floorplan standard-cell area {area:,.0f} um2: {100.0 * area / row_area:.2f}%")
+    label = "floorplan"
+    if spare_area:
+        area += spare_area
+        label = "floorplan with the spares"
+    utilization = 100.0 * area / row_area
+    text = (f"lane utilization {utilization:.2f}% ({label}, {area:,.0f} um2), target {LANE_UTILIZATION}% "
+            f"within half a row ({half_row:,.0f} um2, {tolerance:.2f} points)")
+    if abs(utilization - LANE_UTILIZATION) > tolerance:
+        fail(text)
     else:
-        passed(f"lane utilization {utilization:.1f}% ({label})")
+        passed(text)
 
     # pins by side, clock at the middle of the logic edge
     check_sides(block, die, {"west": LANE_WEST, "east": LANE_EAST})
@@ -297,7 +426,7 @@ def check_lane(block, config, floorplan_block=None):
     check_lane_chains(block)
 
 
-def check_top(block, config, lane_lengths):
+def check_top(block, config, stage, lane_lengths):
     die = box_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
     lower_leg = (float(config["CSC_SOUTH_MARGIN"]) + 4 * float(config["CSC_LANE_HEIGHT"])
@@ -360,6 +489,21 @@ def check_top(block, config, lane_lengths):
     check_layers(block, TOP_TOP_LAYER)
     check_top_chains(block, lane_lengths)
 
+    # Spare groups. A west column tile with too few cells for a group of its own is known and left as a note. The
+    # fences of the east column and the control island are gone once placement is legal, so only the west column
+    # is tiled here.
+    check_spares(block, "csc_top", config, stage)
+    if stage < SPARE_STAGE:
+        return
+    core = box_um(block, block.getCoreArea())
+    lanes = [box_um(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    lanes_x0 = min(box[0] for box in lanes)
+    lanes_y1 = max(box[3] for box in lanes)
+    west_rows = [row for row in block.getRows()
+                 if box_um(block, row.getBBox())[2] <= lanes_x0 and box_um(block, row.getBBox())[3] <= lanes_y1]
+    west = (core[0], core[1], rows_box(block, west_rows)[2], lanes_y1)
+    spare_tiles(block, "csc_top", west, "west column")
+
 
 def check_top_chains(block, lane_lengths):
     totals = []
@@ -414,23 +558,30 @@ def main():
     parser.add_argument("level", choices=("csc_lane", "csc_top"))
     parser.add_argument("database")
     parser.add_argument("--lane", help="the placed lane, for the lengths of the chains inside it")
-    parser.add_argument("--floorplan", help="the lane's floorplan database, on which its utilization is judged")
+    parser.add_argument("--floorplan", help="the lane's floorplan database, on which its utilization is judged "
+                        "(default 2_floorplan.odb beside the database)")
+    parser.add_argument("--stage", help="the flow stage of a database whose name does not give it, e.g. 6_final")
     args = parser.parse_args()
 
     if not Path(args.database).is_file():
         fail(f"database {args.database} not found")
+        return 1
+    stage = flow_stage(args.stage or Path(args.database).stem)
+    if stage is None:
+        fail(f"the flow stage of {args.database} is unknown, so the spare cells cannot be judged (give --stage)")
         return 1
     database = odb.dbDatabase.create()
     odb.read_db(database, args.database)
     block = database.getChip().getBlock()
     config = settings("flow/sizes.mk", f"flow/{args.level}/config.mk")
     if args.level == "csc_lane":
-        floorplan_block = None
-        if args.floorplan:
-            floorplan_db = odb.dbDatabase.create()
-            odb.read_db(floorplan_db, args.floorplan)
-            floorplan_block = floorplan_db.getChip().getBlock()
-        check_lane(block, config, floorplan_block)
+        floorplan = Path(args.floorplan or Path(args.database).with_name("2_floorplan.odb"))
+        if not floorplan.is_file():
+            fail(f"floorplan database {floorplan} not found, so the lane's utilization cannot be judged")
+            return 1
+        floorplan_db = odb.dbDatabase.create()
+        odb.read_db(floorplan_db, str(floorplan))
+        check_lane(block, config, stage, floorplan_db.getChip().getBlock())
     else:
         lane_lengths = None
         if args.lane:
@@ -438,7 +589,7 @@ def main():
             odb.read_db(lane_db, args.lane)
             lane_lengths = [len([kind for kind, _, _ in trace_chain(lane_db.getChip().getBlock(), index)[0]
                                  if kind == "flop"]) for index in range(3)]
-        check_top(block, config, lane_lengths)
+        check_top(block, config, stage, lane_lengths)
 
     print(f"floorplan check {args.level}: {len(failures)} failures")
     return 1 if failures else 0
