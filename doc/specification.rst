@@ -918,7 +918,9 @@ netlist of RTL 07ce90e at ``CURVE_ENTRIES`` = 31 it works out as follows.
 
 The 1.44 um between the last row and the keep-out holds no row. Placement repair and the clock tree add cells to
 A, so a routed lane stands well above 52% (343,479 um2 of cells in the lane of the final pass at flow 5b93996). The
-target is therefore judged on the floorplan, within 2 points.
+target is therefore judged on the floorplan's cells, together with the spare cells once placement repair has added
+them (section Spare cells), and it must be met within half a row either way. Half of one row is 1,714.56 x 3.78 / 2
+= 3,241 um2, which is 0.58 points of the 86 rows.
 
 The lower leg stacks a south margin of 60.48 um (16 rows), the four lanes, three channels of 30.24 um (8 rows each)
 and a north margin of 34.02 um (9 rows) under the notch, 60.48 + 4 x 529.20 + 3 x 30.24 + 34.02 = 2,302.02 um. The
@@ -1126,12 +1128,17 @@ logic fills only the three tiles along its south edge, since the upper leg is la
 group in the next tile, up to about 360 um away. The flow log of placement repair (3_4_place_resized.log) prints
 these counts in every build, and the release 1.1 build gave exactly these.
 
-The spares count toward the lane's utilization. The floorplan holds 288,985 um2 of cells over 557,356 um2 of rows,
-51.8%, and with the spares added the figure is 292,207 um2, 52.4%. That keeps within half a row (0.6 points) of the
-52% target, with room for about three more groups. The floorplan check judges the floorplan, which does not contain
-the spares yet, so this margin is kept by the group count and tile size above. The tile limit sets the count: at
-300 um the lane takes 6 x 2 groups, while a limit under 245 um would give it 8 x 2, 293,281 um2 with the spares,
-which is 52.6% and outside the half row. The die areas do not change.
+The floorplan check counts the groups on each level's database from placement repair on. It fails where the number
+of groups differs from the one given above, where a group lacks a cell of the list or holds another, and where a
+cell is of another master than its name gives. The placed lane that CI checks comes from global placement, before
+the spares exist, so there the check expects no group. It also cuts the lane's rows and the top's west column into
+tiles as the flow does, and notes a tile with no group without failing. At the top that is the tile beside lane 3.
+
+The spares count toward the lane's utilization. In the release 1.1 build the floorplan holds 287,904 um2 of cells
+over the 557,369 um2 of the 86 rows, 51.65%, and the floorplan check of the final lane measures 291,126 um2 or
+52.23% with the 12 groups. That is inside the half row of section Sizes (52.58% at most), with room for about seven
+more groups. The tile limit sets the count: at 300 um the lane takes 6 x 2 groups, and a limit under 190.5 um would
+give it 10 x 2, 293,275 um2 or 52.62%, outside the half row. The die areas do not change.
 
 The spare flip-flops sit in reset with their clock pins tied low, so the tree builder leaves them out and they
 are not timed. The scan chain definition and the sign-off's structure check show that no spare joined a chain.

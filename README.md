@@ -30,7 +30,7 @@ passes on that build but the stricter antenna deck, which finds one gate of the 
 | Hold at every corner | slack >= 0 with 50 ps uncertainty | lane +0.064 ns, top +0.068 ns, at the fast corner in all four modes (sign-off); flat, with both levels' sign-off netlists and parasitics, +0.064 ns at the fast corner and +0.159 ns at the slow one in every mode, setup +0.576 ns | release 1.1, 67bd7ac |
 | Scan-link hold in shift at the fast corner | at least 50 ps beyond the uncertainty (specification, section Scan chains) | every link at least 0.074 ns flat (10,015 links in both levels) and 0.090 ns with the lanes as their views (1,687 top links); 146 delay cells in the lane and 61 at the top on scan links alone | release 1.1, 67bd7ac |
 | Clocks, uncertainty, port budgets, four modes | as the locked limits | sdc, constrained, exceptions and clocks pass at both levels; clock-pin slew at the typical corner 64 ps (lane) and 117 ps (top) against 150 ps; port skew 0.378 and 0.405 ns against 0.5 ns | release 1.1, 67bd7ac |
-| Lane utilization | 52% | 51.8% at the floorplan (86 rows, judged there within half a row), 52.4% with the spare cells, which are added after global placement | floorplan check in CI; specification, section Spare cells |
+| Lane utilization | 52% | 51.65% at the floorplan (86 rows), 52.23% with the spare cells, which are added after global placement, each within half a row (0.58 points) | floorplan check of the release 1.1 databases, 67bd7ac (in CI on the floorplan alone) |
 | Outline | die-area goals of the locked limits | lane 1,720.32 x 529.20 um (910,393 um2, goal 903,800 to 917,000), die 2,040.96 x 3,541.86 um (7,228,795 um2, goal 7,182,000 to 7,283,000) | goals check of both sign-off runs, 67bd7ac |
 | Notch | owned by the print-engine video interface | nothing of the block within 2.88 um of the notch's edges on any layer, prBoundary drawn as the L (`make notch-clearance`, PASS; 12 layers reached up to 0.24 um into the notch in release 1.0) | release 1.1, 67bd7ac |
 | Channels between lanes | at most 40 um | 30.2 um on the routed top | floorplan check of the final databases, 67bd7ac |
@@ -43,7 +43,7 @@ passes on that build but the stricter antenna deck, which finds one gate of the 
 | Line rate | 1,024 pixels in 256 cycles | 256 cycles | bench `workload`, release 1.1 |
 | Power | no target; measured for the chip's budget | lane 15.44 mW each, top 81.55 mW with its four lanes, at workload activity | release 1.1 |
 | Cells | lane 18,000, top 12,000, block 84,000 (estimates) | lane 17,841 logic cells at CURVE_ENTRIES = 31, top 6,450 of its own, block 77,814 (sign-off counts, buffers and ties aside); the top's own logic is what its function needs, without padding (specification, section Cell budgets); the locked ceilings are twice the estimates | release 1.1 |
-| Spare cells | for metal-only ECOs | 12 groups of 19 cells in each lane (228 cells, 3,222 um2) and 18 at the top (342 cells, 4,834 um2), tied off, outside the chains (specification, section Spare cells) | flow log of release 1.1 |
+| Spare cells | for metal-only ECOs | 12 groups of 19 cells in each lane (228 cells, 3,222 um2) and 18 at the top (342 cells, 4,834 um2), tied off, outside the chains (specification, section Spare cells) | flow log and floorplan check of release 1.1 |
 | Function | bench, coverage, mutants, gate-level simulation | 12 of 12 runs pass on RTL and on both levels' synthesized and final netlists; coverage 98.9% of lines and 94.5% of branches; mutants pass at both levels (survivors below) | release 1.1 |
 
 ## What is closed and what is open
@@ -79,9 +79,8 @@ Open and not run:
   1.024 ns; it has run on this one build.
 - The ECO's two-corner session reads hold on output ports up to 0.08 ns below the sign-off, which times one corner
   at a time, so the ECO pads register endpoints only and judges its own result against what it found.
-- The floorplan check judges the floorplan, before the spare cells exist, so the lane's 52.4% with its spares is
-  worked out in the specification (section Spare cells) and held by the group count, not by a check. One tile of
-  the top's west column beside lane 3 has no spare group of its own (up to about 360 um to the next).
+- One tile of the top's west column beside lane 3 has no spare group of its own (up to about 360 um to the next).
+  The floorplan check notes it and does not fail.
 - The kit ships the standard cells' Liberty at revision 0.1.4, and the flow and the sign-off read the flow
   platform's copy at revision 0.1.3. Read with 0.1.4, the release 1.0 tree gave 20 ps less hold on a scan link at
   the fast corner. Every figure here is for 0.1.3.
