@@ -141,9 +141,40 @@ comparisons, and rank 10 interpolates.
 Neutral text
 ~~~~~~~~~~~~
 
-Where the tag's black-only flag is set and R = G = B, the lane puts out C = M = Y = 0 and K = 1023 - R. The table,
-the curves and the ink limit play no part for such a pixel. A black-only pixel with unequal R, G and B is converted
-normally.
+Where the tag's black-only flag is set and R, G and B are equal in bits 9:1, the lane puts out C = M = Y = 0 and
+K = 1023 - R. The table, the curves and the ink limit play no part for such a pixel. Any other pixel is converted
+normally, including a black-only pixel whose channels differ above bit 0.
+
+Bit 0 is left out because text from the compositor's renderer arrives as gray whose channels differ in the least
+significant bit, and through the table such a pixel printed with colored fringes. The compare drops bit 0 and nothing
+more, so values on either side of an even boundary still differ. R = 201 and G = 202 (0011001001 and 0011001010)
+differ in bits 1 and 0, and such a pixel is converted through the table. K always takes all ten bits of R.
+
+.. list-table:: Neutral-text examples (black-only unless stated)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - R, G, B
+     - C, M, Y, K
+     - Reason
+   * - 200, 201, 200
+     - 0, 0, 0, 823
+     - equal in bits 9:1
+   * - 201, 202, 201
+     - through the table
+     - bit 1 differs
+   * - 200, 201, 200, tag without black-only
+     - through the table
+     - not black-only
+   * - 1023, 1022, 1023
+     - 0, 0, 0, 0
+     - equal in bits 9:1
+   * - 0, 1, 1
+     - 0, 0, 0, 1023
+     - equal in bits 9:1
+
+Release 1.1 compared all ten bits. Release 1.2 brings the compare on bits 9:1 as a metal-only change to the
+release 1.1 layout (ECO plan and record, section Release 1.2 ECO).
 
 Ink limit
 ~~~~~~~~~
@@ -1221,3 +1252,73 @@ reach the plan's figure. The plan's parts were estimated before the RTL was writ
 smaller, the control logic most: the register file, pixel control, MBIST controller and TAP together synthesize to
 1,525 cells against the 3,600 planned for the register file and the MBIST controller alone. With scan, the clock
 trees and repair the top's own logic is about 6,450 cells on the routed top.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 brings the near-neutral compare (section Neutral text) into the frozen layout of release 1.1 by metal
+and vias only. Every cell of both levels keeps its master and its place, fill included. The RTL and flow files of
+release 1.1 stay as they are, so ``make`` still rebuilds its databases, and the change to the RTL, the model, the
+testbench and the cases is a set of patches in ``eco/`` that ``make eco-source`` applies to a copy under
+``build/eco/src``. The ECO scripts run on the release databases and write the variant ``eco`` beside them.
+
+Lane
+~~~~
+
+Synthesis built the neutral flag's compare as an AND of inequality terms, each the AND of one channel's bit and
+another channel's inverted bit, folded into AND-OR-invert gates beside terms of higher bits. The flag's fan-in cone
+on release 1.1 holds 68 gates up to 31 registers, and 17 of the gates feed only the flag. Dropping bit 0 from the
+compare means removing the four terms that pair bit 0 of two channels (R0 with G0 both ways, G0 with B0 both ways).
+The script finds the flag's register, its cone and the four terms by query, and changes the cone as follows.
+
+.. list-table:: Lane ECO on release 1.1
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Gate
+     - Kind
+     - Change
+   * - ``u_lattice/_1072_`` (a22oi)
+     - feeds only the flag
+     - A1 (inverted B0) tied low by ``spare_7_tie_low_mux``, 143 um away, which removes G0 and not B0
+   * - ``u_lattice/_1081_`` (a221oi)
+     - feeds only the flag
+     - B1 (R0) tied low by the same tie cell, 117 um away, which removes R0 and not G0
+   * - ``u_lattice/_0576_`` (a22oi)
+     - shared
+     - spare ``spare_7_nand2_1_0``, 53 um away, forms its other term (R1 below G1) and drives ``_1075_/A``
+   * - ``u_lattice/_0592_`` (a22oi)
+     - shared
+     - spare ``spare_7_nand2_1_1``, 82 um away, forms its other term (B1 above G1) and drives ``_1079_/B``
+
+A shared gate also feeds the lattice's fraction sort, so it keeps its function there, and only the flag's side moves
+to the spare. Both spares and the tie cell belong to spare group 7, the group nearest the cone. The tie cell takes
+two more loads, four in all, within the kit's fanout limit of 8. The spare NAND2s leave their group's tie net, which
+keeps its NOR2 loads.
+
+The ten nets whose pins change and the two new nets lose their wires and are routed again. The detailed router
+also rerouted neighbouring nets where it repaired its own spacing conflicts, 161 nets in all by the sign-off's
+count, so ``signoff/csc_lane_eco.toml`` bounds ``nets_rerouted`` at 200. The ECO adds no antenna diode, because that
+would add a cell.
+
+The path into the flag is a whole cycle from rank 2 to rank 3. In the extracted release 1.1 lane its setup slack is
+5.699 ns at the slow corner and its hold slack 0.238 ns at the fast corner. After the ECO the same session reads
+5.742 ns and 0.238 ns (``eco/cone_timing.tcl``, func mode). The flag's register, the rank-2 registers and the scan
+chains are unchanged, and no spare joins a chain, so the scan order and the scan definition stay as they are.
+
+The sign-off proves the ECO's netlist equal to the patched RTL's synthesis (check ``equiv``) and to the patched RTL
+(check ``rtl``), and holds the layout to release 1.1 under ``[frozen]`` (ports, pins, pin order, outline,
+placement, base layers and clock tree).
+
+Top
+~~~
+
+The top's logic is unchanged. The top's ECO mends one antenna miss that the stricter copy of the kit's deck finds
+on release 1.1: gate B of ``u_output_stage/_1530_`` on net ``lane_valid[0]``, cumulative ratio 317.8 against 220.
+The net runs from lane 0's ``out_valid`` pin on Metal3 up a 739 um Metal4 trunk to the gate. Inside the lane the
+driver reaches that pin over 248 um of Metal5, so its diffusion joins the top's wire only at the Metal5 step, and at
+the Metal4 step the gate carries the whole trunk alone. A spare buffer beside the pin would leave its own input on
+the same kind of wire, so the ECO instead takes the last step to the gate up through Metal5. The gate then joins
+the trunk at the same step as the lane's driver, and below it carries only its own short stack.
+
+The top is signed off with the ECO lane's views and GDS. The lane's LEF and pins do not change.
