@@ -1280,16 +1280,16 @@ The script finds the flag's register, its cone and the four terms by query, and 
      - Change
    * - ``u_lattice/_1072_`` (a22oi)
      - feeds only the flag
-     - A1 (inverted B0) tied low by ``spare_7_tie_low_mux``, 143 um away, which removes G0 and not B0
+     - A1 (B0 inverted) tied low by ``spare_7_tie_low_mux``, 143 um away, which removes the term G0 and not B0
    * - ``u_lattice/_1081_`` (a221oi)
      - feeds only the flag
-     - B1 (R0) tied low by the same tie cell, 117 um away, which removes R0 and not G0
+     - B1 (R0) tied low by the same tie cell, 117 um away, which removes the term R0 and not G0
    * - ``u_lattice/_0576_`` (a22oi)
      - shared
-     - spare ``spare_7_nand2_1_0``, 53 um away, forms its other term (R1 below G1) and drives ``_1075_/A``
+     - spare ``spare_7_nand2_1_0``, 53 um away, forms its other term (G1 and not R1) and drives ``_1075_/A``
    * - ``u_lattice/_0592_`` (a22oi)
      - shared
-     - spare ``spare_7_nand2_1_1``, 82 um away, forms its other term (B1 above G1) and drives ``_1079_/B``
+     - spare ``spare_7_nand2_1_1``, 82 um away, forms its other term (B1 and not G1) and drives ``_1079_/B``
 
 A shared gate also feeds the lattice's fraction sort, so it keeps its function there, and only the flag's side moves
 to the spare. Both spares and the tie cell belong to spare group 7, the group nearest the cone. The tie cell takes

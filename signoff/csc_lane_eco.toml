@@ -29,6 +29,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The ECO takes the wires off the 12 nets whose pins change. The detailed router also reroutes neighbours where
+# it repairs its own spacing conflicts: 161 nets in all on the first ECO of release 1.1 (record of the ECO runs).
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
