@@ -1293,8 +1293,8 @@ The script finds the flag's register, its cone and the four terms by query, and 
 
 A shared gate also feeds the lattice's fraction sort, so it keeps its function there, and only the flag's side moves
 to the spare. Both spares and the tie cell belong to spare group 7, the group nearest the cone. The tie cell takes
-two more loads, four in all, within the kit's fanout limit of 8. The spare NAND2s leave their group's tie net, which
-keeps its NOR2 loads.
+two more loads beside the four inputs of the group's multiplexers, six in all, within the kit's fanout limit of 8.
+The spare NAND2s leave their group's tie net, which keeps its NOR2 loads.
 
 The ten nets whose pins change and the two new nets lose their wires and are routed again. The detailed router
 also rerouted neighbouring nets where it repaired its own spacing conflicts, 161 nets in all by the sign-off's
@@ -1303,12 +1303,17 @@ would add a cell.
 
 The path into the flag is a whole cycle from rank 2 to rank 3. In the extracted release 1.1 lane its setup slack is
 5.699 ns at the slow corner and its hold slack 0.238 ns at the fast corner. After the ECO the same session reads
-5.742 ns and 0.238 ns (``eco/cone_timing.tcl``, func mode). The flag's register, the rank-2 registers and the scan
+5.742 ns and 0.238 ns (``eco/cone_timing.tcl``, func mode). The spares' inputs add load to four nets that also feed
+the lattice's fraction sort and bank addresses (``rgb2_q[1]``, ``rgb2_q[11]``, ``_0056_`` and ``_0059_``). The
+worst setup slack through them falls by up to 0.23 ns, to 3.18 ns through ``rgb2_q[11]``, whose wire grows from 69
+to 84 fF, and the lane's own worst path lies elsewhere. The flag's register, the rank-2 registers and the scan
 chains are unchanged, and no spare joins a chain, so the scan order and the scan definition stay as they are.
 
-The sign-off proves the ECO's netlist equal to the patched RTL's synthesis (check ``equiv``) and to the patched RTL
-(check ``rtl``), and holds the layout to release 1.1 under ``[frozen]`` (ports, pins, pin order, outline,
-placement, base layers and clock tree).
+The sign-off proves the ECO's netlist equal to the patched RTL's synthesis (check ``equiv``), in functional mode
+with the scan outputs left out. Its check ``rtl`` against the patched RTL proves all but 20 compare points, the
+curve registers ``u_black.black_q`` and ``u_black.undercolor_q``, which rest on random runs as they did in release
+1.1. The scan shift simulation covers the chains. The layout is held to release 1.1 under ``[frozen]`` (ports,
+pins, pin order, outline, placement, base layers and clock tree).
 
 Top
 ~~~
