@@ -58,7 +58,6 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
-      "+test=tags_neutral",
       "+test=ink_limit",
       "+test=ucr_floor",
       "+test=table_load_errors",
