@@ -1298,7 +1298,7 @@ The spare NAND2s leave their group's tie net, which keeps its NOR2 loads.
 
 The ten nets whose pins change and the two new nets lose their wires and are routed again. The detailed router
 also rerouted neighbouring nets where it repaired its own spacing conflicts, 161 nets in all by the sign-off's
-count, so ``signoff/csc_lane_eco.toml`` bounds ``nets_rerouted`` at 200. The ECO adds no antenna diode, because that
+count, so ``signoff/csc_lane_eco.toml`` bounds ``nets_rerouted`` at 180. The ECO adds no antenna diode, because that
 would add a cell.
 
 The path into the flag is a whole cycle from rank 2 to rank 3. In the extracted release 1.1 lane its setup slack is

@@ -30,10 +30,11 @@ figure = "cells_moved"
 max = 0
 
 # The ECO takes the wires off the 12 nets whose pins change. The detailed router also reroutes neighbours where
-# it repairs its own spacing conflicts: 161 nets in all on the first ECO of release 1.1 (record of the ECO runs).
+# it repairs its own spacing conflicts: 161 nets in all on the first ECO of release 1.1 (record of the ECO runs),
+# and the bound leaves about a tenth more for a router that resolves them in another order.
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 180
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

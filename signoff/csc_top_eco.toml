@@ -31,6 +31,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The ECO takes the wires off the one net whose route it changes, and on its first run the router rerouted no
+# neighbour (record of the ECO runs), so one more net is left for a neighbour that the router may move.
+[[goal]]
+figure = "nets_rerouted"
+max = 2
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
