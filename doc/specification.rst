@@ -1296,10 +1296,13 @@ to the spare. Both spares and the tie cell belong to spare group 7, the group ne
 two more loads beside the four inputs of the group's multiplexers, six in all, within the kit's fanout limit of 8.
 The spare NAND2s leave their group's tie net, which keeps its NOR2 loads.
 
-The ten nets whose pins change and the two new nets lose their wires and are routed again. The detailed router
-also rerouted neighbouring nets where it repaired its own spacing conflicts, 161 nets in all by the sign-off's
-count, so ``signoff/csc_lane_eco.toml`` bounds ``nets_rerouted`` at 180. The ECO adds no antenna diode, because that
-would add a cell.
+The ten nets whose pins change and the two new nets lose their wires and are routed again, and no other wire
+changes (``nets_rerouted`` 12 by the sign-off's count, the bound of ``signoff/csc_lane_eco.toml``). Loaded from the
+routed lane, the router finds spacing conflicts with the clock nets' non-default rules, which the routed lane keeps
+only in part and the sign-off does not require, and its repair passes then routed 107 unrelated nets again, clock
+nets among them. The ECO therefore lifts those rules while the router runs and sets them back afterwards, and it
+gives every net whose shapes stayed its old wire back, since the router rewrites such a wire without its flags. The
+ECO adds no antenna diode, because that would add a cell.
 
 The path into the flag is a whole cycle from rank 2 to rank 3. In the extracted release 1.1 lane its setup slack is
 5.699 ns at the slow corner and its hold slack 0.238 ns at the fast corner. After the ECO the same session reads

@@ -7,6 +7,7 @@
 # low. A gate that also feeds other logic is left alone, and a spare gate forms its remaining terms for the
 # flag's side. No cell is added, removed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_routing.tcl
 load_design 6_0_eco_start.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -165,6 +166,8 @@ if {[llength $terms] != 8} {
 # Nets whose pins change lose their wires and are routed again
 source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
+set signatures_before [csc_wire_signatures]
+set copies [csc_copy_wires]
 set touched [dict create]
 proc csc_touch {net} {
   global touched
@@ -326,17 +329,12 @@ puts $record "\nNets routed again: $rerouted, new nets: $spare_count"
 puts $record [join [lsort [dict keys $touched]] \n]
 global_route -end_incremental
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$arguments
-if {![design_is_routed]} {
-  error "lane ECO: the design has unrouted nets"
-}
+lassign [csc_eco_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $signatures_before $copies [dict keys $touched]] \
+  changed restored violation_count
+puts $record "Nets with new shapes after the router: [llength $changed]"
+puts $record [join [lsort $changed] \n]
+puts $record "Nets given their old wire back: $restored (same shapes, TAPER flags dropped by the router)"
+puts $record "Router violations: $violation_count, none on nets with a new wire"
 
 # Antenna repair would add diodes, so the count is only reported, and the sign-off judges it.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]

@@ -8,6 +8,7 @@
 # Each gate found is joined to the rest of its net through Metal5 next to the gate. No cell is added,
 # removed or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_routing.tcl
 load_design 6_0_eco_start.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -398,44 +399,6 @@ foreach row [lrange $rows [llength $selected] [expr {[llength $selected] + 4}]] 
 }
 utl::report "Top ECO: [llength $selected] gates over $ratio_limit of [llength $rows] on nets from lane outputs"
 
-# Every net's wire as shapes and as its encoding, to find the nets that the router changes
-proc csc_wire_signatures {} {
-  set signatures [dict create]
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set shapes {}
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        lappend shapes "[[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
-    }
-    set codes {}
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-        lappend codes [lrange [$decoder getPoint] 0 1]
-      } else {
-        lappend codes $op
-      }
-    }
-    dict set signatures [$net getName] [list [lsort $shapes] $codes]
-  }
-  rename $iterator ""
-  rename $path ""
-  rename $path_shape ""
-  rename $decoder ""
-  return $signatures
-}
-
 if {![llength $selected]} {
   puts $record "\nNo change"
   close $record
@@ -447,19 +410,7 @@ source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
 set signatures_before [csc_wire_signatures]
 
-# Copies of the wires as they are
-# The router writes back every net that it looked at, and drops the TAPER flag from the pin segments of a
-# clock net with a non-default rule although their shapes stay. Such a net gets its old wire back below.
-suppress_message ODB 62
-set copies [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set copy [odb::dbWire_create $block 0]
-    $copy append [$net getWire]
-    dict set copies [$net getName] $copy
-  }
-}
-unsuppress_message ODB 62
+set copies [csc_copy_wires]
 set jump_nets [dict create]
 foreach row $selected {
   dict lappend jump_nets [[lindex $row 0] getName] [lindex $row 1]
@@ -649,87 +600,12 @@ dict for {name iterms} $jump_nets {
   }
 }
 
-# One pass of the router only. On release 1.1 as built the router counts 79 Metal1 and Metal2 spacing
-# violations, each on a net with a non-default rule (clock and delay nets), which sign-off's routing and
-# DRC checks passed. Its later passes route some 36 unrelated nets again to clear them. The first pass routes
-# the nets without a wire and leaves the others as they are.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-set arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 1]
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$arguments
-if {![design_is_routed]} {
-  error "top ECO: the design has unrouted nets"
-}
-
-# Nets whose wire the router changed, and those that only lost a flag
-set signatures_after [csc_wire_signatures]
-set changed {}
-set restored 0
-dict for {name signature} $signatures_after {
-  if {![dict exists $signatures_before $name]} {
-    lappend changed $name
-    continue
-  }
-  lassign [dict get $signatures_before $name] shapes_before codes_before
-  lassign $signature shapes_after codes_after
-  if {$codes_after eq $codes_before} {
-    continue
-  }
-  if {$shapes_after ne $shapes_before || [dict exists $jump_nets $name]} {
-    lappend changed $name
-    continue
-  }
-  set net [$block findNet $name]
-  odb::dbWire_destroy [$net getWire]
-  set wire [odb::dbWire_create $net 0]
-  $wire append [dict get $copies $name]
-  incr restored
-}
-suppress_message ODB 62
-foreach copy [dict values $copies] {
-  odb::dbWire_destroy $copy
-}
-unsuppress_message ODB 62
-set signatures_final [csc_wire_signatures]
-set differing [llength [lmap {name signature} $signatures_final {
-  if {[dict exists $signatures_before $name]
-      && [lindex [dict get $signatures_before $name] 1] eq [lindex $signature 1]} continue
-  set name
-}]]
-if {$differing != [llength $changed]} {
+if {[catch {csc_eco_route $drc_report $signatures_before $copies [dict keys $jump_nets]} result]} {
   close $record
-  error "top ECO: $differing wires differ from the start, against [llength $changed] that the router changed"
+  error "top ECO: $result"
 }
-
-# A violation that names only nets with their old wires was there before the change.
-set handle [open $drc_report]
-set violations [lrange [split [regsub -all {\n(?=violation type:)} [string trim [read $handle]] "\x01"] "\x01"] 0 end]
-close $handle
-set violations [lmap violation $violations {
-  if {![string match "violation type:*" $violation]} continue
-  set violation
-}]
-set new_violations [lmap violation $violations {
-  set sources [regexp -all -inline {net:(\S+)} $violation]
-  set touched 0
-  foreach {- name} $sources {
-    if {$name in $changed} {
-      set touched 1
-    }
-  }
-  if {!$touched} continue
-  set violation
-}]
-utl::report "Top ECO: [llength $violations] router violations, [llength $new_violations] on nets with a new wire"
-if {[llength $new_violations]} {
-  close $record
-  error "top ECO: the router left [llength $new_violations] violations on the new wires (see $drc_report)"
-}
+lassign $result changed restored violation_count
 
 # Each changed net on its new wire
 puts $record "\nRoute after"
@@ -763,7 +639,7 @@ puts $record "\nNets routed again: [dict size $jump_nets] by the change,\
   [llength $changed] with new shapes after the router"
 puts $record [join [lsort $changed] \n]
 puts $record "Nets given their old wire back: $restored (same shapes, TAPER flags dropped by the router)"
-puts $record "Router violations: [llength $violations], on nets with a new wire [llength $new_violations]"
+puts $record "Router violations: $violation_count, none on nets with a new wire"
 
 # Antenna repair would add diodes, so the count is only reported, and the sign-off judges it.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]

@@ -29,12 +29,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO takes the wires off the 12 nets whose pins change. The detailed router also reroutes neighbours where
-# it repairs its own spacing conflicts: 161 nets in all on the first ECO of release 1.1 (record of the ECO runs),
-# and the bound leaves about a tenth more for a router that resolves them in another order.
+# The ECO takes the wires off the ten nets whose pins change and routes them with the two new ones. The router
+# leaves every other wire as it was (record of the ECO runs), so no other net may change.
 [[goal]]
 figure = "nets_rerouted"
-max = 180
+max = 12
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

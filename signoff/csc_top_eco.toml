@@ -31,11 +31,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO takes the wires off the one net whose route it changes, and on its first run the router rerouted no
-# neighbour (record of the ECO runs), so one more net is left for a neighbour that the router may move.
+# The ECO takes the wire off the one net whose route it changes, and the router leaves every other wire as it
+# was (record of the ECO runs), so no other net may change.
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 1
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
