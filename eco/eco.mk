@@ -119,9 +119,10 @@ eco-antenna-strict: eco-top-final eco-lane-final
 	$(PYTHON_EXE) scripts/check_antenna_strict.py $(TOP_ECO)/6_final.gds $(LANE_ECO)/6_final.gds \
 	  --out build/antenna_strict_eco
 
-eco-scan-sim: eco-top-final eco-lane-final
+# The exit from scan test converts a page against the patched model's vectors.
+eco-scan-sim: eco-top-final eco-lane-final eco-source
 	$(MAKE) --no-print-directory scan-sim SCAN_LANE_DB=$(LANE_ECO)/6_final.odb SCAN_TOP_DB=$(TOP_ECO)/6_final.odb \
-	  SCAN_VIEWS=build/scan_eco
+	  SCAN_VIEWS=build/scan_eco SCAN_CASES=$(ECO_SOURCE)/tests/cases
 
 eco-flat-timing: signoff-top-eco-run
 	scripts/flat_timing.sh --top $(SIGNOFF_TOP_ECO) --lane $(SIGNOFF_LANE_ECO) --out build/flat_timing_eco

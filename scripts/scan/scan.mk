@@ -10,6 +10,7 @@ SCAN_TOP_DB ?= $(SCAN_RESULTS)/csc_top/base/$(SCAN_STAGE).odb
 SCAN_VIEWS ?= build/views
 SCAN_SIMULATOR ?= verilator
 SCAN_THREADS ?= 4
+SCAN_CASES ?= tests/cases
 
 .PHONY: scan-def scan-sim
 
@@ -23,6 +24,8 @@ scan-def:
 # shift through all twelve chains, and the same simulation seen to fail on damaged netlists
 scan-sim: scan-def
 	scripts/scan/shift_sim --top-db $(SCAN_TOP_DB) --lane-db $(SCAN_LANE_DB) \
-	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS)
+	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS) \
+	  --cases $(SCAN_CASES)
 	scripts/scan/shift_sim --top-db $(SCAN_TOP_DB) --lane-db $(SCAN_LANE_DB) \
-	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS) --self-test
+	  --definition $(SCAN_VIEWS)/csc_top.scan_chains --simulator $(SCAN_SIMULATOR) --threads $(SCAN_THREADS) \
+	  --cases $(SCAN_CASES) --self-test
