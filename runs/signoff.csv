@@ -16,6 +16,23 @@ csc_lane,setup_slack_ns,0.718832
 csc_lane,synth_cells,18740
 csc_lane,timed_endpoints,20652
 csc_lane,wire_length_um,901973
+csc_lane_eco,bench_latency_cycles,17
+csc_lane_eco,bench_line_cycles,256
+csc_lane_eco,bench_mbist_cycles,5203
+csc_lane_eco,bench_workload_end_ns,24121
+csc_lane_eco,bench_workload_start_ns,15077
+csc_lane_eco,cell_area_um2,352347
+csc_lane_eco,core_area_um2,900864
+csc_lane_eco,die_area_um2,910393
+csc_lane_eco,excepted_endpoints,0
+csc_lane_eco,exceptions,3
+csc_lane_eco,hold_slack_ns,0.063543
+csc_lane_eco,period_ns,8.695
+csc_lane_eco,power_mw,15.4372
+csc_lane_eco,setup_slack_ns,0.71888
+csc_lane_eco,synth_cells,18811
+csc_lane_eco,timed_endpoints,20652
+csc_lane_eco,wire_length_um,902516
 csc_top,bench_latency_cycles,17
 csc_top,bench_line_cycles,256
 csc_top,bench_mbist_cycles,5203
