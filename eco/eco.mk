@@ -63,9 +63,10 @@ eco-cone-timing: eco-lane-final
 	  head -1 build/flow/reports/ihp-sg13g2/csc_lane/$$variant/6_0_eco_cone_func_$$corner.rpt; \
 	done; done
 
-# the flag's slack and the worst through the nets that the spares load, on both lanes' sign-off netlists
+# The flag's slack and the worst through the nets that the spares load, on both lanes' sign-off netlists and
+# parasitics. It reads the folders of an earlier make signoff, and fails where they are missing.
 .PHONY: eco-flag-timing
-eco-flag-timing: signoff-lane-run signoff-lane-eco-run
+eco-flag-timing:
 	for folder in $(SIGNOFF_LANE) $(SIGNOFF_LANE_ECO); do for corner in slow fast; do \
 	  echo "$$folder $$corner"; \
 	  SIGNOFF_FOLDER=$(FLOW_ROOT)/$$folder CORNER=$$corner sta -no_splash -exit scripts/eco/flag_timing.tcl | grep "^FLAG"; \
