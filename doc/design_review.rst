@@ -126,3 +126,62 @@ finding, and each has a covering test or run. The status column gives the result
        two-cycle ERROR.
      - ``reset_fab``, with ``ahb_ready`` driven apart from ``ahb_readyout``
      - met: ``reset_fab`` passes, with ``ahb_ready`` driven apart from ``ahb_readyout``
+
+Release 1.2 ECO
+---------------
+
+The near-neutral compare changes the architecture of the lattice unit, so its specification text and ECO plan
+(specification, sections Neutral text and Release 1.2 ECO) had the same review before the patches were written,
+by a reviewer with no part in the change. The reviewer traced pixels through the ECO's netlist, proved its cone
+against the new rule with a SAT miter, and recomputed the distances, loads and slacks of the plan.
+
+.. list-table:: Review findings of the release 1.2 ECO
+   :header-rows: 1
+   :widths: 5 29 8 26 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Only the RTL was patched. The model, its vectors and the bench still held the ten-bit rule, so pixel 8 of
+       the ``tags`` case (tag 1, black-only, RGB 1, 0, 0) was expected as 329, 321, 306, 842 where the ECO's
+       lattice gives 0, 0, 0, 1022, and ``+test=near_neutral`` did not exist.
+     - high
+     - Patches to the model and its tests, the regenerated vectors (228 pixels of ``tags`` change, a new
+       ``near_neutral`` page of 2,048 pixels) and a ``near_neutral`` run in the bench, which also converts the
+       ``tags`` page.
+     - ``near_neutral`` and ``tap`` on the ECO's RTL, synthesized and final netlists; the same run on release
+       1.1's netlists must fail
+     - met: ``near_neutral`` and ``tap`` pass on the ECO's RTL and in the gate-level simulation of both ECO levels' synthesized and final netlists, and fail on release 1.1's netlists (run record 2026-12-26-release-1.2)
+   * - E2
+     - The plan gave the tie cell four loads after the ECO, where it has six (both multiplexers' data inputs and
+       the two tied gate inputs).
+     - low
+     - The plan says six, within the kit's fanout limit of 8.
+     - the sign-off's electrical check on the ECO lane (fanout)
+     - met: the ECO lane's electrical check passes (run record 2026-12-26-release-1.2)
+   * - E3
+     - The plan's figures (the flag's slack, 161 rerouted nets) named no run.
+     - low
+     - The run record of the ECO gives them with the runs that made them.
+     - run record 2026-12-26-release-1.2
+     - met: run record 2026-12-26-release-1.2
+   * - E4
+     - The plan said the sign-off proves the ECO's netlist equal to the patched RTL, but its ``rtl`` check leaves
+       20 of 6,918 compare points (the curve registers) to random runs, and both checks compare in functional
+       mode with the scan outputs left out.
+     - low
+     - The plan says what each check proves and what rests on random runs and on the scan shift simulation.
+     - the sign-off's ``equiv`` and ``rtl`` checks and the scan shift simulation on the ECO's final netlists
+     - met: ``equiv`` and ``rtl`` pass on the ECO lane, and the shift simulation passes on the ECO's final netlists (run record 2026-12-26-release-1.2)
+   * - E5
+     - The spares' inputs load four nets that also feed the fraction sort and the bank addresses, and the plan
+       gave only the flag's own slack. The reviewer's session read the worst setup slack through ``rgb2_q[11]``
+       fall from 3.411 to 3.184 ns.
+     - low
+     - The plan gives those paths and figures.
+     - the sign-off's slack check on the ECO lane in all four modes
+     - met: the ECO lane's slack check passes in all four modes; ``make eco-flag-timing`` gives the figures (run record 2026-12-26-release-1.2)

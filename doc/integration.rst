@@ -17,7 +17,41 @@ Views
 
 ``make views`` builds both levels and copies their views into ``build/views/csc_lane/`` and
 ``build/views/csc_top/``. It runs ``make lane-handoff`` and ``make top-handoff`` first, and either can be run alone.
-Both rebuild only the flow stages whose inputs have changed.
+Both rebuild only the flow stages whose inputs have changed. These are the views of release 1.1.
+
+Release 1.2 is release 1.1 with a metal-only ECO (specification, section Release 1.2 ECO), and its views, which the
+chip takes, are in ``build/views_eco/csc_lane/`` and ``build/views_eco/csc_top/`` with the same file names.
+``make views`` builds them too, and ``make views-eco`` builds them alone. Every cell of both levels keeps its master
+and its place, so the chip's floorplan, pin placement and supply connection stay as they are.
+
+.. list-table:: What release 1.2 changes for the chip
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change from release 1.1
+   * - lane layout
+     - the wires of 12 nets in each lane (the neutral flag's compare, two spare NAND2 gates and a tie cell of
+       spare group 7 now in use)
+   * - lane netlist
+     - two spare NAND2 gates connected, two gate inputs tied low, two loads moved to the spares
+   * - lane timing models and SPEF
+     - written again from the ECO's layout. The constraints of ``in_valid`` move by up to 67 ps at the slow corner
+       (hold requirement 0.547 to 0.609 ns, setup requirement 0.330 to 0.263 ns in func), because ECO wires that
+       ran beside its buffered net were rerouted and the net lost 7 fF of coupling. Every other arc moves by under
+       5 ps.
+   * - top layout
+     - the lanes' new layout inside, and the wire of ``lane_valid[0]``, which now joins its gate through Metal5
+   * - top timing models and SPEF
+     - written again over the new lane models; their tables move by under 1 ps
+   * - abstracts (LEF), pins, top netlist
+     - unchanged, byte for byte
+   * - scan chain definitions
+     - unchanged but for the first line, which names the databases they were read from
+
+The figures in these notes are those of release 1.1 unless a row says otherwise. The ECO changes no port, pin,
+supply tap or outline. Its sign-off gives the same slacks, port skew, clock slew, IR drop and power as release
+1.1 within 2 ps, 1 ps and 0.01 mW (run record 2026-12-26-release-1.2).
 
 .. list-table:: Hand-off views of each level (LEVEL is csc_lane or csc_top)
    :header-rows: 1

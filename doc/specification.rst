@@ -1299,17 +1299,17 @@ The spare NAND2s leave their group's tie net, which keeps its NOR2 loads.
 The ten nets whose pins change and the two new nets lose their wires and are routed again, and no other wire
 changes (``nets_rerouted`` 12 by the sign-off's count, the bound of ``signoff/csc_lane_eco.toml``). Loaded from the
 routed lane, the router finds spacing conflicts with the clock nets' non-default rules, which the routed lane keeps
-only in part and the sign-off does not require, and its repair passes then routed 107 unrelated nets again, clock
+only in part and the sign-off does not require, and its repair passes then gave 95 unrelated nets new shapes, clock
 nets among them. The ECO therefore lifts those rules while the router runs and sets them back afterwards, and it
 gives every net whose shapes stayed its old wire back, since the router rewrites such a wire without its flags. The
 ECO adds no antenna diode, because that would add a cell.
 
-The path into the flag is a whole cycle from rank 2 to rank 3. In the extracted release 1.1 lane its setup slack is
-5.699 ns at the slow corner and its hold slack 0.238 ns at the fast corner. After the ECO the same session reads
-5.742 ns and 0.238 ns (``eco/cone_timing.tcl``, func mode). The spares' inputs add load to four nets that also feed
-the lattice's fraction sort and bank addresses (``rgb2_q[1]``, ``rgb2_q[11]``, ``_0056_`` and ``_0059_``). The
-worst setup slack through them falls by up to 0.23 ns, to 3.18 ns through ``rgb2_q[11]``, whose wire grows from 69
-to 84 fF, and the lane's own worst path lies elsewhere. The flag's register, the rank-2 registers and the scan
+The path into the flag is a whole cycle from rank 2 to rank 3. On the sign-off's netlist and parasitics of the
+release 1.1 lane its setup slack is 5.699 ns at the slow corner and its hold slack 0.238 ns at the fast corner, and
+on the ECO lane's 5.742 ns and 0.238 ns (``make eco-flag-timing``, func mode). The spares' inputs add load to four
+nets that also feed the lattice's fraction sort and bank addresses (``rgb2_q[1]``, ``rgb2_q[11]``, ``_0056_`` and
+``_0059_``). The worst setup slack through them falls by up to 0.23 ns, to 3.183 ns through ``rgb2_q[11]`` and
+``_0059_``, and the hold slack through them rises. The lane's own worst path lies elsewhere (+0.719 ns). The flag's register, the rank-2 registers and the scan
 chains are unchanged, and no spare joins a chain, so the scan order and the scan definition stay as they are.
 
 The sign-off proves the ECO's netlist equal to the patched RTL's synthesis (check ``equiv``), in functional mode
