@@ -51,3 +51,21 @@ csc_top,setup_slack_ns,0.575502
 csc_top,synth_cells,6758
 csc_top,timed_endpoints,19988
 csc_top,wire_length_um,1.25873e+06
+csc_top_eco,bench_latency_cycles,17
+csc_top_eco,bench_line_cycles,256
+csc_top_eco,bench_mbist_cycles,5203
+csc_top_eco,bench_workload_end_ns,24121
+csc_top_eco,bench_workload_start_ns,15077
+csc_top_eco,cell_area_um2,232238
+csc_top_eco,core_area_um2,7.19301e+06
+csc_top_eco,die_area_um2,7.22879e+06
+csc_top_eco,excepted_endpoints,1195
+csc_top_eco,exceptions,17
+csc_top_eco,hold_slack_ns,0.067941
+csc_top_eco,max_delays_ns,138.695
+csc_top_eco,period_ns,8.695
+csc_top_eco,power_mw,81.553
+csc_top_eco,setup_slack_ns,0.576877
+csc_top_eco,synth_cells,6758
+csc_top_eco,timed_endpoints,19988
+csc_top_eco,wire_length_um,1.25873e+06
