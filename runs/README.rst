@@ -269,3 +269,51 @@ hold, in ns, at 8.695 ns. "GR" marks a figure from the global-route estimate aft
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 232,238 um2, 77,814 cells in all
+   * - `2026-12-26-eco-bench <2026-12-26-eco-bench.rst>`_
+     - csc_top_eco, csc_lane_eco
+     - ECO model, vectors and bench: 12 runs pass on the patched RTL, near_neutral fails on release 1.1's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `2026-12-26-release-1.2 <2026-12-26-release-1.2/record.rst>`_ (343d825)
+     - csc_lane, csc_top
+     - rebuild of release 1.1 from an empty folder: final databases equal to release 1.1's, both SIGNOFF PASS
+     - +0.719, +0.576
+     - 0
+     - +0.064, +0.068
+     - 0
+     - 0
+     - as release 1.1
+   * - `2026-12-26-release-1.2 <2026-12-26-release-1.2/record.rst>`_ (4364dc7)
+     - csc_lane_eco
+     - first ECO: sign-off FAIL on record only, but the router gave 95 unrelated nets new shapes (161 rerouted);
+       superseded
+     - +0.719
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 352,347 um2, no cell added or moved
+   * - `2026-12-26-release-1.2 <2026-12-26-release-1.2/record.rst>`_ (release 1.2, 4e98dee)
+     - csc_lane_eco
+     - whole sign-off run (FAIL: record only), then --record PASS (30 checks) and --release PASS (31); 12 nets
+       rerouted, no cell added or moved
+     - +0.719
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 352,347 um2
+   * - `2026-12-26-release-1.2 <2026-12-26-release-1.2/record.rst>`_ (release 1.2, 4e98dee)
+     - csc_top_eco
+     - whole sign-off run (FAIL: levels and record only), then --record PASS (31 checks) and --release PASS
+       (32); 1 net rerouted, no cell added or moved; own checks pass, stricter antenna deck none over 200
+     - +0.577
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 232,238 um2
