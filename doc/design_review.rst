@@ -155,7 +155,8 @@ against the new rule with a SAT miter, and recomputed the distances, loads and s
        ``tags`` page.
      - ``near_neutral`` and ``tap`` on the ECO's RTL, synthesized and final netlists; the same run on release
        1.1's netlists must fail
-     - met: ``near_neutral`` and ``tap`` pass on the ECO's RTL and in the gate-level simulation of both ECO levels' synthesized and final netlists, and fail on release 1.1's netlists (run record 2026-12-26-release-1.2)
+     - met: ``near_neutral`` and ``tap`` pass on the ECO's RTL and in the gate-level simulation of both ECO levels'
+       synthesized and final netlists, and fail on release 1.1's netlists (run record 2026-12-26-release-1.2)
    * - E2
      - The plan gave the tie cell four loads after the ECO, where it has six (both multiplexers' data inputs and
        the two tied gate inputs).
@@ -176,7 +177,8 @@ against the new rule with a SAT miter, and recomputed the distances, loads and s
      - low
      - The plan says what each check proves and what rests on random runs and on the scan shift simulation.
      - the sign-off's ``equiv`` and ``rtl`` checks and the scan shift simulation on the ECO's final netlists
-     - met: ``equiv`` and ``rtl`` pass on the ECO lane, and the shift simulation passes on the ECO's final netlists (run record 2026-12-26-release-1.2)
+     - met: ``equiv`` and ``rtl`` pass on the ECO lane, and the shift simulation passes on the ECO's final netlists
+       (run record 2026-12-26-release-1.2)
    * - E5
      - The spares' inputs load four nets that also feed the fraction sort and the bank addresses, and the plan
        gave only the flag's own slack. The reviewer's session read the worst setup slack through ``rgb2_q[11]``
@@ -184,4 +186,5 @@ against the new rule with a SAT miter, and recomputed the distances, loads and s
      - low
      - The plan gives those paths and figures.
      - the sign-off's slack check on the ECO lane in all four modes
-     - met: the ECO lane's slack check passes in all four modes; ``make eco-flag-timing`` gives the figures (run record 2026-12-26-release-1.2)
+     - met: the ECO lane's slack check passes in all four modes; ``make eco-flag-timing`` gives the figures (run
+       record 2026-12-26-release-1.2)

@@ -1309,8 +1309,9 @@ release 1.1 lane its setup slack is 5.699 ns at the slow corner and its hold sla
 on the ECO lane's 5.742 ns and 0.238 ns (``make eco-flag-timing``, func mode). The spares' inputs add load to four
 nets that also feed the lattice's fraction sort and bank addresses (``rgb2_q[1]``, ``rgb2_q[11]``, ``_0056_`` and
 ``_0059_``). The worst setup slack through them falls by up to 0.23 ns, to 3.183 ns through ``rgb2_q[11]`` and
-``_0059_``, and the hold slack through them rises. The lane's own worst path lies elsewhere (+0.719 ns). The flag's register, the rank-2 registers and the scan
-chains are unchanged, and no spare joins a chain, so the scan order and the scan definition stay as they are.
+``_0059_``, and the hold slack through them rises. The lane's own worst path lies elsewhere (+0.719 ns). The flag's
+register, the rank-2 registers and the scan chains are unchanged, and no spare joins a chain, so the scan order and
+the scan definition stay as they are.
 
 The sign-off proves the ECO's netlist equal to the patched RTL's synthesis (check ``equiv``), in functional mode
 with the scan outputs left out. Its check ``rtl`` against the patched RTL proves all but 20 compare points, the
@@ -1328,5 +1329,11 @@ driver reaches that pin over 248 um of Metal5, so its diffusion joins the top's 
 the Metal4 step the gate carries the whole trunk alone. A spare buffer beside the pin would leave its own input on
 the same kind of wire, so the ECO instead takes the last step to the gate up through Metal5. The gate then joins
 the trunk at the same step as the lane's driver, and below it carries only its own short stack.
+
+The script estimates the deck's ratio for every top gate on a net that a lane output drives (531 gates on 197 nets
+in release 1.1) and selects those over 200, which is this one gate; the next highest is 154.3. It replaces the net's
+global-route guides near the gate by a Metal5 bridge, and the router follows them. Only ``lane_valid[0]`` changes
+(``nets_rerouted`` 1), and the stricter deck then finds no gate over 200 at either level (run record
+2026-12-26-release-1.2).
 
 The top is signed off with the ECO lane's views and GDS. The lane's LEF and pins do not change.
