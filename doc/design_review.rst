@@ -132,8 +132,8 @@ Release 1.2 ECO
 
 The near-neutral compare changes the architecture of the lattice unit, so its specification text and ECO plan
 (specification, sections Neutral text and Release 1.2 ECO) had the same review before the patches were written,
-by a reviewer with no part in the change. The reviewer traced pixels through the ECO's netlist, proved its cone
-against the new rule with a SAT miter, and recomputed the distances, loads and slacks of the plan.
+independent of the change. Concrete pixels were traced through the ECO's netlist, its cone was proved against the
+new rule with a SAT miter, and the plan's distances, loads and slacks were recomputed.
 
 .. list-table:: Review findings of the release 1.2 ECO
    :header-rows: 1
@@ -181,7 +181,7 @@ against the new rule with a SAT miter, and recomputed the distances, loads and s
        (run record 2026-12-26-release-1.2)
    * - E5
      - The spares' inputs load four nets that also feed the fraction sort and the bank addresses, and the plan
-       gave only the flag's own slack. The reviewer's session read the worst setup slack through ``rgb2_q[11]``
+       gave only the flag's own slack. A separate timing session read the worst setup slack through ``rgb2_q[11]``
        fall from 3.411 to 3.184 ns.
      - low
      - The plan gives those paths and figures.
