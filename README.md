@@ -162,7 +162,8 @@ It runs the reference model's tests and the ECO's (on the patched copy that `mak
 four-state reset check, `signoff run --only lock,design,bench` on the base and the ECO, coverage and the mutants,
 the lane's flow through global placement with its checks, `signoff run --early` on the placed lane and on the
 top's synthesized netlist, and the floorplan check (with its counter-test on a damaged lane). On a clean clone with
-an empty HOME it passed in 6.9 minutes at d2dc918 ("ci: 10 passed, 0 failed"), beside a sign-off run. Other targets: one for each flow stage (`make lane-final`, `make
+an empty HOME it passed in 6.5 minutes at b4867f9 ("ci: 10 passed, 0 failed"), and in 6.9 minutes at d2dc918 beside a
+sign-off run. Other targets: one for each flow stage (`make lane-final`, `make
 top-eco` and so on), one for each ECO step (`make eco-lane-edit`, `make eco-top-final` and so on), `make views`
 for the hand-off views of both releases, `make signoff` for the whole sign-off runs of all four configurations and
 the project's own checks, and `make help`.
