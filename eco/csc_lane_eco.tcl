@@ -10,7 +10,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_routing.tcl
 load_design 6_0_eco_start.odb 6_1_fill.sdc
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set record [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 
 proc csc_driver {net} {
@@ -33,10 +32,6 @@ proc csc_output_net {inst} {
 
 proc csc_is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]
-}
-
-proc csc_um {value} {
-  return [format %.1f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
 proc csc_distance {inst_a inst_b} {
@@ -332,13 +327,4 @@ global_route -end_incremental
 lassign [csc_eco_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $signatures_before $copies [dict keys $touched]] \
   changed restored violation_count
 puts $record "Nets with new shapes after the router: [llength $changed]"
-puts $record [join [lsort $changed] \n]
-puts $record "Nets given their old wire back: $restored (same shapes, TAPER flags dropped by the router)"
-puts $record "Router violations: $violation_count, none on nets with a new wire"
-
-# Antenna repair would add diodes, so the count is only reported, and the sign-off judges it.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
-puts $record "Nets over an antenna ratio after routing: $antenna_nets"
-close $record
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+csc_eco_finish $record $changed $restored $violation_count

@@ -637,13 +637,4 @@ if {[llength $still] || [llength $early]} {
 
 puts $record "\nNets routed again: [dict size $jump_nets] by the change,\
   [llength $changed] with new shapes after the router"
-puts $record [join [lsort $changed] \n]
-puts $record "Nets given their old wire back: $restored (same shapes, TAPER flags dropped by the router)"
-puts $record "Router violations: $violation_count, none on nets with a new wire"
-
-# Antenna repair would add diodes, so the count is only reported, and the sign-off judges it.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
-puts $record "Nets over an antenna ratio after routing: $antenna_nets"
-close $record
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+csc_eco_finish $record $changed $restored $violation_count

@@ -1,9 +1,9 @@
 # Detailed routing of an ECO that leaves every other wire as it was
 # Loaded from a routed level, the router counts spacing violations on nets with a non-default rule (clock and
-# delay nets), which sign-off's routing and DRC checks pass, and its later passes route unrelated nets again to
-# clear them. One pass routes the nets without a wire and leaves the rest. The router also writes back every net
-# that it looked at and drops the TAPER flag from the pin segments of a clock net with a non-default rule,
-# although their shapes stay, so such a net gets its old wire back.
+# delay nets), which sign-off's routing and DRC checks pass, and its repair passes route unrelated nets again to
+# clear them, so the rules are lifted while it runs. The router also writes back every net that it looked at and
+# drops the TAPER flag from the pin segments of a clock net with a non-default rule, although their shapes stay,
+# so such a net gets its old wire back.
 
 # Every net's wire as shapes and as its encoding, to find the nets that the router changes
 proc csc_wire_signatures {} {
@@ -148,4 +148,18 @@ proc csc_eco_route {drc_report signatures_before copies rerouted} {
     error "ECO: the router left [llength $new_violations] violations on the new wires (see $drc_report)"
   }
   return [list $changed $restored [llength $violations]]
+}
+
+# The route's figures in the ECO's record, the antenna count, and the database of the variant
+proc csc_eco_finish {record changed restored violation_count} {
+  puts $record [join [lsort $changed] \n]
+  puts $record "Nets given their old wire back: $restored (same shapes, TAPER flags dropped by the router)"
+  puts $record "Router violations: $violation_count, none on nets with a new wire"
+
+  # Antenna repair would add diodes, so the count is only reported, and the sign-off judges it.
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+  puts $record "Nets over an antenna ratio after routing: $antenna_nets"
+  close $record
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
