@@ -24,7 +24,7 @@ TOP_ECO = build/flow/results/ihp-sg13g2/csc_top/eco
 ECO_VIEWS_DIR ?= $(FLOW_ROOT)/build/views_eco
 
 .PHONY: eco-lane-synth eco-lane-edit eco-lane-final eco-lane-views eco-lane-handoff
-.PHONY: eco-top-edit eco-top-final eco-top-views eco-top-handoff eco-cone-timing views-eco
+.PHONY: eco-top-edit eco-top-final eco-top-views eco-top-handoff views-eco
 
 # the patched lane's synthesis, which the ECO's netlist must equal
 eco-lane-synth: eco-source lane-final
@@ -54,17 +54,8 @@ eco-top-views: eco-top-final
 eco-top-handoff: eco-top-views
 	$(ECO_STAGE) top handoff
 
-# the neutral flag's setup and hold on both lanes, for the ECO's record
-eco-cone-timing: eco-lane-final
-	for variant in base eco; do for corner in slow fast; do \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/csc_lane/config.mk \
-	    WORK_HOME=$(FLOW_ROOT)/build/flow FLOW_VARIANT=$$variant CORNERS=$$corner CSC_VIEW_MODE=func \
-	    RUN_SCRIPT=$(FLOW_ROOT)/eco/cone_timing.tcl RUN_LOG_NAME_STEM=cone_timing_$$corner run >/dev/null || exit 1; \
-	  head -1 build/flow/reports/ihp-sg13g2/csc_lane/$$variant/6_0_eco_cone_func_$$corner.rpt; \
-	done; done
-
 # The flag's slack and the worst through the nets that the spares load, on both lanes' sign-off netlists and
-# parasitics. It reads the folders of an earlier make signoff, and fails where they are missing.
+# parasitics. It reads the sign-off folders, which make signoff writes before it, and fails where they are missing.
 .PHONY: eco-flag-timing
 eco-flag-timing:
 	for folder in $(SIGNOFF_LANE) $(SIGNOFF_LANE_ECO); do for corner in slow fast; do \
@@ -109,7 +100,7 @@ signoff-top-eco: signoff-top-eco-run
 
 # The project's own checks on the ECO's layouts
 ECO_OWN_CHECKS = eco-antenna-strict eco-scan-sim eco-flat-timing eco-scan-link-timing eco-tm2-spacing \
-  eco-notch-clearance eco-current-density eco-xprop-netlist eco-floorplan-final eco-views-check eco-cone-timing
+  eco-notch-clearance eco-current-density eco-xprop-netlist eco-floorplan-final eco-views-check eco-flag-timing
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 
