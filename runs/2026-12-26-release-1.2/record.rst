@@ -15,6 +15,13 @@ signoff`` runs went into that one folder:
 - 4e98dee: the release build. The base stages were up to date, so only the ECO's steps ran, and then the sign-off
   of all four configurations and every own check.
 
+Two commits after the release build change the ECO's scripts without changing what they build. cf5943d moves
+the tail that both ECO scripts repeated (the route's record lines, the antenna count and the database write) into
+eco/eco_routing.tcl. Rerun on a copy of the release build, its ECO steps gave 6_1_fill.odb, 6_final.odb, DEF,
+netlist and ECO records byte-identical to the build of 4e98dee at both levels. 1e8468b reports the flag's timing only by
+``make eco-flag-timing`` on the sign-off's netlists and parasitics, in place of a second script that read the
+flow's extraction for the same figures; on the release folder it gives the figures below.
+
 The base is release 1.1
 -----------------------
 
