@@ -129,7 +129,7 @@ Mutant survivors, for which no observation point exists (runs/2026-12-25-mutants
 
 | Release | Commit | Build | Record |
 |---|---|---|---|
-| 1.2 | 4e98dee (RTL of 1.1 with eco/10_lattice_neutral.patch) | build of 4e98dee in a folder that started empty at 343d825 (base databases equal to release 1.1's) | runs/2026-12-26-release-1.2 |
+| 1.2 | 4e98dee (RTL of 1.1 with eco/10_lattice_neutral.patch); cf5943d and 1e8468b rework the ECO scripts and build the same databases | build of 4e98dee in a folder that started empty at 343d825 (base databases equal to release 1.1's) | runs/2026-12-26-release-1.2 |
 | 1.1 | 67bd7ac (RTL c652a4b) | build of 67bd7ac (lane stages from the same folder's run of b1af510, same inputs) | runs/2026-12-26-release-1.1 |
 | 1.0 | 3989415 (build of 5a728e5, RTL 07ce90e) | clean build of 5a728e5 | runs/2026-12-25-release-1.0.rst |
 
@@ -162,7 +162,7 @@ It runs the reference model's tests and the ECO's (on the patched copy that `mak
 four-state reset check, `signoff run --only lock,design,bench` on the base and the ECO, coverage and the mutants,
 the lane's flow through global placement with its checks, `signoff run --early` on the placed lane and on the
 top's synthesized netlist, and the floorplan check (with its counter-test on a damaged lane). On a clean clone with
-an empty HOME it passed in 6.5 minutes at b4867f9 ("ci: 10 passed, 0 failed"), and in 6.9 minutes at d2dc918 beside a
+an empty HOME it passed in 6.6 minutes at 1a759e9 ("ci: 10 passed, 0 failed"), and in 6.9 minutes at d2dc918 beside a
 sign-off run. Other targets: one for each flow stage (`make lane-final`, `make
 top-eco` and so on), one for each ECO step (`make eco-lane-edit`, `make eco-top-final` and so on), `make views`
 for the hand-off views of both releases, `make signoff` for the whole sign-off runs of all four configurations and
