@@ -91,9 +91,9 @@ foreach inst [$block getInsts] {
 }
 
 # Tiles at most 300 um a side, so that any cell is within 300 um of route of its tile's centre.
-# A tile with at least 25 logic cells gets a group at its centre. Every other tile of a region that holds
-# logic gets one too, unless a group already lies within 300 um of every point of it. The empty tiles count
-# because repair after placement puts buffers into them, on long wires across the upper leg.
+# A tile with at least 25 logic cells gets a group at its centre. Every other tile that holds logic gets one
+# too, unless a group already lies within 300 um of every point of it. A tile without logic at global
+# placement gets none: in release 2.0 the control island's empty tiles were still empty after routing.
 set tile_limit 300.0
 set tile_cells 25
 set spare_reach 300.0
@@ -141,13 +141,9 @@ foreach tile $tiles {
     lappend anchors $name [expr {($tx0 + $tx1) / 2}] [expr {($ty0 + $ty1) / 2}]
   }
 }
-set holding [dict create]
-foreach tile $tiles {
-  dict incr holding [lindex $tile 0] [lindex $tile 5]
-}
 foreach tile $tiles {
   lassign $tile name tx0 ty0 tx1 ty1 inside
-  if {[dict get $holding $name] > 0 && $inside < $tile_cells && ![csc_tile_reached $tile $anchors $spare_reach]} {
+  if {$inside > 0 && $inside < $tile_cells && ![csc_tile_reached $tile $anchors $spare_reach]} {
     lappend anchors $name [expr {($tx0 + $tx1) / 2}] [expr {($ty0 + $ty1) / 2}]
     utl::report [format "Spare cells: %s tile (%.1f, %.1f) holds %d logic cells and no group reaches it" \
       $name $tx0 $ty0 $inside]

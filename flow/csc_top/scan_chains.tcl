@@ -98,20 +98,36 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set out_bterm [$block findBTerm "scan_out\[$c\]"]
 
   # Units of one clock tree stay together, each group in a serpentine through the band. The pix_clk group
-  # comes first, because scan_in is timed against pix_clk, and a first flop on fab_clk made the port a crossing.
+  # starts and ends the segment: scan_in is timed against pix_clk, and a lane's scan_in taken from a fab_clk
+  # latch is a crossing. Its south half comes first and its north half last, with the other trees between.
   set roots [lsort -unique [lmap unit $segment {lindex $unit 2}]]
   if {"pix_clk" ni $roots} {
     error "scan chain $c: no pix_clk flop in its band to follow scan_in\[$c\]"
   }
+  set others [lsearch -all -inline -not -exact $roots pix_clk]
+  set pixel_group [lsearch -all -inline -index 2 -exact $segment pix_clk]
+  if {[llength $others] && [llength $pixel_group] < 2} {
+    error "scan chain $c: one pix_clk unit in its band, which cannot both follow scan_in\[$c\] and feed the lane"
+  }
   set ordered {}
-  foreach root [linsert [lsearch -all -inline -not -exact $roots pix_clk] 0 pix_clk] {
+  set tail {}
+  foreach root [linsert $others 0 pix_clk] {
     set group [lsearch -all -inline -index 2 -exact $segment $root]
     set half [expr {[llength $group] / 2}]
-    set group [concat [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $group $half end]]]
+    set south [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]]
+    set north [lsort -integer -decreasing -index 1 [lrange $group $half end]]
+    if {$root eq "pix_clk" && [llength $others]} {
+      set group $south
+      set tail $north
+    } else {
+      set group [concat $south $north]
+    }
     foreach unit $group {
       lappend ordered {*}[lindex $unit 3]
     }
+  }
+  foreach unit $tail {
+    lappend ordered {*}[lindex $unit 3]
   }
 
   set in_bterm [$block findBTerm "scan_in\[$c\]"]
