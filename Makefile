@@ -23,6 +23,7 @@ help:
 	@echo "make floorplan-check          floorplan and test targets on the placed lane"
 	@echo "make views     hand-off views of both levels into build/views"
 	@echo "make signoff   both levels to GDS, signoff run on each at both grades, then the project's own checks"
+	@echo "make power-breakdown   full-rate power by unit and kind, register edges and IR pictures of the sign-off runs"
 	@echo "make eco-edit ECO_LEVEL=lane ECO_SCRIPT=edit.tcl   metal-only ECO on a level's final database"
 
 test: ci
@@ -213,3 +214,31 @@ floorplan-final: top-final lane-final
 	else echo "floorplan check failed the final top with a tile out of reach of every spare group, as it must"; fi
 	grep -q "^FAIL .*has no spare group within" $(CHECK_OUT)/damaged_final_top.log || \
 	  { echo "floorplan check failed the damaged final top, but not on the reach of its spare groups"; exit 1; }
+
+# Full-rate power of each sign-off run by unit and kind, its registers' unchanged edges and its static IR drop
+# on the die. POWER_RUNS may name another build's sign-off folders, then run power-tables alone.
+POWER_RUNS ?= build/signoff
+POWER_OUT ?= build/power
+POWER_LANES = csc_lane csc_lane_g125
+POWER_TOPS = csc_top csc_top_g125
+
+.PHONY: power-breakdown power-tables power-self-test $(addprefix power-,$(POWER_LANES) $(POWER_TOPS))
+
+power-breakdown: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	$(MAKE) power-tables
+
+power-tables: $(addprefix power-,$(POWER_LANES) $(POWER_TOPS))
+
+power-self-test:
+	openroad -python -exit scripts/power/breakdown.py $(POWER_RUNS)/csc_lane_g125 --self-test
+	$(PYTHON_EXE) scripts/power/ir_picture.py $(POWER_RUNS)/csc_top_g125 --self-test
+
+$(addprefix power-,$(POWER_LANES)): power-%: power-self-test
+	openroad -python -exit scripts/power/breakdown.py $(POWER_RUNS)/$* --out $(POWER_OUT)/$*
+	$(PYTHON_EXE) scripts/power/ir_picture.py $(POWER_RUNS)/$* --out $(POWER_OUT)/$*/ir_drop.png
+
+# A lane at the top has no row of its own power, so it counts with its own run's power_mw.
+$(addprefix power-,$(POWER_TOPS)): power-%: power-self-test
+	openroad -python -exit scripts/power/breakdown.py $(POWER_RUNS)/$* \
+	  --block csc_lane=$(POWER_RUNS)/$(subst csc_top,csc_lane,$*) --out $(POWER_OUT)/$*
+	$(PYTHON_EXE) scripts/power/ir_picture.py $(POWER_RUNS)/$* --out $(POWER_OUT)/$*/ir_drop.png
