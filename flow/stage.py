@@ -79,6 +79,8 @@ TARGETS = {
 CROSS_LEVEL = {("top", "floorplan"): ("lane", "views")}
 
 
+FLAT_SCRIPTS = ("flat_timing.tcl", "corner_liberty.tcl", "parasitic_annotation.tcl")
+
 # FLOW_VARIANT of the run; base keeps the folders that every release used.
 VARIANT = "base"
 
@@ -166,6 +168,10 @@ def input_hash(level, stage):
     if before:
         for path in sorted((FLOW_DIR / "common").glob("*")) + sorted((FLOW_DIR / LEVELS[level]).glob("*")):
             digest.update(f"{path.name}:{file_digest(path)}\n".encode())
+    # The top's routed repair runs the flat timing script and what it sources.
+    if (level, stage) == ("top", "eco"):
+        for name in FLAT_SCRIPTS:
+            digest.update(f"{name}:{file_digest(ROOT / 'scripts' / name)}\n".encode())
     digest.update(repr((STAGES[stage], TARGETS.get((level, stage)), CORNER_SCALES, MODES)).encode())
     for tool in (["openroad", "-version"], ["yosys", "-V"]):
         digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
@@ -216,6 +222,38 @@ def draw_outline(level):
         return 0
     return run([sys.executable, str(FLOW_DIR / "common" / "gds_boundary.py"),
                 str(results_dir(level) / "6_final.gds"), values["CSC_NOTCH_X"], values["CSC_LOWER_LEG"]])
+
+
+def flat_hold_runs(level, env):
+    """Flat hold of the routed top with its lanes' netlists under Liberty 0.1.4, a mode a session at the fast
+    corner, for the routed repair's targets (scripts/flat_timing.tcl writes the endpoints under margin)."""
+    if "PDK_ROOT" not in env:
+        print("stage: no PDK_ROOT in the environment for the flat hold runs", file=sys.stderr)
+        return 1
+    results, lane = results_dir(level), results_dir("lane")
+    logs = WORK_HOME / "logs" / "ihp-sg13g2" / LEVELS[level] / VARIANT
+    reports = WORK_HOME / "reports" / "ihp-sg13g2" / LEVELS[level] / VARIANT
+    logs.mkdir(parents=True, exist_ok=True)
+    for mode in MODES:
+        endpoints = results / f"5_2_eco_flat_{mode}.tsv"
+        endpoints.unlink(missing_ok=True)
+        run_env = dict(env, SIGNOFF_MODE=mode, FLAT_CORNER="fast", FLAT_CLOCKS="propagated",
+                       FLAT_LIBERTY_REVISION="0.1.4", FLAT_SDC=str(ROOT / "constraints" / "csc_top.sdc"),
+                       FLAT_TOP_NETLIST=str(results / "5_2_eco.v"), FLAT_TOP_SPEF=str(results / "5_2_eco_fast.spef"),
+                       FLAT_LANE_NETLIST=str(lane / "csc_lane.v"), FLAT_LANE_SPEF=str(lane / "6_final_fast.spef"),
+                       FLAT_REPORTS=str(reports / f"5_2_eco_flat_{mode}"), FLAT_ENDPOINTS=str(endpoints))
+        command = ["sta", "-no_init", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")]
+        print("+", " ".join(command), f"(mode {mode})", flush=True)
+        with open(logs / f"5_2_eco_flat_{mode}.log", "w") as handle:
+            code = subprocess.run(command, env=run_env, stdout=handle, stderr=subprocess.STDOUT).returncode
+        # The run fails its own verdict on the misses that the repair is to mend, so only a crash or a list
+        # without its closing count stops the stage.
+        lines = endpoints.read_text().splitlines() if endpoints.exists() else []
+        if code not in (0, 1) or not lines or not lines[-1].startswith("end\t"):
+            print(f"stage: flat hold run of mode {mode} gave no endpoint list (exit {code}); see "
+                  f"{logs / f'5_2_eco_flat_{mode}.log'}", file=sys.stderr)
+            return code or 1
+    return 0
 
 
 def run_stage(level, stage):
@@ -277,6 +315,9 @@ def run_stage(level, stage):
         for mode in MODES:
             code = code or run_script(level, "common/eco_modes.tcl", f"5_2_eco_slow_{mode}",
                                       dict(env, CSC_ECO_MODE=mode), ["CORNERS=slow"])
+        # The top's hold targets come from flat timing too, which reads ports and lane edges as the chip will.
+        if level == "top":
+            code = code or flat_hold_runs(level, env)
         code = code or run_script(level, "common/eco.tcl", "5_2_eco_fast", env, ["CORNERS=fast"])
         if code or not (results / "5_2_eco_after_slow.spef").exists():
             return code

@@ -166,6 +166,28 @@ if {$hold_wns < 0} { fail [format "hold slack %.3f ns" $hold_wns] }
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} > $report_folder/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} > $report_folder/hold.rpt
 
+# Hold endpoints under a slack, for the top's routed repair
+# The last line counts the endpoints, so that a cut-off list is seen as such.
+set endpoint_file [setting FLAT_ENDPOINTS ""]
+if {$endpoint_file ne ""} {
+    set endpoint_limit [setting FLAT_ENDPOINT_SLACK 0.100]
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $endpoint_limit] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 0]} {
+            dict set slacks $name [list $slack [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    set handle [open $endpoint_file w]
+    dict for {name entry} $slacks {
+        puts $handle [format "endpoint\t%s\t%.6f\t%s" $name {*}$entry]
+    }
+    puts $handle "end\t[dict size $slacks]\t$mode\t$corner_role\t$revision"
+    close $handle
+    puts [format "FLAT ENDPOINTS %d hold endpoints under %.3f ns in %s" [dict size $slacks] $endpoint_limit $endpoint_file]
+}
+
 # Scan links
 # Every link keeps the specification's hold margin at the fast corner. The margin is slack, with the SDC's hold
 # uncertainty already taken from it, so the worst link's path must show that uncertainty.

@@ -136,6 +136,89 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
   }
 }
 
+# Flat hold targets
+# The top's views time its lanes and ports from the level's own clock arrivals, and the flat block under the kit's
+# Liberty 0.1.4 reads some endpoints lower (release 2.0: cmyk_ready into u_ink_counters/fire_a, +0.061 ns here and
+# -0.020 ns flat). Each top endpoint that the flat runs of every mode (stage.py) read under its flat target is
+# padded by the difference beyond its slack here. Lane endpoints are the lane's own and only listed.
+set flat_targets [dict create]
+set scan_link_targets [dict create]
+set flat_inside_lanes {}
+if {[env_var_exists_and_non_empty CSC_ECO_FLAT_TARGET]} {
+  set flat_slacks [dict create]
+  foreach mode $::csc_eco_modes {
+    set path $::env(RESULTS_DIR)/5_2_eco_flat_$mode.tsv
+    if {![file exists $path]} {
+      error "ECO: no flat hold endpoints of mode $mode ($path)"
+    }
+    set handle [open $path]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {![string match "end\t*" [lindex $lines end]]} {
+      error "ECO: $path has no closing count"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      lassign [split $line \t] kind name slack
+      if {$kind ne "endpoint" || ![string is double -strict $slack]} {
+        error "ECO: unreadable line in $path: $line"
+      }
+      set name [string map {\\ {}} $name]
+      if {![dict exists $flat_slacks $name] || $slack < [dict get $flat_slacks $name]} {
+        dict set flat_slacks $name $slack
+      }
+    }
+  }
+  set session_pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1.0] {
+    set pin [get_property $path endpoint]
+    dict set session_pins [string map {\\ {}} [get_full_name $pin]] $pin
+  }
+  set flat_scan_names [dict create]
+  foreach pin $scan_links {
+    dict set flat_scan_names [string map {\\ {}} [get_full_name $pin]] 1
+  }
+  set flat_target $::env(CSC_ECO_FLAT_TARGET)
+  set flat_scan_target [expr {$::csc_scan_link_margin + 0.015}]
+  dict for {name flat_slack} $flat_slacks {
+    set wanted [expr {[dict exists $flat_scan_names $name] ? $flat_scan_target : $flat_target}]
+    if {$flat_slack >= $wanted} {
+      continue
+    }
+    if {[regexp {^u_lane[0-9]+/} $name]} {
+      lappend flat_inside_lanes [format "%s %.3f" $name $flat_slack]
+      continue
+    }
+    if {![dict exists $session_pins $name]} {
+      error "ECO: flat endpoint $name at [format %.3f $flat_slack] ns has no hold path under 1 ns in this session"
+    }
+    set pin [dict get $session_pins $name]
+    set target [expr {[get_property $pin slack_min] + $wanted - $flat_slack}]
+    if {[dict exists $flat_scan_names $name]} {
+      dict set scan_link_targets [get_full_name $pin] $target
+    } else {
+      dict set flat_targets [get_full_name $pin] $target
+      if {$pin ni $hold_pins} {
+        lappend hold_pins $pin
+      }
+    }
+  }
+  set lines {}
+  dict for {name target} [dict merge $flat_targets $scan_link_targets] {
+    lappend lines [format "%s flat %.3f ns, padded here to %.3f ns" $name [dict get $flat_slacks [string map {\\ {}} $name]] $target]
+  }
+  set handle [open $::env(REPORTS_DIR)/5_2_eco_flat_targets.rpt w]
+  puts $handle "Flat hold under Liberty 0.1.4 at the fast corner, every mode: [dict size $flat_slacks] endpoints under 0.1 ns"
+  puts $handle "Top endpoints under [format %.3f $flat_target] ns (scan links [format %.3f $flat_scan_target] ns): [llength $lines]"
+  puts $handle [join $lines \n]
+  puts $handle "Lane endpoints under target, left to the lane: [llength $flat_inside_lanes]"
+  puts $handle [join $flat_inside_lanes \n]
+  close $handle
+  utl::report "ECO: [dict size $flat_targets] endpoints and [dict size $scan_link_targets] scan links under their flat targets, [llength $flat_inside_lanes] inside lanes"
+  if {[dict size $scan_link_targets]} {
+    incr short_links [dict size $scan_link_targets]
+  }
+}
+
 set hold_before [worst_slack -min]
 set unreadable [csc_unreadable_nets]
 utl::report [format "ECO: %d electrical misses at fast, %d at slow, %d cells changed at slow, %d scan links under %.3f ns, %d other endpoints under %.3f ns of hold, hold slack %.3f ns, %d unreadable nets" \
@@ -162,10 +245,10 @@ global_route -start_incremental
 # Hold padding
 lassign [csc_setup_limits] setup_slacks cell_delay
 set padded [csc_pad_hold $scan_links $scan_link_target $::env(REPORTS_DIR)/5_2_eco_scan_links.rpt scan_hold_eco \
-  $setup_slacks $cell_delay]
+  $setup_slacks $cell_delay $scan_link_targets]
 utl::report "ECO: $padded delay cells on scan links under [format %.3f $scan_link_target] ns"
 set hold_padded [csc_pad_hold $hold_pins $hold_target $::env(REPORTS_DIR)/5_2_eco_hold.rpt hold_eco \
-  $setup_slacks $cell_delay]
+  $setup_slacks $cell_delay $flat_targets]
 utl::report "ECO: $hold_padded delay cells at other endpoints under [format %.3f $hold_target] ns of hold"
 
 # A net over the fanout limit by its diodes alone, as the router's antenna repair leaves some, is held from

@@ -71,11 +71,12 @@ proc csc_scan_link_histogram {slacks} {
 # round, and the histogram before and after is written to the report. Cell names start with the prefix.
 # Where setup slacks are given (pin name to ns, from the slow corner's sessions), a pin takes its n-th cell
 # only while that slack is at least n times the cell's delay at the slow corner plus 0.1 ns, since the
-# cells of a pin form a chain. A pin under the target with no setup slack stops the padding.
+# cells of a pin form a chain. A pin under the target with no setup slack stops the padding. Pin targets
+# (pin name to ns) raise the target at single pins.
 set ::csc_delay_cell sg13g2_dlygate4sd1_1
 set ::csc_pad_setup_margin 0.100
 
-proc csc_pad_hold {pins target report prefix {setup_slacks ""} {cell_delay ""}} {
+proc csc_pad_hold {pins target report prefix {setup_slacks ""} {cell_delay ""} {pin_targets ""}} {
   set handle [open $report w]
   puts $handle "Hold slack before padding to [format %.3f $target] ns, [llength $pins] pins"
   puts $handle [join [csc_scan_link_histogram [csc_hold_slacks $pins]] \n]
@@ -89,8 +90,12 @@ proc csc_pad_hold {pins target report prefix {setup_slacks ""} {cell_delay ""}} 
     set added 0
     foreach entry [csc_hold_slacks $pins] {
       lassign $entry name slack pin
-      if {$slack >= $target} {
-        break
+      set pin_target $target
+      if {[dict exists $pin_targets $name]} {
+        set pin_target [expr {max($target, [dict get $pin_targets $name])}]
+      }
+      if {$slack >= $pin_target} {
+        continue
       }
       if {[dict exists $refused $name]} {
         continue
@@ -119,7 +124,7 @@ proc csc_pad_hold {pins target report prefix {setup_slacks ""} {cell_delay ""}} 
       }
       set stem ${prefix}_$padded
       insert_buffer -buffer_cell $::csc_delay_cell -load_pins $pin -buffer_name $stem -net_name ${stem}_net
-      puts $handle [format "round %d: %s at %.3f ns, delay cell %s" $round $name $slack $stem]
+      puts $handle [format "round %d: %s at %.3f ns under %.3f ns, delay cell %s" $round $name $slack $pin_target $stem]
       dict set taken $name $count
       incr padded
       incr added

@@ -122,3 +122,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # routed-database repair: hold padding target of endpoints other than scan links (flow/common/eco.tcl)
 export CSC_ECO_HOLD_TARGET = 0.060
+# and the flat block's hold under Liberty 0.1.4 at every top endpoint, with room for the wires that the
+# repair routes again (a trial at 0.030 on release 2.0's routed top came out at +0.019 ns)
+export CSC_ECO_FLAT_TARGET = 0.045
