@@ -81,9 +81,11 @@ foreach net_name {VDD VSS} {
       odb::dbBox_create $pin $layer $x [$die yMin] [expr {$x + $tap_length}] [lindex $bus 1]
       continue
     }
-    # The VDD bus lies between the VSS bus and the die's edge, so each VSS tap stands 40 um east of its
-    # VDD tap on a feed from the edge, through a gap cut in the VDD bus with 5 um to either side.
-    set x [expr {$x + round(40.0 * $dbu)}]
+    # The VDD bus lies between the VSS bus and the die's edge, so each VSS tap stands 40 um west of its
+    # VDD tap on a feed from the edge, through a gap cut in the VDD bus with 5 um to either side. West,
+    # so that the bus runs unbroken from the east tap to the east column, which feeds the east ends of
+    # the lanes' straps: with the gap east of that tap, the current crossed it in the cell rails below.
+    set x [expr {$x - round(40.0 * $dbu)}]
     set x_end [expr {$x + $tap_length}]
     set gap_start [expr {$x - round(5.0 * $dbu)}]
     set gap_end [expr {$x_end + round(5.0 * $dbu)}]
