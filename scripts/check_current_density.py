@@ -15,6 +15,7 @@ TECH_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 POWER_SCALE = 1.25
 LIMIT_SHARE = 0.70
 BUCKET_UM = 20.0
+VIA_PAD = "via"
 
 
 def dc_limits(lef_path):
@@ -91,6 +92,12 @@ class Shapes:
             else:
                 metals.add(layer.getName())
         rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        # The solver splits a wide via stack into nodes on its middle metals, whose pads carry current too.
+        x, y = box.getViaXY()
+        for part in via.getBoxes():
+            if part.getTechLayer().getType() != "CUT":
+                self._add_wire(part.getTechLayer().getName(),
+                               (x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()), VIA_PAD)
         for cut, count in cuts.items():
             for key in self._keys(rect):
                 self.vias[frozenset(metals)][key].append((rect, cut, count))
@@ -108,6 +115,9 @@ def wire_width(shapes, layer, start, end):
     else the narrowest that holds it."""
     near = set(shapes.near(shapes.wires[layer], start) + shapes.near(shapes.wires[layer], end))
     holding = [shape for shape in near if inside(shape[0], start) and inside(shape[0], end)]
+    # A via's pads count only where no wire or pin holds the segment, since on a strap they lie inside it.
+    if any(owner != VIA_PAD for _, owner in holding):
+        holding = [shape for shape in holding if shape[1] != VIA_PAD]
     if not holding:
         # Within a cell's pin of several rectangles, a segment can run from one rectangle into the next.
         holding = [shape for shape in near if inside(shape[0], start) or inside(shape[0], end)]
@@ -180,9 +190,14 @@ def check_net(block, net, current_file, limits, scale, worst, problems):
                     problems.append(f"{current_file} line {line}: no {net} wire on {layer} holds the segment {row[1]},{row[2]} to {row[4]},{row[5]}")
                     continue
                 width, owner = found
-                size = f"{width / dbu:.3f} um wide" + (f" in the pin of {owner}" if owner else "")
-                # Pins of cells and macros are listed apart from the grid, so that a miss there is seen as theirs.
-                tally(worst, f"{layer} in pins" if owner else layer, net, milliamperes, limits[layer][1] * width / dbu, size,
+                # Pins of cells and macros, and the pads of via stacks, are listed apart from the grid's wires.
+                if owner == VIA_PAD:
+                    size, row_name = f"{width / dbu:.3f} um wide in a via stack", f"{layer} in vias"
+                elif owner:
+                    size, row_name = f"{width / dbu:.3f} um wide in the pin of {owner}", f"{layer} in pins"
+                else:
+                    size, row_name = f"{width / dbu:.3f} um wide", layer
+                tally(worst, row_name, net, milliamperes, limits[layer][1] * width / dbu, size,
                       f"({row[1]}, {row[2]})" + ("" if start == end else f" to ({row[4]}, {row[5]})"))
             else:
                 via = via_at(shapes, *layers, start, end)
