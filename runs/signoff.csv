@@ -11,7 +11,7 @@ csc_lane,excepted_endpoints,0
 csc_lane,exceptions,3
 csc_lane,hold_slack_ns,0.045556
 csc_lane,period_ns,8.695
-csc_lane,power_mw,15.3575
+csc_lane,power_mw,42.1736
 csc_lane,setup_slack_ns,1.09688
 csc_lane,synth_cells,18948
 csc_lane,timed_endpoints,20468
@@ -45,7 +45,7 @@ csc_lane_g125,excepted_endpoints,0
 csc_lane_g125,exceptions,3
 csc_lane_g125,hold_slack_ns,0.045556
 csc_lane_g125,period_ns,8
-csc_lane_g125,power_mw,16.2223
+csc_lane_g125,power_mw,45.8379
 csc_lane_g125,setup_slack_ns,0.401881
 csc_lane_g125,synth_cells,18948
 csc_lane_g125,timed_endpoints,20468
@@ -63,7 +63,7 @@ csc_top,exceptions,17
 csc_top,hold_slack_ns,0.060781
 csc_top,max_delays_ns,138.695
 csc_top,period_ns,8.695
-csc_top,power_mw,79.6014
+csc_top,power_mw,186.866
 csc_top,setup_slack_ns,0.977815
 csc_top,synth_cells,6848
 csc_top,timed_endpoints,20498
@@ -99,7 +99,7 @@ csc_top_g125,exceptions,17
 csc_top_g125,hold_slack_ns,0.060781
 csc_top_g125,max_delays_ns,138
 csc_top_g125,period_ns,8
-csc_top_g125,power_mw,84.4871
+csc_top_g125,power_mw,202.95
 csc_top_g125,setup_slack_ns,0.977815
 csc_top_g125,synth_cells,6848
 csc_top_g125,timed_endpoints,20498
