@@ -438,3 +438,65 @@ to G12. Slacks at 8.0 ns in the failing cases are release 1.3's routed slacks le
      - Corrected in the specification's Interpolation and Ink counters sections.
      - reading of the specification
      - met: the specification gives the new snapshot in ``ink_word`` from cycle j + 7 and the interpolator's rows
+
+Release 2.1: power at full rate
+-------------------------------
+
+Release 2.1 corrects the power measurement and what it exposes, and lays the ground for power recovery. Its plan
+(architecture, section Power at full rate, then power recovery) was given, with the requirements, the
+specification, the RTL, the flow settings and release 2.0's record, to a review that worked cases on release 2.0's
+figures through it. Findings P1 to P5 follow.
+
+.. list-table:: Review findings of the power plan
+   :header-rows: 1
+   :widths: 5 29 8 26 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The tops measure power from ``workload_start_ns`` to ``workload_end_ns``, the lanes over the whole run, of
+       which the conversion (15,077 to 24,121 ns) is about 37%. Four banks at 36.0 pJ a read draw 16.6 mW at full
+       rate at 8.695 ns against the lane's 2.33 mW of SRAM power, so the block's power, static drop and current
+       density were judged below full rate.
+     - high
+     - Every level measures in the conversion window; release 2.0 is measured again at all four configurations, and
+       the grid is fixed at its cause where it fails.
+     - the sign-off's power and IR checks at all four configurations and the current-density check, on the corrected
+       windows
+     - open until the release build
+   * - P2
+     - Skipping a bank read that repeats its last address saves 76.8% of reads on the photographic page and 0.2% on
+       the random one, so a detailed page would draw about 1.6 times the workload's power and the grid would no
+       longer be judged at the worst case.
+     - high
+     - No lever whose saving depends on the picture; the other held full-rate runs are measured the same way.
+     - the page measurements in the run record
+     - open until the release build
+   * - P3
+     - Release 2.0's flat setup at 8.0 ns is +0.402 ns under Liberty 0.1.3 and +0.142 ns under 0.1.4; a sizing
+       floor of +0.2 ns under 0.1.3 reads about -0.06 ns flat under 0.1.4.
+     - high
+     - Sizing for power keeps +0.2 ns as flat timing reads it under 0.1.4 (specification, section Power).
+     - ``make flat-timing`` under both revisions
+     - open until the release build
+   * - P4
+     - The sign-off holds the fanout limit of 8 on clock nets, and the lane's 2,060 clock sinks already need at
+       least 258 leaves, so larger clusters fail the electrical check.
+     - medium
+     - The tree lever works on the upper tree and the leaf buffers' size, within 150 ps of clock-pin slew and 0.39 ns
+       more lane insertion delay (specification, section Power).
+     - the electrical check, the clock-pin slew figure, the insertion-delay table
+     - open until the release build
+   * - P5
+     - The flat 0.1.4 hold miss of -0.020 ns is at the ``cmyk_ready`` port into ``u_ink_counters/fire_a``, which the
+       top with its lane views reads at +0.061 ns (0.1.3) and +0.028 ns (0.1.4); only a -0.001 ns path lies at a lane
+       edge, so padding lane-boundary endpoints alone leaves the miss.
+     - medium
+     - The top's routed repair takes its hold targets from the flat 0.1.4 run at every top endpoint under margin,
+       port inputs included (specification, section Routing grid).
+     - ``make flat-timing`` under 0.1.4 with no row in tb/pending
+     - open until the release build

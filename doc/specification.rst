@@ -818,9 +818,13 @@ There are 12 scan chains, stitched in placement order by the project's own scrip
 the stock scan insertion adds no lockup latch. Each lane stitches three equal chains of its own registers, each
 ending in a lockup latch. The top adds twelve equal segments of its own registers. Chain c starts at
 ``scan_in[c]``, runs through the top's segment c and lane c div 3's chain c mod 3, and ends on a top flip-flop placed
-near ``scan_out[c]``. Within a segment the ``pix_clk`` registers come first, so that every ``scan_in`` enters a
-``pix_clk`` flip-flop. The scan inputs are timed against ``pix_clk``, and a first register on ``fab_clk`` would make
-each of them a crossing. The floorplan check fails a chain that starts on any other register.
+near ``scan_out[c]``. Within a segment the ``pix_clk`` registers come first and last: the south half of them
+starts the segment and the north half ends it, with the registers of the other trees between. Every ``scan_in``
+thus enters a ``pix_clk`` flip-flop, and every lane takes its chain from a ``pix_clk`` lockup latch. The scan inputs
+are timed against ``pix_clk``, so a first register on ``fab_clk`` would make each of them a crossing, and in release
+2.0 four chains whose band held ``fab_clk`` registers reached lanes 2 and 3 from a ``fab_clk`` latch, which the
+configurations had to list as crossings. A segment that holds another tree's registers and a single ``pix_clk``
+unit stops the flow. The floorplan check fails a chain that starts on any other register.
 
 A lockup latch stands wherever a chain passes from one clock tree to another: from the top's tree into a lane, from
 a lane back to the top, and between the ``fab_clk`` and ``pix_clk`` trees. Each lockup latch is clocked by the tree
@@ -1537,6 +1541,17 @@ the derate and the cell's own load count (0.396 ns on 141 cells of the release 1
 its top). A pin refused a cell is listed in the padding report with its setup slack and the limit that it missed,
 and it keeps its hold slack. A pin under the hold target with no setup slack in the slow sessions stops the stage.
 
+The top's views read its lanes and ports from the level's own clock arrivals, and the flat block under the kit's
+Liberty 0.1.4 read some of its endpoints lower. In release 2.0 the path from the ``cmyk_ready`` port into
+``u_ink_counters/fire_a`` had +0.061 ns of hold on the views under 0.1.3 and -0.020 ns flat under 0.1.4, and a lane
+3 output into a skid entry -0.001 ns. The top's repair therefore also takes hold targets from flat timing. Before its
+fast session, the stage runs scripts/flat_timing.tcl on the routed top's netlist and extraction with the lanes'
+netlists and extractions, under 0.1.4 at the fast corner, in each of the four modes. Every top endpoint whose worst
+flat slack is under 0.045 ns (0.065 ns on a scan link, 15 ps beyond the margin) is padded to its own slack in the
+repair session plus its shortfall, with the same setup limit as the other pins. Endpoints inside a lane are the
+lane's and are only listed (5_2_eco_flat_targets.rpt). The target leaves room for the repair's rerouted wires: on
+release 2.0's routed top a 0.030 ns target left the flat block at +0.019 ns after the repair.
+
 The ECO times one corner a session, as the sign-off does. With both corners loaded, the port budgets' reference
 register (section Port budgets) was chosen for both at once, and the output ports' hold read up to 80 ps below the
 sign-off's. A session of the slow corner writes the setup slack of every endpoint and repairs setup and electrical
@@ -1666,11 +1681,10 @@ The groups are added by flow/common/spare_cells.tcl at the start of placement re
 by then, so the spare flops (plain ``sg13g2_dfrbp_1``) join no chain, and detailed placement finds each cell a row
 next to where it was put. Each region is divided into equal tiles of at most 300 um a side, and a group goes to
 the centre of every tile that holds at least 25 logic cells. Every cell of such a tile is then at most half the
-tile's width plus half its height, under 300 um of route, from a group. Every other tile of a region that holds
-logic gets a group at its centre as well, the empty ones included, unless another group already lies within 300 um
-of route of every point of the tile. The empty tiles count because repair after placement puts buffers into them.
-Every tile of such a region thus has a spare group within 300 um of route of each of its points, and so of every
-cell that a later repair places there, which is the reach that the floorplan check holds. The spare gates, the tie cells and the tie nets
+tile's width plus half its height, under 300 um of route, from a group. Every other tile that holds logic at
+global placement gets a group at its centre as well, unless another group already lies within 300 um of route of
+every point of the tile. A tile with no logic then gets no group. The floorplan check holds every tile that holds
+logic in the final database to a group within 300 um of route of each of its cells. The spare gates, the tie cells and the tie nets
 are marked dont_touch, so that placement repair, the clock tree step, the routing repairs and the ECO step leave
 them alone. The flops stay free of dont_touch, because a dont_touch flop stops the clock tree builder (ODB-0370).
 They lie on no timing path, so no repair touches them either. An ECO clears the mark of the cells it uses.
@@ -1702,20 +1716,20 @@ They lie on no timing path, so no repair touches them either. An ECO clears the 
    * - top, control island
      - its fence, 1,211.6 x 1,226.1 um
      - 5 x 5
-     - 25
+     - 5
      - 242.3 x 245.2 um
 
 A lane thus holds 12 groups, 240 cells of 3,288 um2, and the block 48 such groups in its four lanes. Every tile of
-the lane holds enough logic for a group of its own. The top's own 41 groups are 820 cells of 11,233 um2, 0.45% of
-its 2,474,145 um2 of rows. The control island's logic fills only the three western tiles along its south edge, since
-the upper leg is larger than the top's own logic needs (section Sizes). No group of a full tile reaches every point
-of a neighbouring tile, so each of the other 22 tiles of the island gets a group of its own. The release 1.3 top gave
-groups only to the tiles that held logic at placement repair, and one island tile, (729.8, 2312.0) to (972.2,
-2557.2) um, took two repair buffers later, 310 um of route from the nearest group. The flow log of placement repair
-(3_4_place_resized.log) prints the groups of each region and names every tile that got a group for reach alone. The
-counts above come from the flow's script run on the final top of release 1.3 with its floorplan's fences, after its
-own groups were taken out. There the floorplan check finds every cell of the three regions within 270 um of route of
-a group.
+the lane holds enough logic for a group of its own. The top's own 21 groups are 420 cells of 5,754 um2, 0.23% of
+its 2,474,145 um2 of rows. The control island's logic fills only the tiles along its south edge and one tile above
+the west one, since the upper leg is larger than the top's own logic needs (section Sizes). On release 2.0's top
+the tiles holding logic were the same at global placement and in the final database (1,600, 715, 74, 0 and 5
+cells along the south row from the west, 23 in the tile above the west one, none in the other 19), so the island
+takes 5 groups: the three full tiles', and one for each of the two small tiles that no full tile's group reaches.
+Release 2.0 gave each of the 20 empty tiles a group too, since release 1.3's top had taken two repair buffers in
+the empty tile (729.8, 2312.0) to (972.2, 2557.2) um, 310 um of route from a group. The flow log of placement
+repair (3_4_place_resized.log) prints the groups of each region and names every tile that got a group for reach
+alone.
 
 The floorplan check counts the groups on each level's database from placement repair on. It fails where the number
 of groups differs from the one given above, where a group lacks a cell of the list or holds another, and where a
@@ -1819,18 +1833,127 @@ or a lower one joins it to the gate. ``make antenna-strict`` runs it on the GDS 
 runs it among the project's own checks. A cumulative metal ratio of up to 220 against the rule's 200 may stand, and
 every gate over 200 is listed.
 
+Power
+-----
+
+Every power figure of the block is full-rate power, measured by the sign-off on the workload's conversion window
+(``workload_start_ns`` to ``workload_end_ns`` of the photographic page) at every level. The top counts each lane
+with the lane's own run. On release 2.0's layout (run record 2026-12-27-full-rate-power) the block draws 186.87 mW
+at 8.695 ns and 202.95 mW at 8.0 ns. Power scales with the clock, so the 125 MHz grade draws 8.6% more.
+
+.. list-table:: Full-rate power at 8.695 ns by kind (mW), from the sign-off's per-instance table
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Kind
+     - Lane
+     - Four lanes
+     - Top's own
+     - Block
+   * - Clock tree buffers and their wires
+     - 12.40
+     - 49.60
+     - 10.49
+     - 60.09
+   * - Clock gates
+     - 0.35
+     - 1.40
+     - 0.05
+     - 1.44
+   * - Registers (mostly their clock pins)
+     - 8.44
+     - 33.75
+     - 6.19
+     - 39.94
+   * - SRAMs
+     - 16.08
+     - 64.30
+     - n/a
+     - 64.30
+   * - Scan-link and repair delay cells
+     - 0.09
+     - 0.36
+     - 0.05
+     - 0.41
+   * - Data logic
+     - 4.82
+     - 19.30
+     - 1.39
+     - 20.69
+   * - Total
+     - 42.17
+     - 168.69
+     - 18.17
+     - 186.87
+
+Clocks dominate. The tree and the register clock pins are about 80% of the lane's non-SRAM power: 564 of the tree's
+``sg13g2_buf_16`` leaf buffers below the clock gates draw 8.29 mW, the upper ``pix_clk`` tree 2.09 mW and its 25
+leaf buffers 0.63 mW, and 49 balancing delay buffers 1.16 mW. About 80% of a register's power is its clock pin
+(43.3 fJ an edge for ``sg13g2_sdfrbpq_1``, measured on flip-flops whose output never changed). Each SRAM reads on
+98.4% of the cycles at 35.5 pJ a read, whatever the page holds. The pipeline's registers are clocked on 98.4% of
+edges through the advance enable, and the data do not change on 63% (``u_delay_weights``) to 95% (the banks'
+address and data) of those edges on the photographic page. That share follows the picture. The registers that hold
+their data on every edge by function are the banks' BIST registers and ``ink_limit_q`` in each lane (91
+flip-flops, 0.46 mW). At the top 541 flip-flops (2.2 mW) hold their data on at least 99% of edges, most of them
+in the register file (172), the pixel-side control (120) and the MBIST controller (82). The tables by unit, kind and register bank are generated by
+``make power-breakdown`` (scripts/power/breakdown.py) after the sign-off runs.
+
+Levers for power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power recovery is a release of its own, with goals on ``power_mw`` 10% below these figures. Each lever below is
+kept only with its measured gain. The gains are estimates from the tables above. None may move the lane out of its
+52% utilization within half a row (spares counted), add a register rank to the pixel path, or give away a timing
+margin.
+
+.. list-table:: Levers and what holds them
+   :header-rows: 1
+   :widths: 18 32 18 32
+
+   * - Lever
+     - Change
+     - Estimated gain at 8.695 ns
+     - Held by
+   * - Tree built for power
+     - The lane's upper tree with a buffer every 100 um, and smaller leaf buffers (``buf_8`` or ``buf_4`` in
+       place of ``buf_16``). Leaves stay at 8 sinks, since the kit's fanout limit of 8 holds on clock nets and the
+       lane's 2,060 sinks already need at least 258 leaves.
+     - about half the leaf buffers' internal power and a third of the upper tree's, 3 to 4 mW a lane, 12 to 16 mW
+       for the block
+     - clock-pin slew at most 150 ps, the lane's insertion delay at most 0.39 ns longer so that the top stays within
+       3.65 ns, port skew at most 0.4 ns, hold at the fast corner under both Liberty revisions, scan-link hold, and
+       the crosstalk bound with the spacing rule on every upper net
+   * - Gating by need
+     - Clock gates on an enable that the logic already has, for registers clocked with unchanged data on every
+       full-rate page: the banks' BIST registers and ``ink_limit_q`` in the lanes, the register file, pixel-side
+       control, MBIST controller and TAP at the top
+     - most of their clock-pin power, about 0.37 mW a lane and 1.8 mW at the top, 3.3 mW for the block
+     - gate-enable timing at 8.0 ns, shift and capture with the gates' test enable, the latency and the testbench
+   * - Sizing
+     - Power recovery on paths with slack after the routed repair
+     - about 15% of the data logic, 3 mW for the block
+     - setup at 8.0 ns at least +0.2 ns at both levels as flat timing reads it under Liberty 0.1.4 (release 2.0 read
+       +0.142 ns there, so the worst paths have no room)
+
+Together the three come to about 18 to 22 mW, 10% to 12% of the block, so the goal is within reach only with all of
+them. A lever whose saving depends on the picture is left out, since it would move the worst case off the sign-off's
+workload. The main one would skip an SRAM read that repeats the bank's last address: 76.8% of the reads repeat on
+the photographic page and 0.2% on the random one, so a detailed page would draw the SRAMs' full 16 mW a lane while
+the workload drew about 4 mW. Gating pipeline registers on unchanged data is left out for the same reason.
+
 Power grid
 ----------
 
 The block has one supply, ``VDD`` and ``VSS``, with the macros' ``VDD!`` and ``VDDARRAY!`` on ``VDD``. A lane has
 Metal1 rails, TopMetal1 straps running north and south that are also its power pins, and Metal5 straps across the
 macros' Metal4 supply pins. The top runs TopMetal2 straps east and west across the whole die, joined to the lanes'
-TopMetal1 pins, and has its own TopMetal1 straps in the columns and the control island. Supply enters through six
-taps per rail on TopMetal2. The three west taps feed the straps directly, and the three south taps feed a TopMetal2
-bus along the south edge, which the columns' TopMetal1 joins to the straps above. The VDD bus runs nearer the edge
-than the VSS bus, so each south VSS tap reaches the edge on a TopMetal2 feed through a gap in the VDD bus, 40 um east
-of its VDD tap. Where a TopMetal2 line is wider
-than 5 um, it keeps 5 um from any line that runs beside it for more than 50 um (TM2.bR), in straps and rings too.
+TopMetal1 pins, and has its own TopMetal1 straps in the columns, channels, margins and control island. Supply
+enters through six taps per rail on TopMetal2. The three west taps feed the wide straps nearest a sixth, a half and
+five sixths of the lower leg directly, and the three south taps feed a TopMetal2 bus along the south edge, which the
+columns' TopMetal1 joins to the straps above. The VDD bus runs nearer the edge than the VSS bus, so each south VSS
+tap reaches the edge on a TopMetal2 feed through a gap in the VDD bus, 40 um west of its VDD tap. Where a TopMetal2
+line is wider than 5 um, it keeps 5 um from any line that runs beside it for more than 50 um (TM2.bR), in straps and
+rings too.
 
 The static IR drop limit is 2% per rail at 1.25 times full-rate power. Static drop is linear in current, so the
 limit is 2% / 1.25 = 1.6% at the workload's own power, which is where sign-off measures it. The drops of the lane
@@ -1838,7 +1961,53 @@ grid and the top grid add, so the 1.6% is split into 0.4% inside a lane and 1.2%
 share because all current crosses up to 3.5 mm of TopMetal2 from the taps, while a lane feeds its cells from
 TopMetal1 pins over a 529 um strip. Supply current density stays under 70% of the layers' DC limits at 1.25 times
 full-rate power. The workload is a photographic page converted at full rate, and its power window covers the
-conversion alone.
+conversion alone, at every level.
+
+Grid from the full-rate currents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate the block draws 202.95 mW at 8.0 ns (186.87 mW at 8.695 ns), 169 mA a rail, of which each lane takes
+45.84 mW or 38.2 mA (release 2.0's layout measured in the conversion window, run record 2026-12-27-full-rate-power).
+The grid is sized for these currents, from the kit's sheet resistances (TopMetal2 14.5 mohm a square, TopMetal1 21
+mohm) and the top's static drop as the sign-off computes it:
+
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Part
+     - Size
+     - Reason
+   * - TopMetal2 over each lane
+     - six pairs of 20 um straps, 25 um apart, every 90 um from 10 um above the lane's edge
+     - A lane's current spreads over six VDD straps, 6.4 mA each, fed from the west column and, through the south
+       bus and the east column, from the east. A 20 um strap across the lane's 1,720 um is 1.25 ohm, so its drop is
+       at most 4.0 mV fed from one end and about 1 mV fed from both. Release 2.0's 10 um straps had twice that.
+   * - TopMetal2 in the channels
+     - a pair of 10 um straps, 5 um apart
+     - The central clock trunk's buffers stand in the channels, and with 5 um straps the channel between lanes 1 and 2
+       held the worst VDD point.
+   * - TopMetal2 in the north margin
+     - a pair of 5 um straps, 5 um apart
+     - pdngen cannot repair the TopMetal1 channels there with a wider pair.
+   * - TopMetal2 in the upper leg
+     - 20 um pairs every 90 um
+     - The upper leg is fed only from the west column, and carries the control island's current.
+   * - TopMetal1 straps
+     - 12 um, pitch 75.6 um, in the columns, channels, margins and island
+     - The west column's straps join every TopMetal2 strap's west end to the taps over up to 2.3 mm, 4.0 ohm a strap
+       at 12 um against 12.1 ohm at 4 um. The east column's join the straps' east ends to the south bus.
+   * - South bus
+     - 12 um VDD and 12 um VSS
+     - Each south tap's current divides both ways along the bus.
+
+On release 2.0's routed top with this grid in place of its own, the sign-off reads 0.797% on VDD and 0.541% on VSS at
+202.95 mW, against 1.612% and 1.492% with the 10 um straps and 4 um TopMetal1. Of the widths tried, 30 um lane straps
+gave 0.79%, and TopMetal1 beyond 12 um changed nothing (run record 2026-12-27-full-rate-power, grid trials). The tap
+order sets the current density. With each VSS tap east of its VDD tap, the VDD bus east of the last gap had no tap,
+and its current, which feeds the east column and so the straps' east ends, crossed the gap in the cell rails below,
+at 83.5% of Metal1's limit at 1.25 times. With the VSS taps west, the VDD bus runs unbroken from the east tap to the
+east column, and the worst supply segment is at 50.6% of its limit.
 
 Cell budgets
 ------------
