@@ -74,9 +74,37 @@ def synthesis_period(config, overrides):
     return int(match[1])
 
 
+def configuration(root, path):
+    """A sign-off configuration with its included files' modes and variables, and each mode's SDC paths with the
+    variables put in, as the sign-off reads them. The included files are listed too."""
+    config = tomllib.loads((root / path).read_text())
+    includes = config.get("include", [])
+    includes = [includes] if isinstance(includes, str) else includes
+    variables = dict(config.get("vars", {}))
+    modes = list(config.get("mode", []))
+    for include in includes:
+        part = tomllib.loads((root / include).read_text())
+        variables.update(part.get("vars", {}))
+        modes += part.get("mode", [])
+    for mode in modes:
+        sdcs = []
+        for sdc in mode["sdc"]:
+            for name, value in variables.items():
+                sdc = sdc.replace(f"${name}", value)
+            if "$" in sdc:
+                raise SystemExit(f"pixel_period: {path} mode {mode['name']} names an SDC with an unknown variable: {sdc}")
+            sdcs.append(sdc)
+        mode["sdc"] = sdcs
+    config["mode"] = modes
+    config["included"] = [Path(include) for include in includes]
+    return config
+
+
 def configuration_misses(root, path):
     """Each mode's SDC names the grade of the configuration's design file."""
-    config = tomllib.loads((root / path).read_text())
+    config = configuration(root, path)
+    if not config["mode"]:
+        return [f"{path}: no mode, in the file or the files it includes"]
     design = Path(config["design"])
     if design not in DESIGNS:
         return [f"{path}: design {design} has no grade in scripts/pixel_period.py"]
@@ -118,9 +146,10 @@ def self_test():
     """The check fails on copies with a changed design file, configuration or synthesis period."""
     with tempfile.TemporaryDirectory() as scratch:
         copy = Path(scratch)
-        sdcs = [Path(sdc) for config in SIGNOFF_CONFIGS
-                for mode in tomllib.loads((ROOT / config).read_text()).get("mode", []) for sdc in mode["sdc"]]
-        files = [PERIOD_FILE, *DESIGNS, *SIGNOFF_CONFIGS, *sdcs]
+        sdcs = [Path(sdc) for config in SIGNOFF_CONFIGS for mode in configuration(ROOT, config)["mode"]
+                for sdc in mode["sdc"]]
+        included = {path for config in SIGNOFF_CONFIGS for path in configuration(ROOT, config)["included"]}
+        files = [PERIOD_FILE, *DESIGNS, *SIGNOFF_CONFIGS, *sorted(included), *sorted(set(sdcs))]
         for path in files:
             (copy / path).parent.mkdir(parents=True, exist_ok=True)
             shutil.copyfile(ROOT / path, copy / path)
@@ -137,7 +166,11 @@ def self_test():
         design["bench"]["seconds"] += 1
         (copy / source).write_text(json.dumps(design, indent=2) + "\n")
         config = Path("signoff/csc_top_g125.toml")
-        (copy / config).write_text((copy / config).read_text().replace("csc_top_g125.sdc", "csc_top_g115.sdc"))
+        changed = (copy / config).read_text().replace("csc_top_g125.sdc", "csc_top_g115.sdc")
+        if changed == (copy / config).read_text():
+            print(f"pixel_period self-test: {config} names no csc_top_g125.sdc to change")
+            return False
+        (copy / config).write_text(changed)
         failed = {line for line in capture(check, copy) if line.startswith("FAIL ")}
         for path in (generated, Path("designs/csc_top_g125.json"), config):
             if not any(line.startswith(f"FAIL {path}:") for line in failed):
