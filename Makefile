@@ -24,6 +24,7 @@ help:
 	@echo "make views     hand-off views of both levels into build/views"
 	@echo "make signoff   both levels to GDS, signoff run on each at both grades, then the project's own checks"
 	@echo "make eco-edit ECO_LEVEL=lane ECO_SCRIPT=edit.tcl   metal-only ECO on a level's final database"
+	@echo "make page-power   power and IR drop of every page the testbench converts, at both grades"
 
 test: ci
 
@@ -213,3 +214,30 @@ floorplan-final: top-final lane-final
 	else echo "floorplan check failed the final top with a tile out of reach of every spare group, as it must"; fi
 	grep -q "^FAIL .*has no spare group within" $(CHECK_OUT)/damaged_final_top.log || \
 	  { echo "floorplan check failed the damaged final top, but not on the reach of its spare groups"; exit 1; }
+
+# Power and IR drop of every page that the testbench converts, each in its own conversion window, at both grades.
+# The windows come from a port trace of the RTL runs, and each page's lane and top are signed off for power and
+# IR drop on copies of the configurations that differ in [power] alone. The window finder and the table are seen
+# to fail on a run without the page and on a page without reports.
+PAGE_GRADES ?= g115,g125
+PAGE_NAMES ?=
+PAGE_SELECT = --grades $(PAGE_GRADES) $(if $(PAGE_NAMES),--pages $(PAGE_NAMES))
+
+.PHONY: page-power page-windows page-power-table
+
+page-windows:
+	$(PYTHON) scripts/power/page_windows.py --self-test --out build/page_power/self_test
+	$(PYTHON) scripts/power/page_windows.py --design designs/csc_top.json --out build/page_power/windows_g115
+	$(PYTHON) scripts/power/page_windows.py --design designs/csc_top_g125.json --out build/page_power/windows_g125
+
+page-power: lane-handoff top-handoff page-windows
+	if $(PYTHON) scripts/power/page_power.py table --grades g115 --pages photo --signoff build/page_power/self_test \
+	    --out build/page_power/self_test/table.txt \
+	    > build/page_power/self_test/table.log; then \
+	  echo "page power table passed without reports"; exit 1; \
+	else echo "page power table failed without reports, as it must"; fi
+	status=0; $(PYTHON) scripts/power/page_power.py run $(PAGE_SELECT) -j 3 || status=$$?; \
+	  $(PYTHON) scripts/power/page_power.py table $(PAGE_SELECT) && test $$status = 0
+
+page-power-table:
+	$(PYTHON) scripts/power/page_power.py table $(PAGE_SELECT)
