@@ -200,14 +200,14 @@ def command_table(args):
         if page["page"] == "photo" and lane and top:
             reference[grade] = (lane["power_mw"], top["power_mw"])
     lines = []
-    header = (f"{'grade':6} {'page':15} {'run':26} {'window ns':>17} {'beats':>5} {'rate':>5} {'lane mW':>8} "
+    header = (f"{'grade':6} {'page':15} {'run':26} {'window ns':>17} {'beats':>5} {'rate':>5} {'busy':>5} {'lane mW':>8} "
               f"{'clock':>6} {'seq':>6} {'comb':>6} {'macro':>6} {'top mW':>8} {'IR lane %':>9} {'IR top %':>8} "
               f"{'lane/photo':>10} {'top/photo':>9}")
     lines.append(header)
     for grade, period, page, lane, top in rows:
         window = f"{page['from_ns']}-{page['to_ns']}"
         fields = [f"{grade:6}", f"{page['page']:15}", f"{page['run']:26}", f"{window:>17}", f"{page['beats']:>5}",
-                  f"{page['beat_rate']:>5.3f}"]
+                  f"{page['beat_rate']:>5.3f}", f"{page['beats'] * period / (page['to_ns'] - page['from_ns']):>5.3f}"]
         if lane:
             fields += [f"{lane['power_mw']:>8.2f}"] + [f"{lane[key]:>6.2f}" for key in GROUPS]
         else:
@@ -227,6 +227,8 @@ def command_table(args):
     lines.append("")
     lines.append("Power in mW in each page's own window, typical corner; IR drop in % of the supply, static. "
                  "* marks a drop over the level's limit.")
+    lines.append("rate: accepted beats per cycle from the first to the last accepted beat; busy: beats per cycle of "
+                 "the whole window, which also holds the pipeline's fill and drain.")
     text = "\n".join(lines) + "\n"
     if errors:
         text += "\n" + "\n".join(f"error: {line}" for line in errors) + "\n"
