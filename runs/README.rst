@@ -408,3 +408,13 @@ hold, in ns, at 8.695 ns unless a row says 8.0 ns. "GR" marks a figure from the 
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 237,527 um2
+   * - `2026-12-27-page-power <2026-12-27-page-power/record.rst>`_ (release 2.0 build of 8f40d22)
+     - csc_lane, csc_top
+     - power and IR drop of 10 pages at both grades. The near-neutral page draws 6.8% (lane) and 7.3% (top) over the
+       photographic page, and every top is over its 1.2% drop share
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
