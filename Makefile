@@ -25,6 +25,7 @@ help:
 	@echo "make signoff   both levels to GDS, signoff run on each at both grades, then the project's own checks"
 	@echo "make power-breakdown   full-rate power by unit and kind, register edges and IR pictures of the sign-off runs"
 	@echo "make eco-edit ECO_LEVEL=lane ECO_SCRIPT=edit.tcl   metal-only ECO on a level's final database"
+	@echo "make page-power   power and IR drop of every page the testbench converts, at both grades"
 
 test: ci
 
@@ -242,3 +243,30 @@ $(addprefix power-,$(POWER_TOPS)): power-%: power-self-test
 	openroad -python -exit scripts/power/breakdown.py $(POWER_RUNS)/$* \
 	  --block csc_lane=$(POWER_RUNS)/$(subst csc_top,csc_lane,$*) --out $(POWER_OUT)/$*
 	$(PYTHON_EXE) scripts/power/ir_picture.py $(POWER_RUNS)/$* --out $(POWER_OUT)/$*/ir_drop.png
+
+# Power and IR drop of every page that the testbench converts, each in its own conversion window, at both grades.
+# The windows come from a port trace of the RTL runs, and each page's lane and top are signed off for power and
+# IR drop on copies of the configurations that differ in [power] alone. The window finder and the table are seen
+# to fail on a run without the page and on a page without reports.
+PAGE_GRADES ?= g115,g125
+PAGE_NAMES ?=
+PAGE_SELECT = --grades $(PAGE_GRADES) $(if $(PAGE_NAMES),--pages $(PAGE_NAMES))
+
+.PHONY: page-power page-windows page-power-table
+
+page-windows:
+	$(PYTHON) scripts/power/page_windows.py --self-test --out build/page_power/self_test
+	$(PYTHON) scripts/power/page_windows.py --design designs/csc_top.json --out build/page_power/windows_g115
+	$(PYTHON) scripts/power/page_windows.py --design designs/csc_top_g125.json --out build/page_power/windows_g125
+
+page-power: lane-handoff top-handoff page-windows
+	if $(PYTHON) scripts/power/page_power.py table --grades g115 --pages photo --signoff build/page_power/self_test \
+	    --out build/page_power/self_test/table.txt \
+	    > build/page_power/self_test/table.log; then \
+	  echo "page power table passed without reports"; exit 1; \
+	else echo "page power table failed without reports, as it must"; fi
+	status=0; $(PYTHON) scripts/power/page_power.py run $(PAGE_SELECT) -j 3 || status=$$?; \
+	  $(PYTHON) scripts/power/page_power.py table $(PAGE_SELECT) && test $$status = 0
+
+page-power-table:
+	$(PYTHON) scripts/power/page_power.py table $(PAGE_SELECT)
