@@ -467,7 +467,7 @@ figures through it. Findings P1 to P5 follow.
        the grid is fixed at its cause where it fails.
      - the sign-off's power and IR checks at all four configurations and the current-density check, on the corrected
        windows
-     - open until the release build
+     - met: the lanes measure in the conversion window; release 2.0 measured again at all four configurations (top 1.612% at 202.95 mW, over its share); release 2.1's grid gives the top 0.780% (VDD) and 0.548% (VSS) at 202.08 mW, the lane 0.120%, and current density passes at 1.25 times (run records 2026-12-27-full-rate-power and 2026-12-27-release-2.1)
    * - P2
      - Skipping a bank read that repeats its last address saves 76.8% of reads on the photographic page and 0.2% on
        the random one, so a detailed page would draw about 1.6 times the workload's power and the grid would no
@@ -475,14 +475,14 @@ figures through it. Findings P1 to P5 follow.
      - high
      - No lever whose saving depends on the picture; the other held full-rate runs are measured the same way.
      - the page measurements in the run record
-     - open until the release build
+     - met: no lever in the specification depends on the picture; the near-neutral page draws 6.8% (lane) and 7.3% (top) more than the workload, and on release 2.1 its top drop is 0.839% and its worst current 54.9% of the limit (run records 2026-12-27-page-power and 2026-12-27-release-2.1)
    * - P3
      - Release 2.0's flat setup at 8.0 ns is +0.402 ns under Liberty 0.1.3 and +0.142 ns under 0.1.4; a sizing
        floor of +0.2 ns under 0.1.3 reads about -0.06 ns flat under 0.1.4.
      - high
      - Sizing for power keeps +0.2 ns as flat timing reads it under 0.1.4 (specification, section Power).
      - ``make flat-timing`` under both revisions
-     - open until the release build
+     - met in the specification, section Power: the sizing lever keeps +0.2 ns under Liberty 0.1.4; release 2.1 reads +0.142 ns flat there, in the lane (``make flat-timing``, run record 2026-12-27-release-2.1)
    * - P4
      - The sign-off holds the fanout limit of 8 on clock nets, and the lane's 2,060 clock sinks already need at
        least 258 leaves, so larger clusters fail the electrical check.
@@ -490,7 +490,7 @@ figures through it. Findings P1 to P5 follow.
      - The tree lever works on the upper tree and the leaf buffers' size, within 150 ps of clock-pin slew and 0.39 ns
        more lane insertion delay (specification, section Power).
      - the electrical check, the clock-pin slew figure, the insertion-delay table
-     - open until the release build
+     - met in the specification, section Power: the tree lever keeps 8 sinks a leaf; the electrical check passes at all four configurations and the top's clock-pin slew is 66 ps (run record 2026-12-27-release-2.1)
    * - P5
      - The flat 0.1.4 hold miss of -0.020 ns is at the ``cmyk_ready`` port into ``u_ink_counters/fire_a``, which the
        top with its lane views reads at +0.061 ns (0.1.3) and +0.028 ns (0.1.4); only a -0.001 ns path lies at a lane
@@ -499,4 +499,4 @@ figures through it. Findings P1 to P5 follow.
      - The top's routed repair takes its hold targets from the flat 0.1.4 run at every top endpoint under margin,
        port inputs included (specification, section Routing grid).
      - ``make flat-timing`` under 0.1.4 with no row in tb/pending
-     - open until the release build
+     - met: the top's repair padded 72 endpoints to their flat 0.1.4 targets, ``fire_a`` among them; flat hold is +0.046 ns under 0.1.4 and +0.093 ns under 0.1.3, and tb/pending has no row (run record 2026-12-27-release-2.1)

@@ -16,41 +16,40 @@ Views
 
 ``make views`` builds both levels and copies their views into ``build/views/csc_lane/`` and
 ``build/views/csc_top/``. It runs ``make lane-handoff`` and ``make top-handoff`` first, and either can be run alone.
-Both rebuild only the flow stages whose inputs have changed. These are the views of release 2.0.
+Both rebuild only the flow stages whose inputs have changed. These are the views of release 2.1.
 
-Release 2.0 is the 125 MHz grade. The chip may run ``pix_clk`` at 8.0 ns or at 8.695 ns on the same layout and
-views, and takes the SDC of its grade. Every layout view is new, and the chip replaces all of them. The ports, the
-pin placement of both levels, the outlines, the supply taps, the port budgets, the latency of 17 cycles, the 12
-scan chains, the test modes, the MBIST and the TAP instruction list stay as they were in release 1.3.
+Release 2.1 is release 2.0's product with its power judged at full rate. The chip may run ``pix_clk`` at 8.0 ns
+(125 MHz) or at 8.695 ns (115 MHz) on the same layout and views, and takes the SDC of its grade. The ports, the pin
+placement of both levels, the outlines, the port budgets, the latency of 17 cycles, the 12 scan chains, the test
+modes, the MBIST and the TAP instruction list stay as they were in release 2.0. The lane's layout is release 2.0's
+own, rebuilt from the same inputs with every sign-off figure equal, so only the top's layout views change.
 
-.. list-table:: What release 2.0 changes for the chip against release 1.3
+.. list-table:: What release 2.1 changes for the chip against release 2.0
    :header-rows: 1
    :widths: 22 78
 
    * - View
-     - Change from release 1.3
-   * - pixel clock
-     - 8.0 ns (125 MHz) or 8.695 ns (115 MHz); capture and MBIST run at the grade's period, scan shift at 40 ns and
-       ``fab_clk`` at 10 ns as before
+     - Change from release 2.0
    * - power
-     - lane 16.22 mW and top 84.49 mW with its four lanes at 125 MHz workload activity (15.36 and 79.60 mW at
-       115 MHz, against release 1.3's 15.52 and 82.53 mW)
-   * - lane and top layout, netlist, SPEF
-     - new placement and routing from the grade's RTL; the top has 41 spare groups (a group for every tile of a
-       region that holds logic), and every scan chain starts on a ``pix_clk`` flop
-   * - abstracts (LEF)
-     - new obstructions and antenna values; pins and outline unchanged
+     - now full-rate power, on the workload's conversion window at both levels: lane 45.84 mW and block 202.08 mW at
+       125 MHz, lane 42.17 mW and block 186.0 mW at 115 MHz (release 2.0 published 16.22 and 84.49 mW, 15.36 and
+       79.60 mW, over the whole bench run, reset and table loading included). The near-neutral page draws 7% more
+       than the workload (section Supply)
+   * - supply taps
+     - the same six taps a rail on the same edges; each south ``VSS`` tap now stands 40 um west of its ``VDD`` tap, and
+       the west taps lie on the ends of the new straps (table in section Supply)
+   * - top grid
+     - 20 um TopMetal2 pairs over the lanes and in the upper leg, 10 um pairs in the channels, 12 um TopMetal1
+       straps; the block's TopMetal2 obstruction and the TopMetal2 line beside every tap are unchanged in kind
+   * - top layout, netlist, SPEF, abstract
+     - new placement and routing on the new grid; 21 spare groups in place of 41 (none in the control island's
+       empty tiles); the routed repair pads hold to the flat block's reading, so the top has 121 repair delay cells
    * - timing models and SDC
-     - written again from the new layouts, one corner a session, with the SDC of each grade for every mode and
-       corner (``LEVEL_g125_MODE_CORNER.sdc`` and ``LEVEL_g115_MODE_CORNER.sdc``). The top's clock insertion delay
-       at the slow corner falls from 3.75 to 3.26 ns and the lane's from 1.96 to 1.89 ns; port skew is 0.334 ns at
-       the top and 0.270 ns in the lane
-   * - clock trees
-     - every upper clock net of both levels carries the double-spacing rule ``CSC_CLOCK_SPACING`` (353 in the
-       lane, 279 at the top)
+     - the top's written again from its new layout; the lane's are release 2.0's. The top's clock insertion delay
+       at the slow corner is 3.35 ns (3.26 ns in release 2.0) and its port skew 0.380 ns (0.334 ns)
    * - scan chain definitions
-     - new, from the new placement (12 chains, lockup latches at every tree change, every chain entered at a
-       ``pix_clk`` flop)
+     - the top's segments of chains 8 to 11 now end on ``pix_clk`` flops, so every lane takes its chain from a
+       ``pix_clk`` lockup latch (three lockup latches in those chains, one elsewhere)
 
 Each table below names the release its figures come from, and release 2.0's own figures are in its run record
 (2026-12-26-release-2.0). Release 1.3's views were built by its own commit, e28280f, and release 1.2's by 4e98dee.
@@ -229,14 +228,15 @@ Supply
 
 The block has one supply, ``VDD`` and ``VSS``, and the macros' array supply is joined to ``VDD`` inside. Each rail
 enters through six taps on TopMetal2, each 20 um long, three on the west edge and three on the south edge. The west
-taps are the ends of the 10 um straps nearest a sixth, a half and five sixths of the lower leg's height. Along the
-south edge run two 12 um buses across the whole width, ``VDD`` from 6 um to 18 um and ``VSS`` from 24 um to 36 um.
-The south ``VDD`` taps are parts of the ``VDD`` bus at a sixth, a half and five sixths of the die's width. Each
-south ``VSS`` tap stands 40 um east of its ``VDD`` tap, on a 20 um TopMetal2 feed that runs from the die's edge to
-the ``VSS`` bus through a gap in the ``VDD`` bus. The gap leaves 5 um between the feed and the ``VDD`` bus on
-either side. The chip connects all twelve taps.
+taps are the ends of the straps nearest a sixth, a half and five sixths of the lower leg's height (20 um straps, and
+for ``VDD`` at a half the 10 um strap of the channel between lanes 1 and 2). Along the south edge run two 12 um
+buses across the whole width, ``VDD`` from 6 um to 18 um and ``VSS`` from 24 um to 36 um. The south ``VDD`` taps
+are parts of the ``VDD`` bus at a sixth, a half and five sixths of the die's width. Each south ``VSS`` tap stands 40
+um west of its ``VDD`` tap, on a 20 um TopMetal2 feed that runs from the die's edge to the ``VSS`` bus through a
+gap in the ``VDD`` bus. The gap leaves 5 um between the feed and the ``VDD`` bus on either side. The chip connects
+all twelve taps.
 
-.. list-table:: Supply taps in the top's abstract of the 529.20 um build (um)
+.. list-table:: Supply taps in the top's abstract of release 2.1 (um)
    :header-rows: 1
    :widths: 10 45 45
 
@@ -244,15 +244,14 @@ either side. The chip connects all twelve taps.
      - West edge, x = 0 to 20
      - South edge, each tap 20 wide
    * - ``VDD``
-     - y = 350.48 to 360.48, 1,199.36 to 1,209.36, 1,938.80 to 1,948.80
-     - x from 340.32, 1,020.48, 1,700.64, y = 6 to 18
+     - y = 340.48 to 360.48, 1,151.74 to 1,161.74, 1,928.80 to 1,948.80
+     - x from 340.32, 1,020.48, 1,700.64, y = 0 to 18
    * - ``VSS``
-     - y = 395.48 to 405.48, 1,134.92 to 1,144.92, 1,893.80 to 1,903.80
-     - x from 380.32, 1,060.48, 1,740.64, y = 0 to 24
+     - y = 385.48 to 405.48, 1,124.92 to 1,144.92, 1,883.80 to 1,903.80
+     - x from 300.32, 980.48, 1,660.64, y = 0 to 24
 
-The south ``VDD`` taps start 6 um inside the die's edge. The block has no metal on TopMetal2 between them and the
-edge, but the abstract's TopMetal2 obstruction covers that strip, so in the abstract a line from the edge to one of
-these taps crosses an obstruction. The west taps and the south ``VSS`` taps reach the edge.
+Every tap reaches the die's edge. The south ``VDD`` taps take in the 6 um feed below the bus, and the south ``VSS``
+taps end at the ``VSS`` bus's lower edge.
 
 The block's static IR-drop limit is 2% per rail at 1.25 times full-rate power, measured from the taps, which is 1.6%
 at the workload's own power (a photographic page converted at full rate). The block gives 0.4% of that to the lanes
@@ -262,7 +261,14 @@ own drop up to the taps comes on top of these and belongs to the chip's budget.
 The kit's technology abstract allows 16 mA per um of TopMetal2 width as a DC average, and every tap offers at least
 10 um to the chip's line. The current share of each tap depends on the chip's grid and has not been computed.
 
-Each row names the run that made its figure.
+Power is full-rate power, measured on the workload's conversion window: a photographic page converted at full rate.
+The specification takes that page as the one that draws the most current, and on this design it is not. Of the held
+testbench's pages converted at full rate, the near-neutral page draws 7.3% more than the workload at the top and
+6.8% more in a lane, and the lattice-edge page 4.5% and 4.0% more; the others draw less (run records
+2026-12-27-page-power and 2026-12-27-release-2.1). The chip's power budget should take the near-neutral figures
+below. The block's drops and currents were checked at that page too and stay within their limits.
+
+Each row names the run that made its figure. Release 2.1's rows are at the 125 MHz grade unless they say otherwise.
 
 .. list-table:: Supply figures
    :header-rows: 1
@@ -272,42 +278,50 @@ Each row names the run that made its figure.
      - Limit
      - Value
      - Run
-   * - static IR drop in a lane, workload power
+   * - full-rate power of a lane, 125 / 115 MHz
+     -
+     - 45.84 / 42.17 mW (near-neutral page 48.97 / 45.06 mW)
+     - release 2.1
+   * - full-rate power of the block, 125 / 115 MHz
+     -
+     - 202.08 / 186.06 mW (near-neutral page 216.89 / 199.69 mW)
+     - release 2.1
+   * - static IR drop in a lane, full-rate power
      - 0.4%
-     - 0.071%
-     - release 1.1
-   * - static IR drop at the top, workload power
+     - 0.120%
+     - release 2.1
+   * - static IR drop at the top, full-rate power
      - 1.2%
-     - 0.769%
-     - release 1.1
+     - 0.780% (near-neutral page 0.839%)
+     - release 2.1
    * - static IR drop of lane and top together
      - 1.6%, or 2% at 1.25 times
-     - 0.840%, or 1.05% at 1.25 times
-     - release 1.1
-   * - workload power of the block
-     -
-     - 81.55 mW
-     - release 1.1
+     - 0.900%, or 1.125% at 1.25 times
+     - release 2.1
    * - current per rail at 1.20 V
      -
-     - 68.0 mA, or 84.9 mA at 1.25 times
-     - release 1.1
-   * - narrowest TopMetal2 line that carries a rail's whole current at 1.25 times
+     - 168.4 mA, or 210.5 mA at 1.25 times (near-neutral page 180.7 and 225.9 mA)
+     - release 2.1
+   * - narrowest TopMetal2 line that carries a rail's whole current at 1.25 times, near-neutral page
      - 70% of 16 mA/um
-     - 7.6 um
+     - 20.2 um
      - from the current per rail above
-   * - worst TopMetal2 segment inside the block, 1.25 times workload power
+   * - worst supply segment inside the block, 1.25 times full-rate power
      - 70% of the DC limit
-     - 19.7%
-     - release 1.1
-   * - worst TopVia2 inside the block, 1.25 times workload power
+     - 51.1% (Metal1 rails beside the first south ``VSS`` tap); near-neutral page 54.9%
+     - release 2.1
+   * - worst TopMetal2 segment and TopVia2 inside the block, 1.25 times full-rate power
      - 70% of the DC limit
-     - 11.5%
-     - release 1.1
+     - 35.2% and 11.6%
+     - release 2.1
    * - TopMetal2 spacing (TM2.bR) inside the block
      - no violation
-     - 0 violations on 87 polygons, 79 wider than 5 um
-     - release 1.1
+     - 0 violations on 87 polygons, 85 wider than 5 um
+     - release 2.1
+
+Release 2.0 published its lanes' power over the whole bench run (16.22 mW a lane and 84.49 mW for the block at
+125 MHz), about 37% conversion. At full rate its own grid read 1.612% of static drop at the top, over the top's
+share, which release 2.1's grid corrects (run record 2026-12-27-full-rate-power).
 
 Clocks and resets
 -----------------

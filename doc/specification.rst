@@ -1839,7 +1839,16 @@ Power
 Every power figure of the block is full-rate power, measured by the sign-off on the workload's conversion window
 (``workload_start_ns`` to ``workload_end_ns`` of the photographic page) at every level. The top counts each lane
 with the lane's own run. On release 2.0's layout (run record 2026-12-27-full-rate-power) the block draws 186.87 mW
-at 8.695 ns and 202.95 mW at 8.0 ns. Power scales with the clock, so the 125 MHz grade draws 8.6% more.
+at 8.695 ns and 202.95 mW at 8.0 ns, and release 2.1's layout 186.06 and 202.08 mW. Power scales with the clock, so
+the 125 MHz grade draws 8.6% more.
+
+The requirements take a photographic page converted at full rate as the page that draws the most current. On this
+design that does not hold. Measured the same way, each in its own conversion window, the near-neutral page draws
+6.8% more than the workload in a lane and 7.3% more at the top, and the lattice-edge page 4.0% and 4.5% more; the
+other full-rate pages draw less (run record 2026-12-27-page-power). Both pages hold more changing data in the
+registers and logic: their clock and SRAM power is slightly below the workload's, since every bank reads on nearly every cycle of any
+page. The sign-off's workload stays the photographic page, and the grid is also judged at the near-neutral page's
+currents (0.839% of drop at the top and 54.9% of the current limit on release 2.1, section Power grid).
 
 .. list-table:: Full-rate power at 8.695 ns by kind (mW), from the sign-off's per-instance table
    :header-rows: 1
