@@ -1726,6 +1726,8 @@ the west one, since the upper leg is larger than the top's own logic needs (sect
 the tiles holding logic were the same at global placement and in the final database (1,600, 715, 74, 0 and 5
 cells along the south row from the west, 23 in the tile above the west one, none in the other 19), so the island
 takes 5 groups: the three full tiles', and one for each of the two small tiles that no full tile's group reaches.
+In release 2.1's final top a sixth island tile holds logic (repair cells), and its cells lie within 268 um of route
+of a group (``make floorplan-final``).
 Release 2.0 gave each of the 20 empty tiles a group too, since release 1.3's top had taken two repair buffers in
 the empty tile (729.8, 2312.0) to (972.2, 2557.2) um, 310 um of route from a group. The flow log of placement
 repair (3_4_place_resized.log) prints the groups of each region and names every tile that got a group for reach
@@ -2017,6 +2019,13 @@ order sets the current density. With each VSS tap east of its VDD tap, the VDD b
 and its current, which feeds the east column and so the straps' east ends, crossed the gap in the cell rails below,
 at 83.5% of Metal1's limit at 1.25 times. With the VSS taps west, the VDD bus runs unbroken from the east tap to the
 east column, and the worst supply segment is at 50.6% of its limit.
+
+Release 2.1's own layout reads 0.780% (VDD) and 0.548% (VSS) at 202.08 mW, 0.839% at the near-neutral page's
+216.89 mW, and 51.1% of the current limit at 1.25 times the workload's currents (54.9% at the near-neutral page).
+The wider TopMetal1 straps have a cost: pdngen joins each to the cell rails with a via stack as wide as the strap
+(29 Via1 cuts in place of 10), and those stacks take Metal2 to Metal5 in every row under the strap in the columns.
+The top's wire length rose 3.4% and its east-column paths slowed (run record 2026-12-27-release-2.1). Narrower
+stacks under the wide straps would give those tracks back.
 
 Cell budgets
 ------------

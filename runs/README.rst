@@ -408,6 +408,16 @@ hold, in ns, at 8.695 ns unless a row says 8.0 ns. "GR" marks a figure from the 
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 237,527 um2
+   * - `2026-12-27-full-rate-power <2026-12-27-full-rate-power/record.rst>`_ (release 2.0 build of 8f40d22)
+     - csc_lane, csc_top
+     - power and IR drop at full rate at all four configurations: the top's static drop 1.612% (VDD, 8.0 ns) against
+       its 1.2% share; nine grid trials on the routed top, the chosen one 0.797%; the flat hold repair trial
+     - n/a
+     - n/a
+     - -0.073 flat before the trial repair, +0.019 after
+     - n/a
+     - n/a
+     - n/a
    * - `2026-12-27-page-power <2026-12-27-page-power/record.rst>`_ (release 2.0 build of 8f40d22)
      - csc_lane, csc_top
      - power and IR drop of 10 pages at both grades. The near-neutral page draws 6.8% (lane) and 7.3% (top) over the
@@ -418,3 +428,21 @@ hold, in ns, at 8.695 ns unless a row says 8.0 ns. "GR" marks a figure from the 
      - n/a
      - n/a
      - n/a
+   * - `2026-12-27-release-2.1 <2026-12-27-release-2.1/record.rst>`_ (0aa33cd)
+     - csc_lane
+     - signed off as csc_lane_g125 and csc_lane, ``--release`` PASS at both; the layout is release 2.0's
+     - +0.402 at 8.0 ns, +1.097 at 8.695 ns
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 353,500 um2
+   * - `2026-12-27-release-2.1 <2026-12-27-release-2.1/record.rst>`_ (0aa33cd)
+     - csc_top
+     - signed off as csc_top_g125 and csc_top after ``--record`` on the same build; full-rate static drop 0.780%
+     - +0.611 at 8.0 ns, +0.740 at 8.695 ns (fab_clk path)
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 237,935 um2

@@ -42,9 +42,12 @@ Both tops failed only the record check, on two figures each that moved past its 
 
 ``signoff run --record`` was run on the same build for both tops, each in a clone of 0aa33cd whose ``build/`` reads
 this build's flow results and lane runs, and the rows were committed (354cded). ``signoff run --release`` then
-gave, each configuration with an output folder of its own:
+gave, each configuration with an output folder of its own::
 
-RELEASE_LINES
+    SIGNOFF PASS csc_lane_g125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS csc_top_g125: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS csc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS csc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own checks at 8.0 ns
 --------------------
@@ -90,7 +93,24 @@ Every own check ran in the build's ``make signoff``, after the four sign-off run
      - 1.25 times the 125 MHz currents: top 51.1% (Metal1 rails by the first south VSS tap), lane 38.5% (a clock
        gate's Metal1 pin)
      - pass
-REMAINING_OWN
+   * - ``make xprop-netlist``
+     - four-state simulation of both final netlists: 0 unknown samples on the control outputs after reset
+     - pass
+   * - ``make floorplan-final``
+     - 21 spare groups at the top (5 in the island) and 12 in the lane; every tile that holds logic has a group within
+       300 um of route of its cells (farthest 268 um at the top, 255 um in the lane). Six island tiles hold logic in
+       the final top, one more than at global placement, and that tile's cells are within reach. Lane utilization
+       51.92% with the spares
+     - pass
+   * - ``make views-check``
+     - 71 of 71 with the 125 MHz SDCs and 8 of 8 timing checks with the 115 MHz SDCs, setup and hold within 5 ps of
+       each grade's sign-off; self-test 13 of 13
+     - pass
+   * - ``make antenna-strict``
+     - lane no gate over 200; top two gates at 200.3 (Metal5 to TopMetal2 on one net near (118.9, 2394) um), within
+       the 220 allowed
+     - pass
+ECO_ROW
 
 Power, IR drop and current density at full rate
 -----------------------------------------------

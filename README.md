@@ -53,13 +53,13 @@ first is at 8.0 ns (125 MHz) and the second at 8.695 ns (115 MHz, the mission's 
 | Static IR drop | 2% per rail at 1.25 times full-rate power: 0.4% in a lane and 1.2% at the top at full-rate power | lane 0.120% / 0.111%, top 0.780% / 0.718% (VDD; VSS 0.548% at 8.0 ns), 0.900% for the block at 8.0 ns; the near-neutral page, which draws 7.3% more than the workload, gives the top 0.839% | release 2.1, 0aa33cd; page runs on the same build |
 | Current density | under 70% of the DC limit at 1.25 times full-rate power | at 1.25 times the 125 MHz workload's currents: top worst 51.1% (Metal1 rails beside the first south VSS tap), lane 38.5% (`make current-density`); at the near-neutral page's currents 54.9% | release 2.1, 0aa33cd |
 | TopMetal2 spacing | TM2.bR in straps too | 0 TM2.bR violations on 87 polygons, 85 wider than 5 um (`make tm2-spacing`) | release 2.1, 0aa33cd |
-| Antennas | the kit's rule (sign-off), and the stricter deck with a ratio of at most 220 | ANTENNA | release 2.1, 0aa33cd |
+| Antennas | the kit's rule (sign-off), and the stricter deck with a ratio of at most 220 | sign-off antenna check passes at both levels; stricter deck (`make antenna-strict`): the lane has no gate over 200, the top two gates at 200.3 (within the 220 allowed; release 2.0 had none over 200) | release 2.1, 0aa33cd |
 | MBIST | March C- on 16 macros through the TAP, within 30,000 cycles, on the final netlist | 5,235 cycles at 8.0 ns, 5,203 at 8.695 ns; `mbist` passes in the gate-level simulation of both levels' netlists at each grade's period | sign-off, release 2.1, 0aa33cd |
 | Latency | exactly 17 cycles (at most 20) | 17 in every run without backpressure, at both periods | bench, release 2.1, 0aa33cd |
 | Line rate | 1,024 pixels in 256 cycles | 256 cycles | bench `workload`, release 2.1, 0aa33cd |
 | Power at full rate | no target; measured for the chip's budget | lane 45.84 / 42.17 mW; block 202.08 / 186.06 mW with its four lanes (conversion window of the photographic page); the near-neutral page 216.89 mW at 8.0 ns, 7.3% more | release 2.1, 0aa33cd; page runs on the same build |
 | Cells | lane 18,000, top 12,000, block 84,000 (estimates) | lane 18,059 logic cells at CURVE_ENTRIES = 31, top 6,539 of its own, block 78,775 (sign-off counts, buffers and ties aside) | release 2.1, 0aa33cd |
-| Spare cells | a group within 300 um of route of every tile that holds logic | 12 groups in each lane and 21 at the top (none in the control island's 20 empty tiles); SPARES | `make floorplan-final`, release 2.1, 0aa33cd |
+| Spare cells | a group within 300 um of route of every tile that holds logic | 12 groups in each lane and 21 at the top (none in the control island's 20 empty tiles); every tile that holds logic has a group within 300 um of route of its cells (farthest 268 um at the top, 255 um in the lane; 6 island tiles hold logic in the final top, one more than at placement) | `make floorplan-final`, release 2.1, 0aa33cd |
 | Function | bench, coverage, mutants, gate-level simulation | 12 of 12 runs pass on RTL and on both levels' synthesized and final netlists at each grade's period; coverage and mutants pass at both levels (survivors below) | release 2.1, 0aa33cd |
 
 ## What is closed and what is open
@@ -160,7 +160,7 @@ are new (integration notes, section Views).
 
 | Item | Release 2.0 published | Release 2.0 at full rate | Release 2.1 | Run |
 |---|---|---|---|---|
-| Every configuration signs off | `--release` PASS at all four | top fails IR drop at both grades | `make signoff`: PASS at both lanes, both tops record only; after `--record`, `--release`: RELEASE_SUMMARY | runs/2026-12-27-release-2.1 |
+| Every configuration signs off | `--release` PASS at all four | top fails IR drop at both grades | `make signoff`: PASS at both lanes, both tops record only; after `--record`, `--release`: SIGNOFF PASS at csc_lane_g125 (30), csc_top_g125 (31), csc_lane (30) and csc_top (31) | runs/2026-12-27-release-2.1 |
 | Power, lane / block (mW, 8.0 ns) | 16.22 / 84.49 (whole run) | 45.84 / 202.95 | 45.84 / 202.08 | release records |
 | Power, lane / block (mW, 8.695 ns) | 15.36 / 79.60 (whole run) | 42.17 / 186.87 | 42.17 / 186.06 | release records |
 | Top static drop VDD / VSS (8.0 ns) | 0.780% / 0.683% | 1.612% / 1.492% | 0.780% / 0.548% | release records |
