@@ -182,7 +182,8 @@ synthesized netlist at 8.0 ns, and the floorplan check (with its counter-test on
 targets: one for each flow stage (`make lane-final`, `make top-eco` and so on), `make eco-edit ECO_LEVEL=lane
 ECO_SCRIPT=edit.tcl` for a metal-only ECO on a level's final database, `make views` for the hand-off views of both
 grades, `make signoff` for both levels built at 8.0 ns, the four sign-off runs and the project's own checks, and
-`make help`. Flow stages repeat exactly at a fixed thread count (`CSC_FLOW_CORES`, 8 unless set), and the count is
+`make power-breakdown` for the full-rate power by unit and kind and the IR drop pictures of the sign-off runs,
+`make page-power` for every page's power in its own conversion window, and `make help`. Flow stages repeat exactly at a fixed thread count (`CSC_FLOW_CORES`, 8 unless set), and the count is
 part of each stage's stamp.
 
 Tools the project needs, all on the machine image: the `signoff` command (the project's sign-off; its checks are
@@ -201,7 +202,7 @@ counted relative to the checkout.
 | doc/specification.rst | the block's specification: arithmetic, pipeline, clocking, resets, modes, floorplan, power grid, test |
 | doc/interface.rst | ports, registers, TAP instructions and the outcome wherever requests meet |
 | doc/integration.rst | integration notes: hand-off views, outline, supply, clocks, resets, port budgets, test modes |
-| doc/design_review.rst | review findings of the plan, the release 1.2 ECO, the release 1.3 flow changes and the 125 MHz grade, their fixes and the tests or runs that cover them |
+| doc/design_review.rst | review findings of the plan, the release 1.2 ECO, the release 1.3 flow changes, the 125 MHz grade and the power plan, their fixes and the tests or runs that cover them |
 | doc/rebuilding_releases.rst | how a release older than the 125 MHz grade is rebuilt and signed off against the locked files |
 | rtl/ | SystemVerilog RTL, one module per file; SRAM, clock gate and synchronizers behind wrappers |
 | model/ | bit-exact Python reference model, its tests and the vector generator |
@@ -210,6 +211,6 @@ counted relative to the checkout.
 | constraints/ | SDC by level and mode (func, shift, capture, mbist), and the pixel period of the grade |
 | flow/ | ORFS configurations and the project's floorplan, pin, macro, power grid, scan, clock tree, antenna, spare-cell and repair scripts |
 | eco/ | the metal-only ECO stage: its step runner, routing procedures, wire comparison and self-test |
-| signoff/ | sign-off configurations of both grades (csc_lane and csc_top at 115 MHz, csc_lane_g125 and csc_top_g125 at 125 MHz) and the specification's locked limits |
-| scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing under both Liberty revisions, crosstalk bound, port skew, current density, TopMetal2 spacing, notch clearance, stricter antenna deck, hand-off views, pixel period, and the 125 MHz probe's path classes |
+| signoff/ | sign-off configurations of both grades (csc_lane and csc_top at 115 MHz, csc_lane_g125 and csc_top_g125 at 125 MHz), the file each level's two grades include (csc_lane_common.toml, csc_top_common.toml), and the specification's locked limits |
+| scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing under both Liberty revisions, crosstalk bound, port skew, current density, TopMetal2 spacing, notch clearance, stricter antenna deck, hand-off views, pixel period, the 125 MHz probe's path classes, and the power reports (scripts/power: breakdown by unit and kind, IR drop picture, every page's power) |
 | runs/ | run table and records with layout pictures and report excerpts |
