@@ -1,5 +1,5 @@
 Release 2.1: power at full rate, the grid for it, and release 2.0's open items
-=============================================================================
+==============================================================================
 
 Release 2.1 is release 2.0's product (function, pins, outline, the 17-cycle latency, test, and both grades from one
 layout built at 8.0 ns) with its power, static IR drop and current density judged at full rate. It is the build of
@@ -28,7 +28,8 @@ How the build ran
 The lane came out of the flow exactly as release 2.0's: every figure of its sign-off runs equals release 2.0's
 (cell area, wire length, slacks and power). Its inputs differ only in scripts that do not act on the lane. The
 top's stages ran in about 65 minutes, global routing converging with no rule dropped and detailed routing with no
-marker. ``make signoff`` then ran the four sign-off runs and the own checks to the end::
+marker. ``make signoff`` then ran the four sign-off runs and the own checks to the end, 3 hours 20 minutes in all
+(01:08 to 04:28), its only failed targets the two tops' sign-off runs below::
 
     SIGNOFF PASS csc_lane_g125: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF FAIL csc_top_g125 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
@@ -48,6 +49,18 @@ gave, each configuration with an output folder of its own::
     SIGNOFF PASS csc_top_g125: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS csc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS csc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Stopped and failed runs
+-----------------------
+
+- A first build of c0c106e was stopped by hand in the lane's detailed routing, 10 minutes in, so that the release
+  commit would hold the renewed power rows of the sign-off record (0aa33cd); with the old rows both lanes' and both
+  tops' record checks would have failed on ``power_mw`` alone. The build above started again from an empty folder.
+- CI at 6f804fd's parent failed in the pixel-period check, whose self-test found that the check read no SDC once the
+  modes had moved into the shared configuration files. The check was mended at 6f804fd. It is not part of ``make
+  signoff`` and reads no build product, so the build of 0aa33cd is unaffected.
+- The grid and the flat hold repair were tried before the build on release 2.0's routed top (run record
+  2026-12-27-full-rate-power), not on a placed trial of this commit, and the own checks ran on this build only.
 
 Own checks at 8.0 ns
 --------------------
@@ -110,7 +123,11 @@ Every own check ran in the build's ``make signoff``, after the four sign-off run
      - lane no gate over 200; top two gates at 200.3 (Metal5 to TopMetal2 on one net near (118.9, 2394) um), within
        the 220 allowed
      - pass
-ECO_ROW
+   * - ``make eco-self-test``
+     - the no-change and one-net ECO scripts on copies of both final databases leave every wire outside the edit as
+       it was; a damaged copy fails the wire comparison
+     - pass
+
 
 Power, IR drop and current density at full rate
 -----------------------------------------------
