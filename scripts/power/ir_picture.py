@@ -96,6 +96,17 @@ def nice_step(span):
     return 100
 
 
+def shade(image, top_mv):
+    """The drop's colour scale, from 0 to top_mv, on a map or on the colour bar."""
+    image.min_value = 0.0
+    image.max_value = top_mv
+    mapping = image.data_mapping
+    mapping.clear_colormap()
+    for value, color in COLOR_MAP:
+        mapping.add_colormap_entry(value, color)
+    image.data_mapping = mapping
+
+
 def picture(folder, out):
     report_path = folder / "report.json"
     if not report_path.is_file():
@@ -195,13 +206,7 @@ def picture(folder, out):
         for position, value in enumerate(grid):
             if value is None:
                 image.set_mask(position % columns, position // columns, False)
-        image.min_value = 0.0
-        image.max_value = top_mv
-        mapping = image.data_mapping
-        mapping.clear_colormap()
-        for value, color in COLOR_MAP:
-            mapping.add_colormap_entry(value, color)
-        image.data_mapping = mapping
+        shade(image, top_mv)
         view.insert_image(image)
 
         outline = db.Region(db.Polygon([db.Point(um(x + dx), um(y + dy)) for x, y in die]))
@@ -230,13 +235,7 @@ def picture(folder, out):
     across = max(1, round(bar_width / pitch))
     bar = lay.Image(across, steps, db.DCplxTrans(pitch, 0, False, db.DVector(bar_x, bar_y)),
                     [top_mv * (position + 0.5) / steps for position in range(steps) for _ in range(across)])
-    bar.min_value = 0.0
-    bar.max_value = top_mv
-    mapping = bar.data_mapping
-    mapping.clear_colormap()
-    for value, color in COLOR_MAP:
-        mapping.add_colormap_entry(value, color)
-    bar.data_mapping = mapping
+    shade(bar, top_mv)
     view.insert_image(bar)
     frame = db.Region(db.Box(um(bar_x), um(bar_y), um(bar_x + bar_width), um(bar_y + bar_height)))
     top.shapes(ink).insert(frame.sized(um(line / 2)) - frame)
