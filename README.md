@@ -178,7 +178,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's tests and the byte-for-byte vector check, the pixel-period check, the four-state
 reset check, `signoff run --only lock,design,bench` for all four configurations, coverage and the mutants, the
 lane's flow through global placement with its checks, `signoff run --early` on the placed lane and on the top's
-synthesized netlist at 8.0 ns, and the floorplan check (with its counter-test on a damaged lane). On a clean clone with an empty HOME it passed in 7.8 minutes at 675bdf1 ("ci: 9 passed, 0 failed"). Other
+synthesized netlist at 8.0 ns, and the floorplan check (with its counter-test on a damaged lane). On a clean clone with an empty HOME it passed at 354ba10 ("ci: 9 passed, 0 failed"; 7.8 minutes at 675bdf1). Other
 targets: one for each flow stage (`make lane-final`, `make top-eco` and so on), `make eco-edit ECO_LEVEL=lane
 ECO_SCRIPT=edit.tcl` for a metal-only ECO on a level's final database, `make views` for the hand-off views of both
 grades, `make signoff` for both levels built at 8.0 ns, the four sign-off runs and the project's own checks, and
