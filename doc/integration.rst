@@ -371,7 +371,9 @@ period. It is built and signed off at 8.0 ns and signed off again at 8.695 ns, s
    * - ``trst_n``
      - ``tck``
      - 100 ns
-     - ``pix_clk`` and ``fab_clk`` running, resets the TAP without ``tck``, asserted at power-up
+     - ``pix_clk`` and ``fab_clk`` running, resets the TAP without ``tck``, asserted at power-up. TMS held at 1 for
+       the first two rising edges of ``tck`` after the release, since the TAP's reset is released through two
+       ``tck`` cycles
 
 Each reset is asserted asynchronously and released inside through a two-stage synchronizer of its own clock, so the
 chip may release it at any time. The 100 ns covers the five receiving cycles that the slower of ``pix_clk`` and

@@ -436,8 +436,10 @@ A write is a command to the pixel side, answered as follows. The first rule that
 
 A read returns the pixel side's run state and TABLES_VALID, and 0 for both during a pixel reset. The pixel side
 changes its state in the same cycle as it answers, and the state crosses in two stages against the answer's three,
-so a read after an OKAY shows the written values unless the pixel side has changed them since. The pixel side
-clears both bits on its reset, and clears TABLES_VALID at the end of each MBIST run.
+so a read after an OKAY shows the written values unless the pixel side has changed them since. CTRL bits 0 and 1
+are the same synchronized bits as ``STATUS`` bits 0 and 1, so a read of one register never shows RUNNING or
+TABLES_VALID older than a read of the other just before it. The pixel side clears both bits on its reset, and
+clears TABLES_VALID at the end of each MBIST run.
 
 STATUS
 ~~~~~~
@@ -635,7 +637,10 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register. TMS and TDI are
 sampled on the rising edge of ``tck``, and TDO and ``tap_tdo_en`` change on the falling edge. ``tap_tdo_en`` is high
 while the TAP is in Shift-IR or Shift-DR. Registers shift least significant bit first. Capture-IR loads 0001, and
-Test-Logic-Reset, reached by ``trst_n`` or five ``tck`` cycles with TMS high, selects IDCODE.
+Test-Logic-Reset, reached by ``trst_n`` or five ``tck`` cycles with TMS high, selects IDCODE. The TAP's reset is
+released through two ``tck`` cycles, so the TAP stays in Test-Logic-Reset at the first two rising edges of ``tck``
+after ``trst_n`` rises, whatever TMS is, and follows TMS from the third. TMS must therefore be held at 1 for those
+first two edges.
 
 The table gives each instruction in the four modes of the specification (section Modes). In ``mbist`` a run owns
 the macros, from an accepted start until DONE. ``scan_mode`` does not reach the TAP, but in ``shift`` and
@@ -768,8 +773,9 @@ and is released through two cycles of its own clock. The resets can come alone o
        are applied when conversion is next stopped with the pipeline empty.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset, IDCODE is selected, ``tap_tdo_en`` falls, and the TAP's copy of the MBIST
-       status reads 0 until the pixel side sends its current status after the release. Conversion, the register
-       file and a running MBIST go on.
+       status reads 0 until the pixel side sends its current status after the release. TMS must be held at 1 for
+       the first two rising edges of ``tck`` after ``trst_n`` rises, since the TAP stays in Test-Logic-Reset at
+       those edges. Conversion, the register file and a running MBIST go on.
 
 Where requests meet
 -------------------
@@ -814,6 +820,8 @@ that either outcome listed may happen, and the design guarantees nothing more.
      - refused, REFUSED set, the running MBIST goes on
    * - MBIST start while the pixel domain is in reset
      - refused after the release, REFUSED set
+   * - MBIST start whose Update-DR comes less than one ``pix_clk`` cycle before ``pix_rst_n`` rises
+     - free: refused after the release with REFUSED set, or started after the release
    * - MBIST start just before a pixel reset
      - free: refused, or accepted and then stopped by the reset, leaving DONE and BUSY at 0
    * - RUN = 1 and MBIST start in the same pixel cycle
