@@ -61,6 +61,7 @@ module csc_control (
   logic [3:0]  command_address;
   logic [10:0] command_index;
   logic [29:0] command_data;
+  logic        command_config;
   logic        command_answer;
   logic        answer_error;
   logic [31:0] answer_data;
@@ -68,6 +69,7 @@ module csc_control (
   logic [11:0] config_ink_limit;
   logic [7:0]  config_tag_map;
   logic        config_answer;
+  logic        config_held;
   logic        status_tables_valid;
 
   // MBIST handshakes
@@ -100,6 +102,7 @@ module csc_control (
     .command_address(command_address),
     .command_index(command_index),
     .command_data(command_data),
+    .command_config(command_config),
     .command_answer(command_answer),
     .answer_error(answer_error),
     .answer_data(answer_data),
@@ -107,6 +110,7 @@ module csc_control (
     .config_ink_limit(config_ink_limit),
     .config_tag_map(config_tag_map),
     .config_answer(config_answer),
+    .config_held(config_held),
     .status_running(run),
     .status_tables_valid(status_tables_valid),
     .status_pipe_empty(pipe_empty),
@@ -122,6 +126,7 @@ module csc_control (
     .command_address(command_address),
     .command_index(command_index),
     .command_data(command_data),
+    .command_config(command_config),
     .command_answer(command_answer),
     .answer_error(answer_error),
     .answer_data(answer_data),
@@ -129,6 +134,7 @@ module csc_control (
     .config_ink_limit(config_ink_limit),
     .config_tag_map(config_tag_map),
     .config_answer(config_answer),
+    .config_held(config_held),
     .status_tables_valid(status_tables_valid),
     .mbist_allowed(mbist_allowed),
     .mbist_busy(mbist_busy),

@@ -1,8 +1,8 @@
 // Pixel-side control: run state, table loader, configuration copy and ink commands.
 // A command is taken in the cycle where the synchronized request toggle differs from our answer toggle. We check it
 // against the run state, the pipeline and the MBIST in that same cycle, perform it, and flip the answer toggle with
-// an error flag and read data held beside it. Loader writes leave as one-cycle pulses to all lanes, and a
-// configuration copy is applied only while conversion is stopped and the pipeline is empty.
+// an error flag and read data held beside it. Loader writes leave as one-cycle pulses to all lanes. A configuration
+// copy is taken and answered on arrival, and applied only while conversion is stopped and the pipeline is empty.
 module csc_pix_control
   import csc_pkg::*;
 (
@@ -16,6 +16,7 @@ module csc_pix_control
   input  logic [3:0]  command_address,
   input  logic [10:0] command_index,
   input  logic [29:0] command_data,
+  input  logic        command_config,
   output logic        command_answer,
   output logic        answer_error,
   output logic [31:0] answer_data,
@@ -24,6 +25,7 @@ module csc_pix_control
   input  logic [11:0] config_ink_limit,
   input  logic [7:0]  config_tag_map,
   output logic        config_answer,
+  output logic        config_held,
 
   output logic        status_tables_valid,
 
@@ -117,9 +119,13 @@ module csc_pix_control
   logic loader_accept;
 
   logic [2:0] loader_settle;
+  logic       config_behind;
 
+  // A RUN = 1 command waits until the copy that held the latest values at its issue has arrived, so that a run
+  // never starts with an older copy while the newer one is still crossing.
+  assign config_behind = is_ctrl && command_data[0] && (config_request_seen != command_config);
   assign command_pending = fab_alive_seen && (command_request_seen != command_answer) && (fetch_step == 3'b000) &&
-                           (loader_settle == 3'b000);
+                           (loader_settle == 3'b000) && !config_behind;
   assign is_ctrl = command_address == WORD_CTRL;
   assign is_node = command_address == WORD_NODE_DATA;
   assign is_curve = command_address == WORD_CURVE_DATA;
@@ -218,21 +224,46 @@ module csc_pix_control
   assign curve_data = loader_data[9:0];
 
   // configuration copy
-  logic config_pending;
+  logic        config_arrival;
+  logic [11:0] held_ink_limit;
+  logic [7:0]  held_tag_map;
 
-  assign config_pending = config_request_seen != config_answer;
+  assign config_arrival = fab_alive_seen && (config_request_seen != config_answer);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       config_answer <= 1'b0;
-      ink_limit <= INK_LIMIT_RESET;
-      tag_map <= TAG_MAP_RESET;
     end else if (!fab_alive_seen) begin
       config_answer <= 1'b0;
-    end else if (config_pending && pipeline_idle) begin
+    end else if (config_arrival) begin
       config_answer <= !config_answer;
-      ink_limit <= config_ink_limit;
-      tag_map <= config_tag_map;
+    end
+  end
+
+  always_ff @(posedge pix_clk) begin
+    if (config_arrival) begin
+      held_ink_limit <= config_ink_limit;
+      held_tag_map <= config_tag_map;
+    end
+  end
+
+  // applied configuration, from an arriving copy or the held one
+  always_ff @(posedge pix_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      config_held <= 1'b0;
+      ink_limit <= INK_LIMIT_RESET;
+      tag_map <= TAG_MAP_RESET;
+    end else if (pipeline_idle) begin
+      config_held <= 1'b0;
+      if (config_arrival) begin
+        ink_limit <= config_ink_limit;
+        tag_map <= config_tag_map;
+      end else if (config_held) begin
+        ink_limit <= held_ink_limit;
+        tag_map <= held_tag_map;
+      end
+    end else if (config_arrival) begin
+      config_held <= 1'b1;
     end
   end
 

@@ -31,6 +31,7 @@ module csc_regfile
   output logic [3:0]  command_address,
   output logic [10:0] command_index,
   output logic [29:0] command_data,
+  output logic        command_config,
   input  logic        command_answer,
   input  logic        answer_error,
   input  logic [31:0] answer_data,
@@ -39,6 +40,7 @@ module csc_regfile
   output logic [11:0] config_ink_limit,
   output logic [7:0]  config_tag_map,
   input  logic        config_answer,
+  input  logic        config_held,
 
   input  logic        status_running,
   input  logic        status_tables_valid,
@@ -90,6 +92,7 @@ module csc_regfile
 
   // pixel side as seen here
   logic pix_alive_seen;
+  logic config_held_seen;
   logic command_answer_seen;
   logic config_answer_seen;
   logic running_seen;
@@ -97,9 +100,11 @@ module csc_regfile
   logic pipe_empty_seen;
   logic mbist_active_seen;
 
-  csc_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_sync_pix_alive (
+  // The pixel side's levels are sampled through our own reset, so that the first transfer after its release
+  // already reads the pixel side's state.
+  csc_sync #(.STAGES(2)) u_sync_pix_alive (
     .clock(fab_clk),
-    .reset_n(fab_reset_n),
+    .reset_n(1'b1),
     .data_in(pix_alive),
     .data_out(pix_alive_seen)
   );
@@ -120,30 +125,37 @@ module csc_regfile
 
   csc_sync #(.STAGES(2)) u_sync_running (
     .clock(fab_clk),
-    .reset_n(fab_reset_n),
+    .reset_n(1'b1),
     .data_in(status_running),
     .data_out(running_seen)
   );
 
   csc_sync #(.STAGES(2)) u_sync_tables_valid (
     .clock(fab_clk),
-    .reset_n(fab_reset_n),
+    .reset_n(1'b1),
     .data_in(status_tables_valid),
     .data_out(tables_valid_seen)
   );
 
-  csc_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_sync_pipe_empty (
+  csc_sync #(.STAGES(2)) u_sync_pipe_empty (
     .clock(fab_clk),
-    .reset_n(fab_reset_n),
+    .reset_n(1'b1),
     .data_in(status_pipe_empty),
     .data_out(pipe_empty_seen)
   );
 
   csc_sync #(.STAGES(2)) u_sync_mbist_active (
     .clock(fab_clk),
-    .reset_n(fab_reset_n),
+    .reset_n(1'b1),
     .data_in(status_mbist_active),
     .data_out(mbist_active_seen)
+  );
+
+  csc_sync #(.STAGES(2)) u_sync_config_held (
+    .clock(fab_clk),
+    .reset_n(1'b1),
+    .data_in(config_held),
+    .data_out(config_held_seen)
   );
 
   // fabric reset-active level for the pixel side
@@ -318,7 +330,8 @@ module csc_regfile
   // read data
   logic config_pending;
 
-  assign config_pending = config_dirty || (config_answer_seen != config_request);
+  // The held level crosses in two stages against the answer's three, so it is seen no later than the answer.
+  assign config_pending = config_dirty || (config_answer_seen != config_request) || config_held_seen;
 
   always_comb begin
     read_value = 32'd0;
@@ -361,11 +374,13 @@ module csc_regfile
   end
 
   // The command word is left out of the reset so that a fabric reset never changes it while the pixel side
-  // might be taking it.
+  // might be taking it. command_config is the configuration request toggle as it stands once the latest values
+  // have been sent, and the pixel side holds a RUN = 1 command until it has seen that toggle.
   always_ff @(posedge fab_clk) begin
     if (command_issue) begin
       command_address <= phase_word;
       command_data <= ahb_wdata[29:0];
+      command_config <= config_request ^ config_dirty;
       case (phase_word)
         WORD_NODE_DATA: command_index <= {node_table, node_number};
         WORD_CURVE_DATA: command_index <= {3'd0, curve_select, curve_entry};

@@ -77,7 +77,7 @@ reason = "the flop that records an address phase while the slave is still held i
 [[crossing]]
 scheme = "reset"
 from = ["u_control.u_pix_control.pix_alive", "u_control.u_regfile.fab_alive", "u_control.u_tap.tap_alive"]
-reason = "each domain's reset-active level is synchronized into the other domains and clears their side of its handshakes"
+reason = "each domain's reset-active level is synchronized into the other domains and clears their side of its handshakes; the pixel level's synchronizer in the fabric domain has no reset, since STATUS also shows it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,12 +86,12 @@ reason = "request and answer toggles of the command, configuration, MBIST start 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_pix_control.run", "u_control.u_pix_control.status_tables_valid", "u_control.u_mbist.busy", "u_input_stage.pipe_empty"]
-reason = "status levels of the pixel side, read by the register file's STATUS"
+from = ["u_control.u_pix_control.run", "u_control.u_pix_control.status_tables_valid", "u_control.u_mbist.busy", "u_input_stage.pipe_empty", "u_control.u_pix_control.config_held"]
+reason = "status levels of the pixel side, read by the register file's CTRL and STATUS; their synchronizers have no reset, so they follow the pixel side through a fabric reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_regfile.command_address", "u_control.u_regfile.command_data", "u_control.u_regfile.command_index"]
+from = ["u_control.u_regfile.command_address", "u_control.u_regfile.command_data", "u_control.u_regfile.command_index", "u_control.u_regfile.command_config"]
 reason = "the command word is held from the request toggle until its answer"
 
 [[crossing]]
@@ -102,7 +102,7 @@ reason = "the answer is held from the answer toggle until the next command"
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_regfile.config_ink_limit", "u_control.u_regfile.config_tag_map"]
-reason = "the configuration copy is held from its request toggle until its answer"
+reason = "the configuration copy is held from its request toggle until its answer, which the pixel side gives when it takes the copy"
 
 [[crossing]]
 scheme = "qualified"
