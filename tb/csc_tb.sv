@@ -8,6 +8,7 @@ module csc_tb;
   localparam int TABLE_WORDS = 2 * NODES_PER_TABLE;
   localparam int LATENCY = 17;
   localparam real RESET_MIN_NS = 100.0;
+  localparam int FABRIC_FIRST_EDGE = 4;
   localparam logic [2:0] WORD = 3'b010;
 
   // STATUS bits
@@ -26,18 +27,21 @@ module csc_tb;
 
   typedef enum int {SINK_READY, SINK_RANDOM, SINK_HOLD} sink_mode_t;
 
-  // A beat may carry a second allowed result, where either of two outcomes is correct.
+  // A beat may carry a second allowed result, where either of two outcomes is correct. A deferred beat is only
+  // logged, and its test judges it.
   typedef struct {
     logic [127:0] data;
     logic [167:0] expected;
     logic [167:0] alternative;
     bit           has_alternative;
+    bit           deferred;
   } source_t;
 
   typedef struct {
     logic [167:0] expected;
     logic [167:0] alternative;
     bit           has_alternative;
+    bit           deferred;
     longint       accept_cycle;
     bit           check_latency;
   } flight_t;
@@ -237,9 +241,21 @@ module csc_tb;
     return int'(random_word() % limit);
   endfunction
 
+  // $finish ends the run at the end of the time step, so the caller's code runs on until its next wait.
+  bit bench_failed = 1'b0;
+
   function automatic void fail(input string message);
     $display("BENCH FAIL: %s: %s at %0.1f ns", test_name, message, $realtime);
+    bench_failed = 1'b1;
     $finish;
+  endfunction
+
+  // A failure printed without ending the run, so that a test can go through its other cases first
+  int recorded_failures = 0;
+
+  function automatic void record_failure(input string message);
+    $display("BENCH FAIL: %s: %s at %0.1f ns", test_name, message, $realtime);
+    recorded_failures++;
   endfunction
 
   // ------------------------------------------------------------------------------------------------------------
@@ -454,6 +470,7 @@ module csc_tb;
   flight_t      in_flight [$];
   int           alternative_matches = 0;
   bit           alternative_log [$];
+  logic [167:0] deferred_outputs [$];
   int           source_gap_percent = 0;
   bit           source_flush = 1'b0;
   sink_mode_t   sink_mode = SINK_READY;
@@ -505,6 +522,7 @@ module csc_tb;
       beat.expected = offered.expected;
       beat.alternative = offered.alternative;
       beat.has_alternative = offered.has_alternative;
+      beat.deferred = offered.deferred;
       beat.accept_cycle = pix_cycle;
       beat.check_latency = latency_check;
       in_flight.push_back(beat);
@@ -525,7 +543,9 @@ module csc_tb;
       if (beat.has_alternative) begin
         alternative_log.push_back(cmyk_data === beat.alternative);
       end
-      if (beat.has_alternative && cmyk_data === beat.alternative) begin
+      if (beat.deferred) begin
+        deferred_outputs.push_back(cmyk_data);
+      end else if (beat.has_alternative && cmyk_data === beat.alternative) begin
         alternative_matches++;
       end else begin
         for (int p = 0; p < 4; p++) begin
@@ -610,6 +630,17 @@ module csc_tb;
     beat.expected = expected;
     beat.alternative = '0;
     beat.has_alternative = 1'b0;
+    beat.deferred = 1'b0;
+    source_data.push_back(beat);
+  endtask
+
+  task automatic enqueue_beat_deferred(input logic [127:0] data);
+    source_t beat;
+    beat.data = data;
+    beat.expected = '0;
+    beat.alternative = '0;
+    beat.has_alternative = 1'b0;
+    beat.deferred = 1'b1;
     source_data.push_back(beat);
   endtask
 
@@ -620,6 +651,7 @@ module csc_tb;
     beat.expected = expected;
     beat.alternative = alternative;
     beat.has_alternative = 1'b1;
+    beat.deferred = 1'b0;
     source_data.push_back(beat);
   endtask
 
@@ -1213,6 +1245,7 @@ module csc_tb;
     convert(0, scenario_beats, "ink_high");
     report_latency();
     stop_and_drain("stop after ink_high");
+    replaced_configuration();
   endtask
 
   // undercolor curve above its own input (design review R8)
@@ -1310,6 +1343,262 @@ module csc_tb;
     wait_source_taken(200, what);
     wait_delivered(200, what);
     stop_and_drain(what);
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
+  // two configuration writes while conversion runs
+
+  // Configuration A (limit 4095, tag map 0x00) is applied and beats flow when INK_LIMIT 300 is written, which
+  // makes copy B (300, 0x00). INK_LIMIT 4095 and TAG_MAP 0xFF follow, so the registers hold C (4095, 0xFF). Every
+  // beat of the next run must be converted with A or with C, never with B.
+  localparam logic [11:0] REPLACED_LIMIT = 12'd300;
+  localparam logic [11:0] NEWEST_LIMIT = 12'd4095;
+  localparam logic [7:0]  NEWEST_TAG_MAP = 8'hFF;
+  localparam logic [11:0] FIRST_LIMIT = 12'd4095;
+  localparam logic [7:0]  FIRST_TAG_MAP = 8'h00;
+
+  // gray nodes in lanes 0 and 3 show the tag map, color nodes in lanes 1 and 2 the limit and the table
+  probe_t replaced_probes [4] = '{'{2'd0, 3, 3, 3}, '{2'd1, 4, 6, 1}, '{2'd2, 5, 2, 6}, '{2'd3, 6, 6, 6}};
+  int     replaced_gaps [3][2] = '{'{4, 3}, '{1, 1}, '{6, 6}};
+  int     replaced_variants = 3;
+  int     replaced_stop_kinds = 2;
+  int     restart_delays = 6;
+  int     replaced_beats = 8;
+
+  function automatic logic [127:0] replaced_beat_input();
+    logic [127:0] data;
+    for (int p = 0; p < 4; p++) begin
+      data[32*p +: 32] = node_pixel_input(replaced_probes[p].tag, replaced_probes[p].r, replaced_probes[p].g,
+                                          replaced_probes[p].b);
+    end
+    return data;
+  endfunction
+
+  function automatic logic [167:0] replaced_beat_output(input logic [11:0] limit, input logic [7:0] tag_map);
+    logic [167:0] data;
+    for (int p = 0; p < 4; p++) begin
+      data[42*p +: 42] = node_pixel_output(replaced_probes[p].tag, replaced_probes[p].r, replaced_probes[p].g,
+                                           replaced_probes[p].b, limit, tag_map);
+    end
+    return data;
+  endfunction
+
+  // INK_LIMIT 300, INK_LIMIT 4095 and TAG_MAP 0xFF, with the given fab_clk cycles between address phases. One
+  // cycle apart means pipelined, each address phase in the data phase of the write before it.
+  task automatic replacing_writes(input int first_gap, input int second_gap, input string what);
+    logic writes [$] = '{1'b1, 1'b1, 1'b1};
+    logic [11:0] addresses [$] = '{REG_INK_LIMIT, REG_INK_LIMIT, REG_TAG_MAP};
+    logic [31:0] values [$] = '{32'(REPLACED_LIMIT), 32'(NEWEST_LIMIT), 32'(NEWEST_TAG_MAP)};
+    int gaps [3];
+    logic responses [$];
+    logic [31:0] read_data [$];
+    logic [31:0] unused;
+    logic response;
+    gaps = '{0, first_gap, second_gap};
+    if (first_gap == 1 && second_gap == 1) begin
+      u_ahb.pipeline(writes, addresses, values, responses, read_data);
+      foreach (responses[i]) begin
+        if (responses[i] !== 1'b0) fail($sformatf("%s: write %0d ended with ERROR", what, i));
+      end
+    end else begin
+      if (first_gap < 2 || second_gap < 2) fail($sformatf("%s: no driver for these gaps", what));
+      @(posedge fab_clk);
+      #1.0;
+      for (int i = 0; i < 3; i++) begin
+        if (i > 0) begin
+          repeat (gaps[i] - 2) @(posedge fab_clk);
+          #1.0;
+        end
+        u_ahb.access(1'b1, addresses[i], WORD, values[i], 1'b1, u_ahb.EXPECT_OKAY, 32'h0, 32'h0, what, unused,
+                     response);
+      end
+    end
+    register_limit = NEWEST_LIMIT;
+    register_tag_map = NEWEST_TAG_MAP;
+  endtask
+
+  // One case: the writes while running, a stop, and a RUN = 1 the given fab_clk cycles after the stop's OKAY
+  // (pipeline empty at the stop) or after the last beat left (beats inside at the stop). Returns 0 for a run
+  // converted with A, 1 for C and 2 for anything else.
+  task automatic replaced_case(input int variant, input int stop_kind, input int delay, output int outcome);
+    logic [127:0] data;
+    logic [167:0] first_output;
+    logic [167:0] replaced_output;
+    logic [167:0] newest_output;
+    logic [31:0] unused;
+    logic response;
+    longint start;
+    longint stop_cycle;
+    string what;
+    int first_count;
+    int newest_count;
+    string seen;
+    string allowed;
+    if (stop_kind == 0) begin
+      what = $sformatf("writes %0d and %0d cycles apart, pipeline empty at the stop, RUN %0d cycles after its OKAY",
+                       replaced_gaps[variant][0], replaced_gaps[variant][1], delay);
+    end else begin
+      what = $sformatf("writes %0d and %0d cycles apart, beats inside at the stop, RUN %0d cycles after the last beat",
+                       replaced_gaps[variant][0], replaced_gaps[variant][1], delay);
+    end
+    data = replaced_beat_input();
+    first_output = replaced_beat_output(FIRST_LIMIT, FIRST_TAG_MAP);
+    replaced_output = replaced_beat_output(REPLACED_LIMIT, FIRST_TAG_MAP);
+    newest_output = replaced_beat_output(NEWEST_LIMIT, NEWEST_TAG_MAP);
+
+    // A applied, beats at full rate
+    write_config(FIRST_LIMIT, FIRST_TAG_MAP);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": A applied"});
+    start_run({what, ": RUN with A"});
+    for (int i = 0; i < 64; i++) begin
+      enqueue_beat(data, first_output);
+    end
+    start = accepted_beats;
+    wait (accepted_beats >= start + 6);
+    replacing_writes(replaced_gaps[variant][0], replaced_gaps[variant][1], what);
+    expect_status(ST_CONFIG_PENDING, 1'b1, {what, ": configuration written while running"});
+    read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, 32'(NEWEST_LIMIT), {what, ": INK_LIMIT"});
+    read_expect(REG_TAG_MAP, 32'hFFFF_FFFF, 32'(NEWEST_TAG_MAP), {what, ": TAG_MAP"});
+
+    // stop and start again, with the next beats offered as soon as the input closes
+    if (stop_kind == 0) begin
+      wait_source_taken(400, what);
+      wait_delivered(400, what);
+    end else if (source_data.size() == 0) begin
+      fail({what, ": the source ran dry before the stop"});
+    end
+    deferred_outputs.delete();
+    stop_cycle = pix_cycle;
+    fork
+      begin
+        if (stop_kind == 0 && delay == 0) begin
+          logic writes [$] = '{1'b1, 1'b1};
+          logic [11:0] addresses [$] = '{REG_CTRL, REG_CTRL};
+          logic [31:0] values [$] = '{32'h2, 32'h3};
+          logic responses [$];
+          logic [31:0] read_data [$];
+          u_ahb.pipeline(writes, addresses, values, responses, read_data);
+          if (responses[0] !== 1'b0 || responses[1] !== 1'b0) fail({what, ": stop or RUN ended with ERROR"});
+        end else begin
+          stop_run({what, ": stop"});
+          if (stop_kind == 0) begin
+            repeat (delay - 1) @(posedge fab_clk);
+          end else begin
+            wait (in_flight.size() == 0 || pix_cycle > stop_cycle + 400);
+            if (in_flight.size() != 0) fail({what, ": beats still inside 400 cycles after the stop"});
+            repeat (delay) @(posedge fab_clk);
+          end
+          #1.0;
+          u_ahb.access(1'b1, REG_CTRL, WORD, 32'h3, 1'b1, u_ahb.EXPECT_OKAY, 32'h0, 32'h0, {what, ": RUN"}, unused,
+                       response);
+        end
+      end
+      begin
+        wait (!rgb_ready || pix_cycle > stop_cycle + 400);
+        if (rgb_ready) fail({what, ": rgb_ready still high 400 cycles after the stop"});
+        if (stop_kind == 1) withdraw_source();
+        for (int i = 0; i < replaced_beats; i++) begin
+          enqueue_beat_deferred(data);
+        end
+      end
+    join
+    wait_source_taken(400, {what, ": beats after the RUN"});
+    wait_delivered(400, {what, ": beats after the RUN"});
+    if (deferred_outputs.size() != replaced_beats) begin
+      fail($sformatf("%s: %0d of %0d beats after the RUN were logged", what, deferred_outputs.size(),
+                     replaced_beats));
+    end
+
+    // every beat converted with A or with C, and one of them for the whole run
+    first_count = 0;
+    newest_count = 0;
+    foreach (deferred_outputs[i]) begin
+      if (deferred_outputs[i] === first_output) begin
+        first_count++;
+      end else if (deferred_outputs[i] === newest_output) begin
+        newest_count++;
+      end else if (first_count + newest_count == i) begin
+        int lane;
+        lane = 0;
+        for (int p = 3; p >= 0; p--) begin
+          if (deferred_outputs[i][42*p +: 42] !== first_output[42*p +: 42]
+              && deferred_outputs[i][42*p +: 42] !== newest_output[42*p +: 42]) begin
+            lane = p;
+          end
+        end
+        seen = $sformatf("%s: beat %0d lane %0d is %s", what, i, lane,
+                         pixel_text(deferred_outputs[i][42*lane +: 42]));
+        allowed = $sformatf("expected %s (A, limit %0d, tag map 0x%02h) or %s (C, limit %0d, tag map 0x%02h)",
+                            pixel_text(first_output[42*lane +: 42]), FIRST_LIMIT, FIRST_TAG_MAP,
+                            pixel_text(newest_output[42*lane +: 42]), NEWEST_LIMIT, NEWEST_TAG_MAP);
+        if (deferred_outputs[i] === replaced_output) begin
+          allowed = {allowed, $sformatf(", and the beat is B (limit %0d, tag map 0x%02h), the copy that later writes",
+                                        REPLACED_LIMIT, FIRST_TAG_MAP), " replaced"};
+        end
+        record_failure({seen, ", ", allowed});
+      end
+    end
+    if (first_count == replaced_beats) begin
+      outcome = 0;
+      expect_status(ST_CONFIG_PENDING, 1'b1, {what, ": A held, C still pending"});
+    end else if (newest_count == replaced_beats) begin
+      outcome = 1;
+      wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": C applied before the first beat"});
+    end else begin
+      outcome = 2;
+      if (first_count + newest_count == replaced_beats) begin
+        record_failure($sformatf("%s: %0d beats of one run converted with A and %0d with C", what, first_count,
+                                 newest_count));
+      end
+    end
+
+    // once stopped and empty, C is applied and converts the next run
+    stop_and_drain({what, ": stop after the run"});
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": C applied once stopped and empty"});
+    start_run({what, ": RUN with C"});
+    for (int i = 0; i < replaced_beats; i++) begin
+      enqueue_beat(data, newest_output);
+    end
+    wait_source_taken(400, {what, ": run with C"});
+    wait_delivered(400, {what, ": run with C"});
+    stop_and_drain({what, ": stop after the run with C"});
+  endtask
+
+  task automatic replaced_configuration();
+    int outcome;
+    int counts [3];
+    logic [167:0] first_output;
+    logic [167:0] replaced_output;
+    logic [167:0] newest_output;
+    for (int p = 0; p < 4; p++) begin
+      prepare_node(probe_word(replaced_probes[p], FIRST_TAG_MAP));
+      prepare_node(probe_word(replaced_probes[p], NEWEST_TAG_MAP));
+    end
+    first_output = replaced_beat_output(FIRST_LIMIT, FIRST_TAG_MAP);
+    replaced_output = replaced_beat_output(REPLACED_LIMIT, FIRST_TAG_MAP);
+    newest_output = replaced_beat_output(NEWEST_LIMIT, NEWEST_TAG_MAP);
+    for (int p = 0; p < 4; p++) begin
+      if (replaced_output[42*p +: 42] === first_output[42*p +: 42]
+          || replaced_output[42*p +: 42] === newest_output[42*p +: 42]
+          || first_output[42*p +: 42] === newest_output[42*p +: 42]) begin
+        fail($sformatf("lane %0d of the replaced-copy probe cannot tell A, B and C apart", p));
+      end
+    end
+    counts = '{0, 0, 0};
+    for (int variant = 0; variant < replaced_variants; variant++) begin
+      for (int stop_kind = 0; stop_kind < replaced_stop_kinds; stop_kind++) begin
+        for (int delay = 0; delay < restart_delays; delay++) begin
+          replaced_case(variant, stop_kind, delay, outcome);
+          counts[outcome]++;
+        end
+      end
+    end
+    $display("runs after two configuration writes: %0d converted with A, %0d with C, %0d with neither", counts[0],
+             counts[1], counts[2]);
+    if (recorded_failures != 0) begin
+      fail($sformatf("%0d of %0d runs after two configuration writes were not converted with A or C throughout",
+                     counts[2], counts[0] + counts[1] + counts[2]));
+    end
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
@@ -2037,6 +2326,47 @@ module csc_tb;
     read_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL after the fabric reset, still running");
     expect_status(ST_RUNNING, 1'b1, "conversion goes on after the fabric reset");
     expect_status(ST_CONFIG_PENDING, 1'b1, "reset values pending while running");
+
+    // CTRL, then STATUS, read at the first edge where transfers complete normally, each after its own fabric
+    // reset with beats inside. The pixel side held its state throughout, so both show it.
+    for (int read = 0; read < 2; read++) begin
+      logic [11:0] address;
+      logic [31:0] expected;
+      string name;
+      address = read == 0 ? REG_CTRL : REG_STATUS;
+      expected = read == 0 ? 32'h3 : 32'h23;
+      name = read == 0 ? string'("CTRL") : string'("STATUS");
+      if (source_data.size() < 32) begin
+        fail($sformatf("%0d beats left on the source for a fabric reset in mid-traffic", source_data.size()));
+      end
+      @(posedge fab_clk);
+      #3.3;
+      fab_rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      fab_rst_n = 1'b1;
+      fabric_reset_effects();
+      u_ahb.transfer_at_reset_edge(FABRIC_FIRST_EDGE, 1'b0, address, 32'h0, data, response);
+      if (in_flight.size() == 0 || !rgb_ready) begin
+        fail($sformatf("%s read after the fabric reset: conversion stopped or no beat inside", name));
+      end
+      if (response !== 1'b0 || data !== expected) begin
+        string fields;
+        if (read == 0) begin
+          fields = $sformatf("RUN %b TABLES_VALID %b", data[0], data[1]);
+        end else begin
+          fields = $sformatf("RUNNING %b TABLES_VALID %b PIPE_EMPTY %b MBIST_ACTIVE %b PIX_RESET %b CONFIG_PENDING %b",
+                             data[ST_RUNNING], data[ST_TABLES_VALID], data[ST_PIPE_EMPTY], data[ST_MBIST_ACTIVE],
+                             data[ST_PIX_RESET], data[ST_CONFIG_PENDING]);
+        end
+        record_failure({$sformatf("%s read at fab_clk edge %0d after a fabric reset with beats inside ", name,
+                                  FABRIC_FIRST_EDGE),
+                        $sformatf("ends with %s and gives 0x%08h (%s), expected OKAY and 0x%08h",
+                                  response === 1'b0 ? string'("OKAY") : string'("ERROR"), data, fields, expected)});
+      end
+    end
+    if (recorded_failures != 0) begin
+      fail("a read at the first normal edge after a fabric reset does not show the pixel side's state");
+    end
     enqueue_scenario(160, 32);
     wait_source_taken(4000, "beats after the fabric reset");
     wait_delivered(4000, "beats after the fabric reset");
@@ -2073,13 +2403,13 @@ module csc_tb;
         #1.0;
       end
       u_ahb.transfer(1'b1, REG_INK_LIMIT, WORD, 32'h100 + cycle, 1'b1, data, response);
-      if (cycle <= 3 && response !== 1'b1) begin
+      if (cycle < FABRIC_FIRST_EDGE && response !== 1'b1) begin
         fail($sformatf("write in cycle %0d after the fabric reset ended with OKAY", cycle));
       end
-      if (cycle > 3 && response !== 1'b0) begin
+      if (cycle >= FABRIC_FIRST_EDGE && response !== 1'b0) begin
         fail($sformatf("write in cycle %0d after the fabric reset ended with ERROR", cycle));
       end
-      read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, cycle <= 3 ? 32'hFFF : 32'h100 + cycle,
+      read_expect(REG_INK_LIMIT, 32'hFFFF_FFFF, cycle < FABRIC_FIRST_EDGE ? 32'hFFF : 32'h100 + cycle,
                   $sformatf("INK_LIMIT after a write in cycle %0d after the fabric reset", cycle));
     end
     fab_rst_n = 1'b0;
@@ -3119,8 +3449,14 @@ module csc_tb;
   bit  test_known = 1'b0;
 
   task automatic finish_bench();
+    if (bench_failed) return;
     if (in_flight.size() != 0) begin
       fail($sformatf("%0d beats never left", in_flight.size()));
+      return;
+    end
+    if (recorded_failures != 0) begin
+      fail($sformatf("%0d failures above", recorded_failures));
+      return;
     end
     $display("accepted %0d beats, delivered %0d, %0d AHB transfers, %0.0f ns", accepted_beats, delivered_beats,
              u_ahb.transfers, $realtime);

@@ -59,6 +59,18 @@ module csc_tb_ahb (
   logic [31:0] pipeline_read_data [$];
   logic [31:0] result_data;
   logic        result_response;
+  int          address_stalls;
+
+  // fab_clk edges since the fabric reset
+  int edges_since_reset = 0;
+
+  always @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      edges_since_reset <= 0;
+    end else if (edges_since_reset < STALL_LIMIT) begin
+      edges_since_reset <= edges_since_reset + 1;
+    end
+  end
 
   assign ahb_ready = slave_data_phase ? ahb_readyout : other_ready;
 
@@ -174,6 +186,7 @@ module csc_tb_ahb (
         fail($sformatf("address phase at 0x%03h held for %0d cycles", request_address, stall));
       end
     end
+    address_stalls = stall;
     #(DRIVE_NS);
     ahb_sel = 1'b0;
     ahb_trans = IDLE;
@@ -392,6 +405,25 @@ module csc_tb_ahb (
                           input logic [31:0] write_data, input bit present_now,
                           output logic [31:0] read_data, output logic response);
     access(write, address, size, write_data, present_now, EXPECT_ANY, 32'h0, 32'h0, "", read_data, response);
+  endtask
+
+  // A transfer whose address phase is taken at the given fab_clk edge after fab_rst_n rises, counting from 1.
+  // The caller releases the reset and calls this before the first edge.
+  task automatic transfer_at_reset_edge(input int edge_number, input logic write, input logic [11:0] address,
+                                        input logic [31:0] write_data, output logic [31:0] read_data,
+                                        output logic response);
+    if (edge_number < 1 || !fab_rst_n || edges_since_reset != 0) begin
+      fail($sformatf("transfer for edge %0d after the fabric reset asked for after the first edge", edge_number));
+    end
+    if (edge_number > 1) begin
+      repeat (edge_number - 1) @(posedge fab_clk);
+      #(DRIVE_NS);
+    end
+    transfer(write, address, WORD, write_data, 1'b1, read_data, response);
+    if (aborted || address_stalls != 0) begin
+      fail($sformatf("address phase at 0x%03h was not taken at edge %0d after the fabric reset", address,
+                     edge_number));
+    end
   endtask
 
   task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
