@@ -1564,6 +1564,53 @@ module csc_tb;
     stop_and_drain({what, ": stop after the run with C"});
   endtask
 
+  // The same writes with conversion stopped and the pipeline empty, then RUN = 1 the given fab_clk cycles after the
+  // last write's OKAY, or pipelined right behind it for 0. The run must start with C, since RUN = 1 is executed
+  // only once the copy holding the values of its write has arrived.
+  task automatic stopped_case(input int variant, input int delay);
+    logic [127:0] data;
+    logic [167:0] newest_output;
+    logic [31:0] unused;
+    logic response;
+    string what;
+    what = $sformatf("writes %0d and %0d cycles apart while stopped, RUN %0d cycles after the last",
+                     replaced_gaps[variant][0], replaced_gaps[variant][1], delay);
+    data = replaced_beat_input();
+    newest_output = replaced_beat_output(NEWEST_LIMIT, NEWEST_TAG_MAP);
+    write_config(FIRST_LIMIT, FIRST_TAG_MAP);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": A applied"});
+    if (delay == 0) begin
+      logic writes [$] = '{1'b1, 1'b1, 1'b1, 1'b1};
+      logic [11:0] addresses [$] = '{REG_INK_LIMIT, REG_INK_LIMIT, REG_TAG_MAP, REG_CTRL};
+      logic [31:0] values [$] = '{32'(REPLACED_LIMIT), 32'(NEWEST_LIMIT), 32'(NEWEST_TAG_MAP), 32'h3};
+      logic responses [$];
+      logic [31:0] read_data [$];
+      if (replaced_gaps[variant][0] != 1 || replaced_gaps[variant][1] != 1) begin
+        fail($sformatf("%s: RUN pipelined behind writes that are not", what));
+      end
+      u_ahb.pipeline(writes, addresses, values, responses, read_data);
+      foreach (responses[i]) begin
+        if (responses[i] !== 1'b0) fail($sformatf("%s: write %0d ended with ERROR", what, i));
+      end
+      register_limit = NEWEST_LIMIT;
+      register_tag_map = NEWEST_TAG_MAP;
+    end else begin
+      replacing_writes(replaced_gaps[variant][0], replaced_gaps[variant][1], what);
+      repeat (delay - 1) @(posedge fab_clk);
+      #1.0;
+      u_ahb.access(1'b1, REG_CTRL, WORD, 32'h3, 1'b1, u_ahb.EXPECT_OKAY, 32'h0, 32'h0, {what, ": RUN"}, unused,
+                   response);
+    end
+    wait_status(ST_RUNNING, 1'b1, 1000, {what, ": running"});
+    for (int i = 0; i < replaced_beats; i++) begin
+      enqueue_beat(data, newest_output);
+    end
+    wait_source_taken(400, what);
+    wait_delivered(400, what);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": C applied"});
+    stop_and_drain({what, ": stop"});
+  endtask
+
   task automatic replaced_configuration();
     int outcome;
     int counts [3];
@@ -1598,6 +1645,13 @@ module csc_tb;
     if (recorded_failures != 0) begin
       fail($sformatf("%0d of %0d runs after two configuration writes were not converted with A or C throughout",
                      counts[2], counts[0] + counts[1] + counts[2]));
+    end
+
+    for (int variant = 0; variant < replaced_variants; variant++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        if (delay == 0 && (replaced_gaps[variant][0] != 1 || replaced_gaps[variant][1] != 1)) continue;
+        stopped_case(variant, delay);
+      end
     end
   endtask
 
@@ -3460,6 +3514,7 @@ module csc_tb;
     end
     $display("accepted %0d beats, delivered %0d, %0d AHB transfers, %0.0f ns", accepted_beats, delivered_beats,
              u_ahb.transfers, $realtime);
+    u_ahb.print_figures();
     $display("BENCH PASS");
     $finish;
   endtask

@@ -74,6 +74,71 @@ module csc_tb_ahb (
 
   assign ahb_ready = slave_data_phase ? ahb_readyout : other_ready;
 
+  // Data-phase figures of every NONSEQ or SEQ transfer to this slave, by register, direction, RUN bit of a CTRL
+  // write and response: the cycles with ahb_readyout low, counted as the interface's table counts them. Printed at
+  // the end of a run; they judge nothing.
+  int          figure_low_min [string];
+  int          figure_low_max [string];
+  int          figure_count [string];
+  bit          figure_phase = 1'b0;
+  logic [11:0] figure_address;
+  logic        figure_write;
+  logic [2:0]  figure_size;
+  int          figure_low;
+
+  function automatic string figure_name(input logic [11:0] address, input logic [2:0] size);
+    string names [11] = '{"CTRL", "STATUS", "INK_LIMIT", "TAG_MAP", "NODE_INDEX", "NODE_DATA", "CURVE_INDEX",
+                          "CURVE_DATA", "INK_CTRL", "INK_SELECT", "INK_DATA"};
+    if (size != WORD || address[1:0] != 2'b00 || address > 12'h028) return "wrong size or address";
+    return names[address[5:2]];
+  endfunction
+
+  always @(posedge fab_clk or negedge fab_rst_n) begin
+    string key;
+    string direction;
+    string response;
+    if (!fab_rst_n) begin
+      figure_phase = 1'b0;
+    end else begin
+      if (figure_phase && ahb_readyout) begin
+        direction = "read";
+        if (figure_write) direction = "write";
+        response = "OKAY";
+        if (ahb_resp) response = "ERROR";
+        key = $sformatf("%s %s", figure_name(figure_address, figure_size), direction);
+        if (key == "CTRL write") begin
+          key = $sformatf("%s RUN %0d", key, ahb_wdata[0]);
+        end
+        key = $sformatf("%s %s", key, response);
+        if (!figure_count.exists(key)) begin
+          figure_count[key] = 0;
+          figure_low_min[key] = figure_low;
+          figure_low_max[key] = figure_low;
+        end
+        figure_count[key]++;
+        if (figure_low < figure_low_min[key]) figure_low_min[key] = figure_low;
+        if (figure_low > figure_low_max[key]) figure_low_max[key] = figure_low;
+        figure_phase = 1'b0;
+      end else if (figure_phase) begin
+        figure_low++;
+      end
+      if (ahb_sel && ahb_trans[1] && ahb_ready) begin
+        figure_phase = 1'b1;
+        figure_address = ahb_addr;
+        figure_write = ahb_write;
+        figure_size = ahb_size;
+        figure_low = 0;
+      end
+    end
+  end
+
+  function automatic void print_figures();
+    foreach (figure_count[key]) begin
+      $display("ahb data phase: %s: %0d to %0d cycles with ahb_readyout low, %0d transfers", key,
+               figure_low_min[key], figure_low_max[key], figure_count[key]);
+    end
+  endfunction
+
   initial begin
     ahb_sel = 1'b0;
     ahb_addr = '0;
