@@ -483,11 +483,12 @@ STATUS
      - reserved
 
 Bits 0 to 4 each follow the pixel side through a two-stage synchronizer, at most four ``fab_clk`` cycles late, and
-bits that change together on the pixel side can be seen in different reads. CONFIG_PENDING is set by a write of
-``INK_LIMIT`` or ``TAG_MAP``, by a fabric reset and while the pixel domain is in reset, since a full copy follows
-the release of either. It is cleared when the pixel side reports that it has applied the copy that holds the latest
-values. During a pixel reset ``STATUS`` reads 0x34 once the
-reset has crossed.
+bits that change together on the pixel side can be seen in different reads. The synchronizers keep sampling through
+a fabric reset, so from the first transfer that completes normally after one (section Resets at the ports) bits 0
+to 4 show the pixel side's state. CONFIG_PENDING is set by a write of ``INK_LIMIT`` or ``TAG_MAP``, by a fabric
+reset and while the pixel domain is in reset, since a full copy follows the release of either. It stays 1 until the
+pixel side has applied the copy that holds the register file's latest values. During a pixel reset ``STATUS`` reads
+0x34 once the reset has crossed.
 
 INK_LIMIT and TAG_MAP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -517,8 +518,12 @@ INK_LIMIT and TAG_MAP
      - 0
      - reserved
 
-A write completes with zero wait, sets CONFIG_PENDING and starts a configuration copy. The pixel side applies a
-copy only while conversion is stopped and the pipeline is empty, and a newer copy replaces a pending one. For
+A write completes with zero wait, sets CONFIG_PENDING and starts a configuration copy of both registers. The pixel
+side takes each copy when it arrives, so a newer copy follows within one round trip and replaces the one it holds.
+It applies a copy only while conversion is stopped and the pipeline is empty: at once if it arrives then, otherwise
+in the first cycle in which both hold again. A ``CTRL`` write with RUN = 1 is executed only once the copy holding
+the register values at the time of the write has arrived, so a run that starts with the pipeline empty converts
+with the latest values. For
 example ``TAG_MAP`` = 0xC4 maps tags 0 and 2 to the image table, tag 1 to the graphics table, and tag 3 to the
 graphics table with black only.
 
@@ -769,8 +774,9 @@ and is released through two cycles of its own clock. The resets can come alone o
        ``ahb_resp`` is 0, and no transfer is taken, since the masters share the reset. An address phase sampled at
        one of the first three rising edges of ``fab_clk`` after ``fab_rst_n`` rises is recorded and ended, after
        one or two stall cycles, with a two-cycle ERROR, and nothing is written. From the fourth rising edge on,
-       transfers complete normally. The pixel streams go on, and the reset values of ``INK_LIMIT`` and ``TAG_MAP``
-       are applied when conversion is next stopped with the pipeline empty.
+       transfers complete normally, and reads of ``CTRL`` and ``STATUS`` show the pixel side's state. The pixel
+       streams go on, and the reset values of ``INK_LIMIT`` and ``TAG_MAP`` are applied when conversion is next
+       stopped with the pipeline empty.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset, IDCODE is selected, ``tap_tdo_en`` falls, and the TAP's copy of the MBIST
        status reads 0 until the pixel side sends its current status after the release. TMS must be held at 1 for
@@ -840,13 +846,17 @@ that either outcome listed may happen, and the design guarantees nothing more.
      - OKAY, copy held pending (CONFIG_PENDING), applied when conversion is stopped and the pipeline is empty
    * - two configuration writes while conversion runs
      - the later copy replaces the pending one, and the earlier values are never applied alone
+   * - two configuration writes while conversion is stopped, then RUN = 1
+     - each copy is applied as it arrives, and the run starts with the values of both writes
    * - configuration write during the MBIST
      - OKAY, applied at once (conversion is stopped and the pipeline empty)
    * - configuration write during a pixel reset
      - OKAY, carried by the full copy sent after the release
    * - RUN = 1 while CONFIG_PENDING is 1
-     - free: the pending copy is applied before the first beat or held until the next stop. Software waits for
-       CONFIG_PENDING = 0 to be sure.
+     - the ``CTRL`` write stalls until the latest copy has reached the pixel side. With the pipeline empty, the copy
+       is applied before the first beat. With beats still inside (RUN = 0 and RUN = 1 written while the pipeline
+       drains), the run goes on with the configuration applied before, and the copy is held until the next stop.
+       Software waits for CONFIG_PENDING = 0 to be sure.
    * - ``CTRL`` or ``STATUS`` read while the pixel state changes
      - free: the old or the new value of each bit
    * - IDCODE, BYPASS or IR access during a pixel reset

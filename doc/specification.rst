@@ -401,10 +401,20 @@ Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The ink limit and the tag map are written in the register file and sent to the pixel side as one held copy with a
-toggle. The pixel side applies a copy only while conversion is stopped and the pipeline is empty. Otherwise it
-holds the copy pending, and ``STATUS`` shows CONFIG_PENDING until it is applied. A newer copy replaces a pending
-one. The applied configuration thus never changes while a beat is inside ranks 1 to 16. Software that wants a new
-configuration for the next page waits for CONFIG_PENDING to clear before it sets RUN.
+toggle pair. The pixel side takes each copy into a held register of its own when it arrives and answers at once, so
+the register file can send the next copy without waiting for the first to be applied. A newer copy thus replaces a
+pending one within one round trip. The pixel side applies a copy only while conversion is stopped and the pipeline
+is empty, either in the cycle it arrives or, for a held copy, in the first cycle in which both hold. The applied
+configuration thus never changes while a beat is inside ranks 1 to 16, and ``STATUS`` shows CONFIG_PENDING until
+the copy with the latest values has been applied.
+
+A ``CTRL`` write with RUN = 1 must not start a run while a newer copy is still crossing, or the page would be
+converted with the older values. The command word therefore carries the value that the copy request toggle will
+have once the values present at the write have been sent, and the pixel side holds a RUN = 1 command until its
+synchronized copy request shows that value. No other write can come while the command stalls, so one bit is
+enough. With a copy crossing, the ``CTRL`` write stalls longer (interface document, section AHB-Lite slave).
+Software that wants a new configuration for the next page can still wait for CONFIG_PENDING to clear before it
+sets RUN.
 
 Ink counters
 ~~~~~~~~~~~~
@@ -621,7 +631,10 @@ status as a held word with a toggle pair.
 Held data is left out of its sender's reset, so that a reset never changes it while the other side may be taking
 it. The command word and the configuration copy keep their values through a fabric reset, and the answer's error
 flag and read data keep theirs through a pixel reset. ``STATUS.CONFIG_PENDING`` is formed in the fabric domain from
-its own request toggle and the synchronized answer.
+its values not yet sent, its own request toggle against the synchronized answer, and the pixel side's level that
+says a held copy waits to be applied. That level changes in the same pixel cycle as the answer toggle and crosses
+in two stages against the answer's three, so it is seen no later than the answer and CONFIG_PENDING never drops
+between the two.
 
 Handshakes across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -629,7 +642,11 @@ Handshakes across a reset
 Each domain's reset-active level is a flip-flop that its reset clears and that rises in the first cycle after the
 release. The fabric and pixel levels are each synchronized into the other domain, and the pixel level into the TAP
 domain and the TAP level into the pixel domain. These synchronizers reset to "out of reset" with their own domain,
-except the TAP level's synchronizer in the pixel domain, which has no reset. In the receiving domain a reset-active level clears the
+except the TAP level's synchronizer in the pixel domain and the pixel level's synchronizer in the fabric domain,
+which have no reset. The fabric domain's synchronizers of the pixel side's run state, TABLES_VALID, PIPE_EMPTY,
+MBIST_ACTIVE and held-copy level have no reset either, so they keep sampling through a fabric reset and hold the
+pixel side's state by the first transfer that completes normally after it. Each takes its input within two
+``fab_clk`` cycles, well inside the shortest reset. In the receiving domain a reset-active level clears the
 receiving side of every handshake with the reset domain, with priority over the handshake. A reset therefore clears
 both ends of a toggle pair, and no pair keeps a history across a reset of one side.
 
@@ -683,9 +700,9 @@ A reset of one domain alone does the following. No port accepts a transfer while
        ``rgb_ready`` and ``cmyk_valid`` fall at once and stay low until RUN is accepted again. Clears the run state,
        TABLES_VALID, the curves (to 0), the loader's write pulses, the ink counters and their snapshot, and the
        MBIST controller with its status (a running MBIST stops without its guard cycles). The applied configuration
-       returns to its reset values. It leaves alone the SRAM contents, which may be damaged, the loader's bank,
-       word and data lines, the answer's error flag and data, and the TAP synchronizers and start record of the
-       MBIST controller.
+       returns to its reset values, and a held configuration copy is dropped. It leaves alone the SRAM contents,
+       which may be damaged, the loader's bank, word and data lines, the answer's error flag and data, and the TAP
+       synchronizers and start record of the MBIST controller.
      - The register file ends an outstanding command with ERROR, and it ends new commands with ERROR while
        ``STATUS.PIX_RESET`` is 1, except a ``CTRL`` write of zeros, which it answers with OKAY itself. Its own
        registers keep their values, and after the release it sends one full configuration copy, which is applied
