@@ -74,11 +74,9 @@ module csc_tb_ahb (
 
   assign ahb_ready = slave_data_phase ? ahb_readyout : other_ready;
 
-  // Data-phase figures of every NONSEQ or SEQ transfer to this slave, by register, direction, RUN bit of a CTRL
-  // write and response: the cycles with ahb_readyout low, counted as the interface's table counts them. Printed at
-  // the end of a run; they judge nothing.
-  int          figure_low_min [string];
-  int          figure_low_max [string];
+  // Data-phase figures of every NONSEQ or SEQ transfer to this slave: how many transfers of each kind (register,
+  // direction, RUN bit of a CTRL write and response) had each count of cycles with ahb_readyout low, counted as the
+  // interface's table counts them. Printed at the end of a run; they judge nothing.
   int          figure_count [string];
   bit          figure_phase = 1'b0;
   logic [11:0] figure_address;
@@ -109,15 +107,9 @@ module csc_tb_ahb (
         if (key == "CTRL write") begin
           key = $sformatf("%s RUN %0d", key, ahb_wdata[0]);
         end
-        key = $sformatf("%s %s", key, response);
-        if (!figure_count.exists(key)) begin
-          figure_count[key] = 0;
-          figure_low_min[key] = figure_low;
-          figure_low_max[key] = figure_low;
-        end
+        key = $sformatf("%s %s: %0d", key, response, figure_low);
+        if (!figure_count.exists(key)) figure_count[key] = 0;
         figure_count[key]++;
-        if (figure_low < figure_low_min[key]) figure_low_min[key] = figure_low;
-        if (figure_low > figure_low_max[key]) figure_low_max[key] = figure_low;
         figure_phase = 1'b0;
       end else if (figure_phase) begin
         figure_low++;
@@ -134,8 +126,7 @@ module csc_tb_ahb (
 
   function automatic void print_figures();
     foreach (figure_count[key]) begin
-      $display("ahb data phase: %s: %0d to %0d cycles with ahb_readyout low, %0d transfers", key,
-               figure_low_min[key], figure_low_max[key], figure_count[key]);
+      $display("ahb data phase: %s cycles with ahb_readyout low in %0d transfers", key, figure_count[key]);
     end
   endfunction
 
