@@ -271,51 +271,69 @@ return 0 with OKAY, writes to read-only registers are ignored with OKAY, and res
 
 A command (a write of ``CTRL``, ``NODE_DATA``, ``CURVE_DATA`` or ``INK_CTRL``, or a read of ``INK_DATA``) takes the
 write data in its first data-phase cycle, sends the command to the pixel side and stalls until the answer returns.
-The table counts the data-phase cycles with ``ahb_readyout`` low before the last one.
+The table counts the data-phase cycles with ``ahb_readyout`` low before the last one, so an ERROR's first cycle is
+counted in its row. The figures are those of the testbench's RTL simulation runs in the sign-off of release 2.2, with
+``fab_clk`` at 10 ns and at each grade's ``pix_clk`` period (its run record gives them for every kind of transfer).
 
 .. list-table:: Data phase of each kind of transfer
    :header-rows: 1
-   :widths: 52 18 30
+   :widths: 46 14 14 26
 
    * - Transfer
-     - Cycles with ``ahb_readyout`` low
+     - Cycles with ``ahb_readyout`` low, 8.695 ns
+     - Same, 8.0 ns
      - Response
    * - plain register access, IDLE or BUSY
      - 0
+     - 0
      - OKAY
    * - wrong size, unaligned or unmapped address
+     - 1
      - 1
      - ERROR
    * - ``NODE_DATA`` with n > 728, ``CURVE_DATA`` with an entry of N or more, or any command while
        ``STATUS.PIX_RESET`` is 1, except a ``CTRL`` write of zeros
      - 2 (one stall, then the ERROR's first cycle)
+     - 2
      - ERROR
    * - ``CTRL`` write of zeros while ``STATUS.PIX_RESET`` is 1
      - 1
+     - 1
      - OKAY
-   * - ``CTRL`` or ``INK_CTRL`` answered by the pixel side
-     - 7 to 9
-     - OKAY, or ERROR after one more cycle
-   * - ``NODE_DATA`` or ``CURVE_DATA`` refused by the pixel side (running, pipeline not empty, MBIST)
-     - 7 to 9
-     - ERROR after one more cycle
+   * - ``CTRL`` or ``INK_CTRL`` answered with OKAY, with no configuration copy crossing
+     - 7 to 8
+     - 7 to 8
+     - OKAY
+   * - ``CTRL`` with RUN = 1 that waits for a configuration copy still crossing
+     - 9 to 12
+     - 9 to 12
+     - OKAY
+   * - ``CTRL`` refused by the pixel side, or ``NODE_DATA`` or ``CURVE_DATA`` refused by the pixel side (running,
+       pipeline not empty, MBIST)
+     - 8 to 9 (7 or 8 stall cycles, then the ERROR's first cycle)
+     - 8
+     - ERROR
    * - ``NODE_DATA`` or ``CURVE_DATA`` performed by the pixel side
      - 10 to 11
+     - 9 to 10
      - OKAY
    * - ``INK_DATA`` answered by the pixel side
      - 10 to 11
+     - 9 to 10
      - OKAY
 
 A performed loader write is answered three pixel cycles later than the other commands, once the SRAMs and the curve
 registers have taken it (the specification, section Tables and curves), and an ``INK_DATA`` fetch waits the same
-three cycles for the selected word, while a refused loader write is answered as quickly as a ``CTRL`` write. The
-stall figures of the last four rows depend on the phase of the two clocks, all with ``pix_clk`` at 8.695 ns and
-``fab_clk`` at 10 ns. The figures for ``NODE_DATA``, ``CURVE_DATA`` and ``INK_DATA`` were measured by the
-testbench's runs at commit 07ce90e or later. Those for ``CTRL`` and ``INK_CTRL`` follow from the same path without
-the three cycles. The request's three pixel-side stages, the execution, the answer's three fabric-side stages and
-the registered ``ahb_readyout`` give 7 or 8 cycles in RTL simulation, and a synchronizer that resolves a cycle late
-gives 9. A command never stalls for more than 20 cycles while ``pix_clk`` runs, which the testbench checks. A pixel
-reset during the stall ends the command with ERROR (section Where requests meet).
+three cycles for the selected word, so these two rows are a cycle shorter at 8.0 ns. A refused loader write is
+answered as quickly as a ``CTRL`` write. The request's three pixel-side stages, the execution, the answer's three
+fabric-side stages and the registered ``ahb_readyout`` give the 7 or 8 cycles of a ``CTRL`` write, and which of the
+figures of a row a transfer gets depends on the phase of the two clocks. Every row that waits for the pixel side
+takes one more cycle for each synchronizer on its path that resolves a cycle late, which simulation does not show. A
+``CTRL`` write with RUN = 1 that meets a configuration copy still crossing waits at the pixel side until the copy
+has arrived (section Where requests meet). Counted over its stages, with a pipelined master and every synchronizer a
+cycle late, that wait ends within 16 cycles. A command never stalls for more than 20 cycles while ``pix_clk`` runs,
+which the testbench checks. A pixel reset during the stall ends the command with ERROR (section Where requests
+meet).
 
 Register map
 ------------

@@ -865,8 +865,7 @@ lockup latches. The flow's
 synthesis of the RTL at commit 07ce90e gives the lane 2,082 flip-flops (620 of them in the curves at N = 31) and the
 top 1,742, of which about 75 are in the TAP and stay out of the chains. A chain then holds about 694 lane registers
 and 139 top registers, about 833 in all, and a difference of a few cells is under 1% of that mean, well inside the
-5% limit. The routed chains at N = 31 hold 832 to 833 flip-flops each (run record of the own checks on the routed
-layouts).
+5% limit. The chain lengths of the build being handed over are given in the integration notes, section Scan test.
 
 MBIST
 ~~~~~
