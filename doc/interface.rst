@@ -300,7 +300,8 @@ counted in its row. The figures are those of the testbench's RTL simulation runs
      - 1
      - 1
      - OKAY
-   * - ``CTRL`` or ``INK_CTRL`` answered with OKAY, with no configuration copy crossing
+   * - ``CTRL`` with RUN = 0, ``INK_CTRL``, or ``CTRL`` with RUN = 1 and no configuration copy crossing, answered
+       with OKAY
      - 7 to 8
      - 7 to 8
      - OKAY
@@ -541,7 +542,7 @@ side takes each copy when it arrives, so a newer copy follows within one round t
 It applies a copy only while conversion is stopped and the pipeline is empty: at once if it arrives then, otherwise
 in the first cycle in which both hold again. A ``CTRL`` write with RUN = 1 is executed only once the copy holding
 the register values at the time of the write has arrived, so a run that starts with the pipeline empty converts
-with the latest values. For
+with the latest values. No other command waits for a copy. For
 example ``TAG_MAP`` = 0xC4 maps tags 0 and 2 to the image table, tag 1 to the graphics table, and tag 3 to the
 graphics table with black only.
 

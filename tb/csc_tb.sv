@@ -1611,6 +1611,26 @@ module csc_tb;
     stop_and_drain({what, ": stop"});
   endtask
 
+  // Only RUN = 1 waits for a configuration copy. A stop written right behind two configuration writes, while the
+  // second copy still waits for the first one's answer, stalls as long as a command with no copy crossing.
+  task automatic unwaited_stop(input int delay);
+    logic [31:0] unused;
+    logic response;
+    string what;
+    what = $sformatf("RUN = 0 written %0d cycles after two pipelined configuration writes", delay);
+    write_config(FIRST_LIMIT, FIRST_TAG_MAP);
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": A applied"});
+    replacing_writes(1, 1, what);
+    repeat (delay - 1) @(posedge fab_clk);
+    #1.0;
+    u_ahb.access(1'b1, REG_CTRL, WORD, 32'h2, 1'b1, u_ahb.EXPECT_OKAY, 32'h0, 32'h0, what, unused, response);
+    if (u_ahb.data_stalls > 8) begin
+      fail($sformatf("%s: %0d cycles with ahb_readyout low, where a command that waits for no copy takes 7 to 8",
+                     what, u_ahb.data_stalls));
+    end
+    wait_status(ST_CONFIG_PENDING, 1'b0, 2000, {what, ": C applied"});
+  endtask
+
   task automatic replaced_configuration();
     int outcome;
     int counts [3];
@@ -1652,6 +1672,9 @@ module csc_tb;
         if (delay == 0 && (replaced_gaps[variant][0] != 1 || replaced_gaps[variant][1] != 1)) continue;
         stopped_case(variant, delay);
       end
+    end
+    for (int delay = 1; delay < 4; delay++) begin
+      unwaited_stop(delay);
     end
   endtask
 

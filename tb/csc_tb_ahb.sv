@@ -60,6 +60,7 @@ module csc_tb_ahb (
   logic [31:0] result_data;
   logic        result_response;
   int          address_stalls;
+  int          data_stalls;
 
   // fab_clk edges since the fabric reset
   int edges_since_reset = 0;
@@ -262,6 +263,7 @@ module csc_tb_ahb (
         fail($sformatf("data phase at 0x%03h stalled for %0d cycles", request_address, stall));
       end
     end
+    data_stalls = stall;
     result_data = ahb_rdata;
     result_response = ahb_resp;
     transfers++;
