@@ -500,3 +500,56 @@ figures through it. Findings P1 to P5 follow.
        port inputs included (specification, section Routing grid).
      - ``make flat-timing`` under 0.1.4 with no row in tb/pending
      - met: the top's repair padded 72 endpoints to their flat 0.1.4 targets, ``fire_a`` among them; flat hold is +0.046 ns under 0.1.4 and +0.093 ns under 0.1.3, and tb/pending has no row (run record 2026-12-27-release-2.1)
+
+Release 2.2: register-file crossings
+------------------------------------
+
+Two faults of the crossing between the register file and the pixel side were seen at the ports of ``csc_top`` in
+RTL simulation at both grades. Their repair changes only the top's RTL, and release 2.2 is its new layout. C3 and
+C4 came up while the repair was tested.
+
+.. list-table:: Faults of the register file's crossings
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Two configuration writes while conversion runs, then a stop and RUN = 1: the pixel side held the first copy
+       and applied it at the stop before the newer copy had been sent, so the whole next run was converted with a
+       pair of values that no register held (INK_LIMIT 300 with the old tag map).
+     - high
+     - The pixel side takes each copy on arrival and answers at once, applies it only when stopped and empty, and
+       CONFIG_PENDING stays 1 until the latest copy is applied (specification, section Configuration copies).
+     - bench ``ink_limit``: 36 cases of the writes 1, 4 and 6 cycles apart, with the pipeline empty or beats
+       inside at the stop and RUN = 1 at six delays; every beat must be the old or the newest configuration
+     - met
+   * - C2
+     - A ``CTRL`` or ``STATUS`` read at the fourth ``fab_clk`` edge after a fabric reset, the first that completes
+       normally, showed the synchronizers' reset values (``CTRL`` 0x0, ``STATUS`` 0x24) while a page was printing.
+     - high
+     - The fabric-side synchronizers of the pixel side's levels have no reset and keep sampling through a fabric
+       reset (specification, section Handshakes across a reset).
+     - bench ``reset_fab``: reads of ``CTRL`` and ``STATUS`` with their address phase at the fourth edge, beats
+       inside
+     - met
+   * - C3
+     - ``INK_LIMIT`` and ``TAG_MAP`` written while stopped and RUN = 1 right behind them: the run started with the
+       first copy alone, since RUN = 1 was executed before the newer copy arrived.
+     - medium
+     - A RUN = 1 command carries the copy toggle that the values of its write will have, and the pixel side executes
+       it only once it has seen that toggle (specification, section Configuration copies).
+     - bench ``ink_limit``: ten cases of the writes while stopped and RUN = 1 pipelined or 1 to 3 cycles behind
+     - met
+   * - C4
+     - A mutant that lets every command wait for a crossing copy survived, since the wait stays inside the 20-cycle
+       stall limit.
+     - low
+     - none in the design; the test was missing
+     - bench ``ink_limit``: a stop 1 to 3 cycles behind two pipelined configuration writes must stall at most 8
+       cycles
+     - met
