@@ -278,9 +278,32 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "ECO: [llength $changed] cells added or resized"
-# Legalization moves only the new and resized cells.
+# Legalization moves only the new and resized cells. A new gate on a lane output net keeps a diode's width free
+# on its right, since its diode can take only a free site once every routed cell is held in place.
 if {[llength $changed]} {
+  set lane_nets [dict create]
+  foreach net [csc_lane_output_nets] {
+    dict set lane_nets [$net getName] 1
+  }
+  set diode_room {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $lane_nets [$net getName]]} {
+        lappend diode_room $inst
+        break
+      }
+    }
+  }
+  set diode_sites [expr {[[csc_diode_master] getWidth] / [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  foreach inst $diode_room {
+    dpl::set_padding_inst $inst 0 $diode_sites
+  }
+  utl::report "ECO: [llength $diode_room] new gates on lane output nets padded by $diode_sites sites"
   detailed_placement
+  foreach inst $diode_room {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
