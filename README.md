@@ -211,6 +211,7 @@ counted relative to the checkout.
 | constraints/ | SDC by level and mode (func, shift, capture, mbist), and the pixel period of the grade |
 | flow/ | ORFS configurations and the project's floorplan, pin, macro, power grid, scan, clock tree, antenna, spare-cell and repair scripts |
 | eco/ | the metal-only ECO stage: its step runner, routing procedures, wire comparison and self-test |
+| eco/release_1.2/ | release 1.2's ECO, which later layouts no longer need: its RTL, model and bench patches, the lane's and the top's edit scripts and the flag's timing script, as they stand at 4e98dee, the commit at which they run with their sign-off configurations; no build target or CI step reads them |
 | signoff/ | sign-off configurations of both grades (csc_lane and csc_top at 115 MHz, csc_lane_g125 and csc_top_g125 at 125 MHz), the file each level's two grades include (csc_lane_common.toml, csc_top_common.toml), and the specification's locked limits |
 | scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing under both Liberty revisions, crosstalk bound, port skew, current density, TopMetal2 spacing, notch clearance, stricter antenna deck, hand-off views, pixel period, the 125 MHz probe's path classes, and the power reports (scripts/power: breakdown by unit and kind, IR drop picture, every page's power) |
 | runs/ | run table and records with layout pictures and report excerpts |
