@@ -136,6 +136,12 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: signoff-run-%
 
 own-checks: $(OWN_CHECKS)
 
+# The scan chain definition reads both final databases once they exist, so under a parallel make the own checks'
+# definition waits for them.
+ifneq ($(filter signoff own-checks scan-sim,$(MAKECMDGOALS)),)
+scan-def: top-final lane-final
+endif
+
 # Flat timing under both standard-cell Liberty revisions, the flow platform's 0.1.3 and the kit's 0.1.4
 FLAT_REVISIONS = 0.1.3 0.1.4
 

@@ -97,7 +97,8 @@ OVERRIDES = []
 
 def orfs_command(level, targets, extra=()):
     config = FLOW_DIR / LEVELS[level] / "config.mk"
-    return ["make", "--no-print-directory", "-C", str(FLOW_HOME), f"DESIGN_CONFIG={config}",
+    # -j1: a parallel make of the project hands its job slots down, and ORFS's stage targets must run in order.
+    return ["make", "-j1", "--no-print-directory", "-C", str(FLOW_HOME), f"DESIGN_CONFIG={config}",
             f"WORK_HOME={WORK_HOME}", f"NUM_CORES={NUM_CORES}", *OVERRIDES, *extra, *targets]
 
 
