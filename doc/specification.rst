@@ -1732,18 +1732,18 @@ They lie on no timing path, so no repair touches them either. An ECO clears the 
    * - top, control island
      - its fence, 1,211.6 x 1,226.1 um
      - 5 x 5
-     - 5
+     - 6
      - 242.3 x 245.2 um
 
 A lane thus holds 12 groups, 240 cells of 3,288 um2, and the block 48 such groups in its four lanes. Every tile of
-the lane holds enough logic for a group of its own. The top's own 21 groups are 420 cells of 5,754 um2, 0.23% of
-its 2,474,145 um2 of rows. The control island's logic fills only the tiles along its south edge and one tile above
-the west one, since the upper leg is larger than the top's own logic needs (section Sizes). On release 2.0's top
-the tiles holding logic were the same at global placement and in the final database (1,600, 715, 74, 0 and 5
-cells along the south row from the west, 23 in the tile above the west one, none in the other 19), so the island
-takes 5 groups: the three full tiles', and one for each of the two small tiles that no full tile's group reaches.
-In release 2.1's final top a sixth island tile holds logic (repair cells), and its cells lie within 268 um of route
-of a group (``make floorplan-final``).
+the lane holds enough logic for a group of its own. The top's own 22 groups are 440 cells of 6,028 um2, 0.24%
+of its 2,474,145 um2 of rows. The control island's logic fills only the tiles along its south edge and one tile
+above the west one, since the upper leg is larger than the top's own logic needs (section Sizes). At global
+placement of the release 2.2 top, the tiles (729.8, 2312.0), (972.2, 2312.0) and (2.9, 2557.2) um hold 1, 5 and 24
+logic cells and no full tile's group reaches them, so the island takes 6 groups: the three full tiles' and one
+for each of those three. The count follows the placement, so a change of the top's logic can move it by a group
+(release 2.1's top had no logic cell in the first of those tiles at global placement, so it took 5 in the island
+and 21 in all).
 Release 2.0 gave each of the 20 empty tiles a group too, since release 1.3's top had taken two repair buffers in
 the empty tile (729.8, 2312.0) to (972.2, 2557.2) um, 310 um of route from a group. The flow log of placement
 repair (3_4_place_resized.log) prints the groups of each region and names every tile that got a group for reach

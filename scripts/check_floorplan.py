@@ -242,7 +242,7 @@ def check_lane_chains(block):
 
 
 # Spare groups of each level and the contents of one group, as the specification's section Spare cells gives them
-SPARE_GROUPS = {"csc_lane": 12, "csc_top": 21}
+SPARE_GROUPS = {"csc_lane": 12, "csc_top": 22}
 SPARE_CELLS = {"inv_2": 2, "nand2_1": 2, "nor2_1": 2, "a21oi_1": 1, "xor2_1": 2, "mux2_1": 2, "dfrbp_1": 2, "buf_2": 1,
                "antennanp": 1}
 SPARE_TIES = {"high": "tiehi", "low_gates": "tielo", "low_data": "tielo", "low_mux": "tielo", "low_flops": "tielo"}
