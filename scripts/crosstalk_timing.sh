@@ -47,7 +47,8 @@ command -v sta >/dev/null || { echo "crosstalk_timing: no sta on PATH" >&2; exit
 # Every coupling line of a *CAP section (id, node, node, value) gets its value times the factor, in every net or
 # in the nets that a list names; ground lines stay. Names are compared without their escapes, which the SPEF
 # and the DEF place differently. A SPEF with no coupling capacitance, a value that is not a plain number, or a
-# listed net that the SPEF does not hold, fails.
+# listed net that the SPEF does not hold, fails. Listed nets whose own couplings are all zero (double-spaced upper
+# clock nets can have no neighbour within the extractor's reach) pass, with their count of 0 printed.
 scale_coupling() {
     local source=$1 target=$2 factor=$3 nets=${4:-}
     mkdir -p "$(dirname "$target")"
@@ -72,6 +73,7 @@ scale_coupling() {
         section && chosen && NF == 3 { ground += $3 }
         section && NF == 4 {
             if ($4 !~ /^[0-9.]+([eE][-+]?[0-9]+)?$/) { problem = "line " NR ": coupling value " $4 " is not a number"; exit 1 }
+            if ($4 > 0) anywhere++
             if (chosen) {
                 lines++
                 if ($4 > 0) { nonzero++; total += $4 }
@@ -82,13 +84,13 @@ scale_coupling() {
         { print > target }
         END {
             if (problem != "") { print problem; exit 1 }
-            if (!nonzero) { print "no coupling capacitance"; exit 1 }
+            if (!anywhere) { print "no coupling capacitance"; exit 1 }
             if (nets != "") {
                 for (name in wanted) if (!(name in found)) { missing++; if (missing <= 3) example = example " " name }
                 if (missing) { printf "%d of %d listed nets not in the SPEF:%s\n", missing, listed, example; exit 1 }
             }
             printf "%s nets, %d coupling capacitances (%d nonzero), coupling %.1f%% of their wire capacitance, times %s\n",
-                nets == "" ? "all" : listed, lines, nonzero, 100 * total / (total + ground), factor
+                nets == "" ? "all" : listed, lines, nonzero, total + ground > 0 ? 100 * total / (total + ground) : 0, factor
         }' "$source"
 }
 
