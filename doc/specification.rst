@@ -1736,7 +1736,7 @@ They lie on no timing path, so no repair touches them either. An ECO clears the 
      - 242.3 x 245.2 um
 
 A lane thus holds 12 groups, 240 cells of 3,288 um2, and the block 48 such groups in its four lanes. Every tile of
-the lane holds enough logic for a group of its own. The top's own 22 groups are 440 cells of 6,028 um2, 0.24%
+the lane holds enough logic for a group of its own. The top's own 22 groups are 440 cells of 6,027 um2, 0.24%
 of its 2,474,145 um2 of rows. The control island's logic fills only the tiles along its south edge and one tile
 above the west one, since the upper leg is larger than the top's own logic needs (section Sizes). At global
 placement of the release 2.2 top, the tiles (729.8, 2312.0), (972.2, 2312.0) and (2.9, 2557.2) um hold 1, 5 and 24

@@ -90,7 +90,7 @@ scale_coupling() {
                 if (missing) { printf "%d of %d listed nets not in the SPEF:%s\n", missing, listed, example; exit 1 }
             }
             printf "%s nets, %d coupling capacitances (%d nonzero), coupling %.1f%% of their wire capacitance, times %s\n",
-                nets == "" ? "all" : listed, lines, nonzero, total + ground > 0 ? 100 * total / (total + ground) : 0, factor
+                nets == "" ? "all" : listed, lines, nonzero, (total + ground > 0 ? 100 * total / (total + ground) : 0), factor
         }' "$source"
 }
 
