@@ -16,40 +16,37 @@ Views
 
 ``make views`` builds both levels and copies their views into ``build/views/csc_lane/`` and
 ``build/views/csc_top/``. It runs ``make lane-handoff`` and ``make top-handoff`` first, and either can be run alone.
-Both rebuild only the flow stages whose inputs have changed. These are the views of release 2.1.
+Both rebuild only the flow stages whose inputs have changed. These are the views of release 2.2.
 
-Release 2.1 is release 2.0's product with its power judged at full rate. The chip may run ``pix_clk`` at 8.0 ns
-(125 MHz) or at 8.695 ns (115 MHz) on the same layout and views, and takes the SDC of its grade. The ports, the pin
-placement of both levels, the outlines, the port budgets, the latency of 17 cycles, the 12 scan chains, the test
-modes, the MBIST and the TAP instruction list stay as they were in release 2.0. The lane's layout is release 2.0's
-own, rebuilt from the same inputs with every sign-off figure equal, so only the top's layout views change.
+Release 2.2 is release 2.1's product with two faults of the register file's crossings repaired. The chip may run
+``pix_clk`` at 8.0 ns (125 MHz) or at 8.695 ns (115 MHz) on the same layout and views, and takes the SDC of its
+grade. The ports, the pin placement of both levels, the outlines, the supply taps, the port budgets, the latency of
+17 cycles, the 12 scan chains, the test modes, the MBIST and the TAP instruction list stay as they were in release
+2.1. The lane's layout is release 2.1's own, rebuilt from the same RTL with every sign-off figure equal, so only the
+top's views change.
 
-.. list-table:: What release 2.1 changes for the chip against release 2.0
+.. list-table:: What release 2.2 changes for the chip against release 2.1
    :header-rows: 1
    :widths: 22 78
 
    * - View
-     - Change from release 2.0
-   * - power
-     - now full-rate power, on the workload's conversion window at both levels: lane 45.84 mW and block 202.08 mW at
-       125 MHz, lane 42.17 mW and block 186.0 mW at 115 MHz (release 2.0 published 16.22 and 84.49 mW, 15.36 and
-       79.60 mW, over the whole bench run, reset and table loading included). The near-neutral page draws 7% more
-       than the workload (section Supply)
-   * - supply taps
-     - the same six taps a rail on the same edges; each south ``VSS`` tap now stands 40 um west of its ``VDD`` tap, and
-       the west taps lie on the ends of the new straps (table in section Supply)
-   * - top grid
-     - 20 um TopMetal2 pairs over the lanes and in the upper leg, 10 um pairs in the channels, 12 um TopMetal1
-       straps; the block's TopMetal2 obstruction and the TopMetal2 line beside every tap are unchanged in kind
+     - Change from release 2.1
+   * - register behaviour
+     - a configuration copy is taken by the pixel side on arrival, a ``CTRL`` write with RUN = 1 waits for the
+       latest copy, and ``CTRL`` and ``STATUS`` reads show the pixel side's state from the first transfer that
+       completes after a fabric reset (interface document, sections INK_LIMIT and TAG_MAP, STATUS and Where requests
+       meet). Software that writes the configuration and then RUN needs no change, and a driver that waits for
+       CONFIG_PENDING = 0 works as before
    * - top layout, netlist, SPEF, abstract
-     - new placement and routing on the new grid; 21 spare groups in place of 41 (none in the control island's
-       empty tiles); the routed repair pads hold to the flat block's reading, so the top has 121 repair delay cells
+     - new placement and routing of the top's repaired RTL on release 2.1's floorplan and grid
    * - timing models and SDC
-     - the top's written again from its new layout; the lane's are release 2.0's. The top's clock insertion delay
-       at the slow corner is 3.35 ns (3.26 ns in release 2.0) and its port skew 0.380 ns (0.334 ns)
+     - the top's written again from its new layout; the lane's are release 2.1's. The top's clock insertion delay
+       at the slow corner is 3.26 ns (3.35 ns in release 2.1) and its port skew 0.207 ns (0.380 ns)
+   * - power
+     - block 203.15 mW at 125 MHz and 187.05 mW at 115 MHz (202.08 and 186.06 mW in release 2.1); the lane's are
+       unchanged (section Supply)
    * - scan chain definitions
-     - the top's segments of chains 8 to 11 now end on ``pix_clk`` flops, so every lane takes its chain from a
-       ``pix_clk`` lockup latch (three lockup latches in those chains, one elsewhere)
+     - the top's segments hold the new registers, so the chains are longer (section Scan test)
 
 Each table below names the release its figures come from, and release 2.0's own figures are in its run record
 (2026-12-26-release-2.0). Release 1.3's views were built by its own commit, e28280f, and release 1.2's by 4e98dee.
@@ -236,7 +233,7 @@ um west of its ``VDD`` tap, on a 20 um TopMetal2 feed that runs from the die's e
 gap in the ``VDD`` bus. The gap leaves 5 um between the feed and the ``VDD`` bus on either side. The chip connects
 all twelve taps.
 
-.. list-table:: Supply taps in the top's abstract of release 2.1 (um)
+.. list-table:: Supply taps in the top's abstract of release 2.2, the same as release 2.1's (um)
    :header-rows: 1
    :widths: 10 45 45
 
@@ -268,7 +265,9 @@ testbench's pages converted at full rate, the near-neutral page draws 7.3% more 
 2026-12-27-page-power and 2026-12-27-release-2.1). The chip's power budget should take the near-neutral figures
 below. The block's drops and currents were checked at that page too and stay within their limits.
 
-Each row names the run that made its figure. Release 2.1's rows are at the 125 MHz grade unless they say otherwise.
+Each row names the run that made its figure. The rows are at the 125 MHz grade unless they say otherwise. The pages
+other than the workload were measured on release 2.1's layout and not again on release 2.2's, whose top differs in
+its register file alone.
 
 .. list-table:: Supply figures
    :header-rows: 1
@@ -280,44 +279,44 @@ Each row names the run that made its figure. Release 2.1's rows are at the 125 M
      - Run
    * - full-rate power of a lane, 125 / 115 MHz
      -
-     - 45.84 / 42.17 mW (near-neutral page 48.97 / 45.06 mW)
-     - release 2.1
+     - 45.84 / 42.17 mW (near-neutral page 48.97 / 45.06 mW, release 2.1)
+     - release 2.2
    * - full-rate power of the block, 125 / 115 MHz
      -
-     - 202.08 / 186.06 mW (near-neutral page 216.89 / 199.69 mW)
-     - release 2.1
+     - 203.15 / 187.05 mW (near-neutral page 216.89 / 199.69 mW, release 2.1)
+     - release 2.2
    * - static IR drop in a lane, full-rate power
      - 0.4%
      - 0.120%
-     - release 2.1
+     - release 2.2
    * - static IR drop at the top, full-rate power
      - 1.2%
-     - 0.780% (near-neutral page 0.839%)
-     - release 2.1
+     - 0.774% (near-neutral page 0.839%, release 2.1)
+     - release 2.2
    * - static IR drop of lane and top together
      - 1.6%, or 2% at 1.25 times
-     - 0.900%, or 1.125% at 1.25 times
-     - release 2.1
+     - 0.894%, or 1.118% at 1.25 times
+     - release 2.2
    * - current per rail at 1.20 V
      -
-     - 168.4 mA, or 210.5 mA at 1.25 times (near-neutral page 180.7 and 225.9 mA)
-     - release 2.1
+     - 169.3 mA, or 211.6 mA at 1.25 times (near-neutral page 180.7 and 225.9 mA, release 2.1)
+     - release 2.2
    * - narrowest TopMetal2 line that carries a rail's whole current at 1.25 times, near-neutral page
      - 70% of 16 mA/um
      - 20.2 um
      - from the current per rail above
    * - worst supply segment inside the block, 1.25 times full-rate power
      - 70% of the DC limit
-     - 51.1% (Metal1 rails beside the first south ``VSS`` tap); near-neutral page 54.9%
-     - release 2.1
+     - 46.0% (a ``VDD`` Metal1 rail at (292.3, 52.9) um, by the south edge); near-neutral page 54.9% (release 2.1)
+     - release 2.2
    * - worst TopMetal2 segment and TopVia2 inside the block, 1.25 times full-rate power
      - 70% of the DC limit
-     - 35.2% and 11.6%
-     - release 2.1
+     - 35.6% and 11.6%
+     - release 2.2
    * - TopMetal2 spacing (TM2.bR) inside the block
      - no violation
      - 0 violations on 87 polygons, 85 wider than 5 um
-     - release 2.1
+     - release 2.2
 
 Release 2.0 published its lanes' power over the whole bench run (16.22 mW a lane and 84.49 mW for the block at
 125 MHz), about 37% conversion. At full rate its own grid read 1.612% of static drop at the top, over the top's
@@ -471,7 +470,9 @@ Scan test
 
 The 12 chains run from ``scan_in[c]`` to ``scan_out[c]``, each through one twelfth of the top's registers and one
 chain of lane c div 3, with lockup latches wherever a chain passes from one clock tree to another. Each chain
-holds 832 or 833 flip-flops in the scan chain definition of the clean build, so a full load takes 833 shift cycles, 33.3 us at 25 MHz. The chains are stitched in placement
+holds 830 to 832 flip-flops in the scan chain definition of release 2.2, so a full load takes 832 shift cycles,
+33.3 us at 25 MHz (``make scan-sim`` on that build shifts each chain through its defined length). The chains are
+stitched in placement
 order, so their order changes with every build. The tester's patterns are built from the scan chain definition of
 the build being integrated (section Views). The TAP is outside the chains.
 

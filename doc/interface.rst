@@ -404,8 +404,9 @@ Register map
      - 
      - the selected snapshot word
 
-The ``STATUS`` reset value holds PIPE_EMPTY and CONFIG_PENDING, since a configuration copy follows every fabric
-reset.
+The reset values of ``CTRL`` and ``STATUS`` are those read with both domains reset. ``STATUS`` then holds
+PIPE_EMPTY and CONFIG_PENDING, since a configuration copy follows every fabric reset. ``CTRL`` and ``STATUS`` bits 0
+to 4 show the pixel side's state and are not cleared by a fabric reset alone (section STATUS).
 
 CTRL
 ~~~~

@@ -1857,8 +1857,8 @@ Power
 Every power figure of the block is full-rate power, measured by the sign-off on the workload's conversion window
 (``workload_start_ns`` to ``workload_end_ns`` of the photographic page) at every level. The top counts each lane
 with the lane's own run. On release 2.0's layout (run record 2026-12-27-full-rate-power) the block draws 186.87 mW
-at 8.695 ns and 202.95 mW at 8.0 ns, and release 2.1's layout 186.06 and 202.08 mW. Power scales with the clock, so
-the 125 MHz grade draws 8.6% more.
+at 8.695 ns and 202.95 mW at 8.0 ns, release 2.1's layout 186.06 and 202.08 mW, and release 2.2's 187.05 and
+203.15 mW. Power scales with the clock, so the 125 MHz grade draws 8.6% more.
 
 The requirements take a photographic page converted at full rate as the page that draws the most current. On this
 design that does not hold. Measured the same way, each in its own conversion window, the near-neutral page draws
@@ -2038,6 +2038,7 @@ east column, and the worst supply segment is at 50.6% of its limit.
 
 Release 2.1's own layout reads 0.780% (VDD) and 0.548% (VSS) at 202.08 mW, 0.839% at the near-neutral page's
 216.89 mW, and 51.1% of the current limit at 1.25 times the workload's currents (54.9% at the near-neutral page).
+Release 2.2, on the same grid, reads 0.774% (VDD) and 0.539% (VSS) at 203.15 mW and 46.0% of the current limit.
 The wider TopMetal1 straps have a cost: pdngen joins each to the cell rails with a via stack as wide as the strap
 (29 Via1 cuts in place of 10), and those stacks take Metal2 to Metal5 in every row under the strap in the columns.
 The top's wire length rose 3.4% and its east-column paths slowed (run record 2026-12-27-release-2.1). Narrower
