@@ -55,19 +55,19 @@ csc_top,bench_line_cycles,256
 csc_top,bench_mbist_cycles,5203
 csc_top,bench_workload_end_ns,24121
 csc_top,bench_workload_start_ns,15077
-csc_top,cell_area_um2,237935
+csc_top,cell_area_um2,238345
 csc_top,core_area_um2,7.19301e+06
 csc_top,die_area_um2,7.22879e+06
-csc_top,excepted_endpoints,1195
+csc_top,excepted_endpoints,1341
 csc_top,exceptions,17
-csc_top,hold_slack_ns,0.103914
+csc_top,hold_slack_ns,0.087911
 csc_top,max_delays_ns,138.695
 csc_top,period_ns,8.695
-csc_top,power_mw,186.061
-csc_top,setup_slack_ns,0.739519
-csc_top,synth_cells,6848
-csc_top,timed_endpoints,20514
-csc_top,wire_length_um,1.31703e+06
+csc_top,power_mw,187.053
+csc_top,setup_slack_ns,0.513194
+csc_top,synth_cells,6896
+csc_top,timed_endpoints,20684
+csc_top,wire_length_um,1.31672e+06
 csc_top_eco,bench_latency_cycles,17
 csc_top_eco,bench_line_cycles,256
 csc_top_eco,bench_mbist_cycles,5203
@@ -91,16 +91,16 @@ csc_top_g125,bench_line_cycles,256
 csc_top_g125,bench_mbist_cycles,5235
 csc_top_g125,bench_workload_end_ns,22985
 csc_top_g125,bench_workload_start_ns,14664
-csc_top_g125,cell_area_um2,237935
+csc_top_g125,cell_area_um2,238345
 csc_top_g125,core_area_um2,7.19301e+06
 csc_top_g125,die_area_um2,7.22879e+06
-csc_top_g125,excepted_endpoints,1195
+csc_top_g125,excepted_endpoints,1341
 csc_top_g125,exceptions,17
-csc_top_g125,hold_slack_ns,0.103914
+csc_top_g125,hold_slack_ns,0.087911
 csc_top_g125,max_delays_ns,138
 csc_top_g125,period_ns,8
-csc_top_g125,power_mw,202.077
-csc_top_g125,setup_slack_ns,0.610727
-csc_top_g125,synth_cells,6848
-csc_top_g125,timed_endpoints,20514
-csc_top_g125,wire_length_um,1.31703e+06
+csc_top_g125,power_mw,203.153
+csc_top_g125,setup_slack_ns,0.165694
+csc_top_g125,synth_cells,6896
+csc_top_g125,timed_endpoints,20684
+csc_top_g125,wire_length_um,1.31672e+06
