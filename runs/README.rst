@@ -446,3 +446,22 @@ hold, in ns, at 8.695 ns unless a row says 8.0 ns. "GR" marks a figure from the 
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 237,935 um2
+   * - `2026-12-27-release-2.2 <2026-12-27-release-2.2/record.rst>`_ (2562861)
+     - csc_lane
+     - signed off as csc_lane_g125 and csc_lane, ``--release`` PASS at both; every figure equal to release 2.1's
+     - +0.402 at 8.0 ns, +1.097 at 8.695 ns
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,720.32 x 529.20 um, 353,500 um2
+   * - `2026-12-27-release-2.2 <2026-12-27-release-2.2/record.rst>`_ (2562861)
+     - csc_top
+     - the register file's crossings repaired; signed off as csc_top_g125 and csc_top after ``--record`` on the same
+       build; full-rate static drop 0.774%
+     - +0.166 at 8.0 ns (``scan_in[4]`` into a skid register's scan input), +0.513 at 8.695 ns
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 2,040.96 x 3,541.86 um, 238,345 um2
