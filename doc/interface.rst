@@ -274,6 +274,9 @@ write data in its first data-phase cycle, sends the command to the pixel side an
 The table counts the data-phase cycles with ``ahb_readyout`` low before the last one, so an ERROR's first cycle is
 counted in its row. The figures are those of the testbench's RTL simulation runs in the sign-off of release 2.2, with
 ``fab_clk`` at 10 ns and at each grade's ``pix_clk`` period (its run record gives them for every kind of transfer).
+The row of a ``CTRL`` write that waits for a copy, and the refused row's 9 at 8.0 ns, come from a probe simulation
+of pipelined configuration writes followed by a ``CTRL`` write, on the same RTL over 35 and 32 phases of the two
+clocks (run record 2026-12-27-configuration-wait).
 
 .. list-table:: Data phase of each kind of transfer
    :header-rows: 1
@@ -305,14 +308,14 @@ counted in its row. The figures are those of the testbench's RTL simulation runs
      - 7 to 8
      - 7 to 8
      - OKAY
-   * - ``CTRL`` with RUN = 1 that waits for a configuration copy still crossing
-     - 9 to 12
-     - 9 to 12
-     - OKAY
-   * - ``CTRL`` refused by the pixel side, or ``NODE_DATA`` or ``CURVE_DATA`` refused by the pixel side (running,
-       pipeline not empty, MBIST)
+   * - ``CTRL`` with RUN = 1 that waits for a configuration copy still crossing, answered or refused
+     - 8 to 14; for ERROR 9 to 15 (8 to 14 stall cycles, then the ERROR's first cycle)
+     - 8 to 13; for ERROR 9 to 14 (8 to 13 stall cycles, then the ERROR's first cycle)
+     - OKAY, or ERROR after the wait
+   * - ``CTRL`` refused by the pixel side with no copy crossing, or ``NODE_DATA`` or ``CURVE_DATA`` refused by the
+       pixel side (running, pipeline not empty, MBIST)
      - 8 to 9 (7 or 8 stall cycles, then the ERROR's first cycle)
-     - 8
+     - 8 to 9
      - ERROR
    * - ``NODE_DATA`` or ``CURVE_DATA`` performed by the pixel side
      - 10 to 11
@@ -329,12 +332,16 @@ three cycles for the selected word, so these two rows are a cycle shorter at 8.0
 answered as quickly as a ``CTRL`` write. The request's three pixel-side stages, the execution, the answer's three
 fabric-side stages and the registered ``ahb_readyout`` give the 7 or 8 cycles of a ``CTRL`` write, and which of the
 figures of a row a transfer gets depends on the phase of the two clocks. Every row that waits for the pixel side
-takes one more cycle for each synchronizer on its path that resolves a cycle late, which simulation does not show. A
-``CTRL`` write with RUN = 1 that meets a configuration copy still crossing waits at the pixel side until the copy
-has arrived (section Where requests meet). Counted over its stages, with a pipelined master and every synchronizer a
-cycle late, that wait ends within 16 cycles. A command never stalls for more than 20 cycles while ``pix_clk`` runs,
-which the testbench checks. A pixel reset during the stall ends the command with ERROR (section Where requests
-meet).
+takes one more cycle for each synchronizer on its path that resolves a cycle late, which the table's figures do not
+include. A ``CTRL`` write with RUN = 1 that meets a configuration copy still crossing waits at the pixel side until
+the copy has arrived, and only then is it executed or refused (section Where requests meet). At worst a copy
+already sent must come back before the newest is sent, so four synchronizers lie in series: that copy's request
+(three pixel-side stages) and answer (three fabric-side stages), the newest copy's request (three pixel-side
+stages) and the command's answer (three fabric-side stages), then the registered ``ahb_readyout``. Counted with a
+pipelined master and each of the four a cycle late, the wait keeps ``ahb_readyout`` low for at most 18 cycles at
+8.695 ns and 16 at 8.0 ns, and a refused command then takes the ERROR's first cycle. A command never stalls for more than 20 cycles while
+``pix_clk`` runs, which the testbench checks. A pixel reset during the stall ends the command with ERROR (section
+Where requests meet).
 
 Register map
 ------------
@@ -873,8 +880,9 @@ that either outcome listed may happen, and the design guarantees nothing more.
    * - configuration write during a pixel reset
      - OKAY, carried by the full copy sent after the release
    * - RUN = 1 while CONFIG_PENDING is 1
-     - the ``CTRL`` write stalls until the latest copy has reached the pixel side. With the pipeline empty, the copy
-       is applied before the first beat. With beats still inside (RUN = 0 and RUN = 1 written while the pipeline
+     - the ``CTRL`` write stalls until the latest copy has reached the pixel side, and a refused one (TABLES_VALID
+       0, or the MBIST) gets its ERROR only after that wait. With the pipeline empty, the copy is applied before
+       the first beat. With beats still inside (RUN = 0 and RUN = 1 written while the pipeline
        drains), the run goes on with the configuration applied before, and the copy is held until the next stop.
        Software waits for CONFIG_PENDING = 0 to be sure.
    * - ``CTRL`` or ``STATUS`` read while the pixel state changes

@@ -465,3 +465,13 @@ hold, in ns, at 8.695 ns unless a row says 8.0 ns. "GR" marks a figure from the 
      - 0
      - 0
      - 2,040.96 x 3,541.86 um, 238,345 um2
+   * - `2026-12-27-configuration-wait <2026-12-27-configuration-wait/record.rst>`_ (1277534)
+     - csc_control (RTL)
+     - probe of a ``CTRL`` write that meets a crossing configuration copy: 8 to 14 stall cycles at 8.695 ns and 8
+       to 13 at 8.0 ns, answered or refused; 18 and 16 with every synchronizer a stage longer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -74,7 +74,7 @@ vectors; the full-size RTL of both levels (CURVE_ENTRIES = 31) with the grade's 
 ink counters' beat stage, and the register file's crossings as release 2.2 repairs them; the top-level testbench
 with its twelve runs, which from release 2.2 also checks configuration copies replaced while conversion runs or
 while it is stopped, the commands that must not wait for a copy, and the first `CTRL` and `STATUS` reads after a
-fabric reset (tb/csc_tb_tap.sv, tb/pending and tests/cases/ are the specification's locked copies); the exit from scan test, simulated on RTL in the `tap` run and
+fabric reset (tb/ and tests/cases/ are the specification's locked copies); the exit from scan test, simulated on RTL in the `tap` run and
 on both levels' final netlists in `make scan-sim`; the constraints of both levels in all four modes for both
 grades, with both grades' pixel periods in one place (constraints/pixel_clock.tcl) and a configuration's SDC naming
 its grade; the flow of both levels to GDS at 8.0 ns with the project's floorplan, pin, macro, power grid, scan,
@@ -122,9 +122,12 @@ Open and not run:
   with beats inside at the stop and RUN = 1 at once; a repair that only narrowed the window could pass them. The
   `CTRL` and `STATUS` reads after a fabric reset are checked at the fourth edge and at one phase of the reset
   against the clocks.
-- A `CTRL` write with RUN = 1 that meets a crossing configuration copy stalls up to 12 cycles in simulation; the
-  bound of 16 cycles with every synchronizer a cycle late is counted, not simulated. A RUN = 1 that is refused
-  (TABLES_VALID 0) waits for the copy too before its ERROR.
+- A `CTRL` write with RUN = 1 that meets a crossing configuration copy, answered or refused, stalls 8 to 14
+  cycles at 8.695 ns and 8 to 13 at 8.0 ns in a probe simulation over 35 and 32 clock phases, and a refused one
+  then takes the ERROR's first cycle. Counted over the four synchronizers on its path, each a cycle late, the wait
+  ends within 18 cycles at 8.695 ns and 16 at 8.0 ns, which the probe reaches with every synchronizer a stage longer
+  (runs/2026-12-27-configuration-wait, RTL of release 2.2). The testbench's runs reach 12, and the probe is not
+  among them, so CI does not repeat it.
 - The other pages' power (runs/2026-12-27-page-power) was not measured again on release 2.2's layout; the
   near-neutral figures that stand are release 2.1's.
 - Power recovery is its own release, with goals 10% below these figures (specification, section Power, gives the
@@ -251,5 +254,5 @@ counted relative to the checkout.
 | eco/ | the metal-only ECO stage: its step runner, routing procedures, wire comparison and self-test |
 | eco/release_1.2/ | release 1.2's ECO, which later layouts no longer need: its RTL, model and bench patches, the lane's and the top's edit scripts and the flag's timing script, as they stand at 4e98dee, the commit at which they run with their sign-off configurations; no build target or CI step reads them |
 | signoff/ | sign-off configurations of both grades (csc_lane and csc_top at 115 MHz, csc_lane_g125 and csc_top_g125 at 125 MHz), the file each level's two grades include (csc_lane_common.toml, csc_top_common.toml), and the specification's locked limits |
-| scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing under both Liberty revisions, crosstalk bound, port skew, current density, TopMetal2 spacing, notch clearance, stricter antenna deck, hand-off views, pixel period, the 125 MHz probe's path classes, and the power reports (scripts/power: breakdown by unit and kind, IR drop picture, every page's power) |
+| scripts/ | the project's own checks: floorplan and scan targets, four-state reset check, scan chain definition and shift simulation, flat timing under both Liberty revisions, crosstalk bound, port skew, current density, TopMetal2 spacing, notch clearance, stricter antenna deck, hand-off views, pixel period, the 125 MHz probe's path classes, the probe of a `CTRL` write that meets a crossing configuration copy, and the power reports (scripts/power: breakdown by unit and kind, IR drop picture, every page's power) |
 | runs/ | run table and records with layout pictures and report excerpts |
