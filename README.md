@@ -219,7 +219,7 @@ It runs the reference model's tests and the byte-for-byte vector check, the pixe
 reset check, `signoff run --only lock,design,bench` for all four configurations, coverage and the mutants, the
 lane's flow through global placement with its checks, `signoff run --early` on the placed lane and on the top's
 synthesized netlist at 8.0 ns, and the floorplan check (with its counter-test on a damaged lane). On a clean clone
-with an empty HOME it passed at 0192c6c ("ci: 9 passed, 0 failed", 7.6 minutes), and at 9fe934d before it. Other
+with an empty HOME it passed at bf3135a ("ci: 9 passed, 0 failed", 8.0 minutes), and at 0192c6c and 9fe934d before it. Other
 targets: one for each flow stage (`make lane-final`, `make top-eco` and so on), `make eco-edit ECO_LEVEL=lane
 ECO_SCRIPT=edit.tcl` for a metal-only ECO on a level's final database, `make views` for the hand-off views of both
 grades, `make signoff` for both levels built at 8.0 ns, the four sign-off runs and the project's own checks, and
