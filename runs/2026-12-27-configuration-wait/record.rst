@@ -24,7 +24,8 @@ ERROR's first cycle counted, as the table counts.
 ``fab_clk``'s edges fall on multiples of 10 ns, so at both periods no ``pix_clk`` edge ever meets a ``fab_clk``
 edge. In a simulation where they meet, a flop of one domain takes the old value at the edge that launches it, which
 is a synchronizer a cycle late. A first trial of the probe, before its commit, used phases on the 250 ps grid itself
-and showed one cycle more at 8.0 ns at the phases on whole even ns, which is why the phases are off that grid.
+and gave up to one cycle more at 8.0 ns (a refused write 15 with the RTL's synchronizers, 17 and 18 in the
+``late`` variant) at the phases on whole even ns, which is why the phases are off that grid.
 
 Variant ``late`` compiles ``scripts/probe/config_wait_sync_late.sv`` in place of ``rtl/csc_sync.sv``: every
 synchronizer of the design has one stage more than its instance asks for, which is each synchronizer resolving a
