@@ -29,7 +29,9 @@ and gave up to one cycle more at 8.0 ns (a refused write 15 with the RTL's synch
 
 Variant ``late`` compiles ``scripts/probe/config_wait_sync_late.sv`` in place of ``rtl/csc_sync.sv``: every
 synchronizer of the design has one stage more than its instance asks for, which is each synchronizer resolving a
-cycle late.
+cycle late. In the run at 1277534 the stand-in was a copy of the RTL's synchronizer with the extra stage. From the
+commit after 8248206 it instantiates the RTL's synchronizer itself, compiled under another name, with one stage
+more; the probe run again on that gave the same 536 lines.
 
 Figures
 -------

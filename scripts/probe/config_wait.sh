@@ -8,15 +8,18 @@ work=$root/build/probe/config_wait
 out=${1:-$work/summary.txt}
 mkdir -p "$work"
 rtl=(csc_pkg.sv csc_reset_sync.sv csc_regfile.sv csc_pix_control.sv csc_mbist.sv csc_tap.sv csc_control.sv)
+# The late variant compiles the RTL's synchronizer under another name beneath a stand-in with one more stage.
+sed 's/^module csc_sync #(/module csc_sync_rtl #(/' "$root/rtl/csc_sync.sv" > "$work/csc_sync_rtl.sv"
+grep -q '^module csc_sync_rtl #(' "$work/csc_sync_rtl.sv" || { echo "probe: rtl/csc_sync.sv not renamed" >&2; exit 1; }
 for variant in rtl late; do
-  sync=$root/rtl/csc_sync.sv
-  [ "$variant" = late ] && sync=$root/scripts/probe/config_wait_sync_late.sv
+  sync=("$root/rtl/csc_sync.sv")
+  [ "$variant" = late ] && sync=("$work/csc_sync_rtl.sv" "$root/scripts/probe/config_wait_sync_late.sv")
   files=()
   for f in "${rtl[@]}"; do files+=("$root/rtl/$f"); done
   verilator --timing --timescale 1ns/1ps --binary -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --x-initial unique --x-assign unique \
     --Mdir "$work/obj_$variant" --top-module config_wait_tb -o probe -j 4 \
-    "$sync" "${files[@]}" "$root/scripts/probe/config_wait_tb.sv" > "$work/build_$variant.log" 2>&1 || {
+    "${sync[@]}" "${files[@]}" "$root/scripts/probe/config_wait_tb.sv" > "$work/build_$variant.log" 2>&1 || {
     tail -20 "$work/build_$variant.log"; echo "probe: build of $variant failed" >&2; exit 1; }
 done
 # phases 1 ps past every 250 ps, so no pix_clk edge meets a fab_clk edge (see the bench's header)

@@ -1,5 +1,6 @@
-// Probe stand-in for rtl/csc_sync.sv with one more stage than each instance asks for, so that every
-// synchronizer resolves a cycle late. Used only by scripts/probe/config_wait.sh.
+// Probe stand-in for csc_sync: the RTL's synchronizer (rtl/csc_sync.sv, compiled as csc_sync_rtl by
+// scripts/probe/config_wait.sh) with one more stage than each instance asks for, so that every synchronizer
+// resolves a cycle late.
 module csc_sync #(
   parameter int STAGES = 2,
   parameter bit RESET_VALUE = 1'b0
@@ -10,16 +11,11 @@ module csc_sync #(
   output logic data_out
 );
 
-  logic [STAGES:0] stage;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      stage <= {(STAGES + 1){RESET_VALUE}};
-    end else begin
-      stage <= {stage[STAGES-1:0], data_in};
-    end
-  end
-
-  assign data_out = stage[STAGES];
+  csc_sync_rtl #(.STAGES(STAGES + 1), .RESET_VALUE(RESET_VALUE)) u_sync (
+    .clock(clock),
+    .reset_n(reset_n),
+    .data_in(data_in),
+    .data_out(data_out)
+  );
 
 endmodule
